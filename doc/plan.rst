@@ -1,0 +1,527 @@
+Awka-AME specification
+======================
+
+Awka-AME is the affine motion estimator of one encoder core. For each coding
+unit (CU) of 16 or 32 luma samples in each direction it searches a 128x128
+reference window at quarter, half and full resolution and returns the two
+control-point vectors (CPMVs) of the four-parameter affine model at 1/16
+sample, with their cost. It is one flat ASAP7 macro clocked at 943 ps. The
+ports, stream formats and registers are in the interface document. The Python
+model in ``model/`` is the executable form of this specification, and where the
+two differ this text decides.
+
+Search
+------
+
+A CU is searched in four phases. The current-CU buffer is double buffered, so
+the next CU loads during a search, but the window banks are not, so the
+window of the next CU loads only after the search of the previous one.
+
+1. Load. The reference loader writes the full-resolution window and, through
+   two cascaded 2:1 decimators, the half- and quarter-resolution windows. The
+   CU loader writes the CU and its two decimated copies (the CU pyramid).
+2. Quarter level.
+3. Half level.
+4. Full level. Its best CPMVs and cost are the result.
+
+Coordinates and vectors
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The levels are numbered by their scale: ``L = 0`` quarter, ``L = 1`` half and
+``L = 2`` full resolution. At level ``L`` the window is ``N = 32, 64, 128``
+samples square and the CU is ``W x H`` samples with ``W = W_full >> (2 - L)``.
+The CU's nominal position in the window is ``(ox, oy) = (N/2 - W/2, N/2 - H/2)``.
+
+All search arithmetic uses vectors relative to the window, in 1/16 sample of
+the level, held as 16-bit two's complement. With ``B`` the window offset of the
+interface document, the relative seed at full resolution is
+``s = seed - 16*B`` for all four components (both vectors use the same
+offset). The seed at level ``L`` is ``s_L = (s + (1 << (1 - L))) >>> (2 - L)``
+for ``L < 2`` and ``s_2 = s``, where ``>>>`` is an arithmetic shift right.
+
+The result is ``v + 16*B`` for the full level's best relative vectors ``v``,
+saturated to the 14-bit range of the result beat.
+
+Subblock vectors
+^^^^^^^^^^^^^^^^
+
+A candidate is a pair of CPMVs ``(v0, v1)``. Its subblock vectors follow the
+derivation of motion vector arrays from affine control-point motion vectors in
+ITU-T H.266 (clause 8.5.5.9, four-parameter case), with ``log2W`` the level's
+CU width:
+
+- ``dHorX = (v1x - v0x) << (7 - log2W)``, ``dVerX = (v1y - v0y) << (7 - log2W)``,
+  ``dHorY = -dVerX``, ``dVerY = dHorX``;
+- for subblock ``(i, j)``, column ``i`` and row ``j``, with
+  ``xPos = 2 + 4*i`` and ``yPos = 2 + 4*j``:
+  ``mx = (v0x << 7) + dHorX*xPos + dHorY*yPos`` and
+  ``my = (v0y << 7) + dVerX*xPos + dVerY*yPos``;
+- each is rounded as in the standard's rounding process for motion vectors
+  (clause 8.5.2.14) with a right shift of 7:
+  ``m = (m + 64 - (m >= 0 ? 1 : 0)) >>> 7``.
+
+The standard's clip to 18 bits never acts within the window, so it is left
+out. The subblock's 9x9 reference block starts at
+``x0 = ox + 4*i + (mx >>> 4) - 2`` and ``y0 = oy + 4*j + (my >>> 4) - 2`` with
+phases ``fx = mx & 15`` and ``fy = my & 15``.
+
+A candidate is valid when every subblock's block lies inside the window,
+``0 <= x0`` and ``x0 + 8 <= N - 1`` and the same for ``y0``. The positions
+are monotonic in ``i`` and ``j``, so the four corner subblocks decide. An
+invalid candidate is skipped: it is not costed and takes no pipeline slot.
+
+Interpolation
+^^^^^^^^^^^^^
+
+Each subblock is predicted with the 6-tap luma filter that H.266 specifies for
+4x4 affine subblocks (the luma interpolation filter coefficients for affine
+motion, clause 8.5.6.3.2), at 8-bit sample depth, where the standard's shifts
+are 0 after the horizontal pass and 6 after the vertical pass. The taps cover
+offsets -2 to +3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - taps
+   * - 0
+     - 0, 0, 64, 0, 0, 0
+   * - 1
+     - 1, -3, 63, 4, -2, 1
+   * - 2
+     - 1, -5, 62, 8, -3, 1
+   * - 3
+     - 2, -8, 60, 13, -4, 1
+   * - 4
+     - 3, -10, 58, 17, -5, 1
+   * - 5
+     - 3, -11, 52, 26, -8, 2
+   * - 6
+     - 2, -9, 47, 31, -10, 3
+   * - 7
+     - 3, -11, 45, 34, -10, 3
+   * - 8
+     - 3, -11, 40, 40, -11, 3
+
+Phases 9 to 15 use the taps of ``16 - phase`` in reverse order. For reference
+samples ``r[y][x]`` of the 9x9 block:
+
+- ``t[y][x] = sum(fH[fx][k] * r[y][x + k])`` for ``k = 0..5``, ``x = 0..3``,
+  ``y = 0..8``, 16-bit signed;
+- ``u[y][x] = sum(fV[fy][k] * t[y + k][x]) >>> 6`` for ``y = 0..3``;
+- ``p[y][x] = clip(0, 255, (u[y][x] + 32) >>> 6)``.
+
+Phase 0 in both directions gives ``p = r[y+2][x+2]``, so a whole-sample
+candidate is a plain block match. This separable form equals the standard's
+three cases (horizontal only, vertical only, both) for 8-bit samples, followed
+by the standard's rounding of a single prediction to 8 bits.
+
+Cost
+^^^^
+
+The rate of a candidate at level ``L`` is ``RATE[k]``, where ``k`` is the bit
+length of ``d = |v0x - s_L.v0x| + |v0y - s_L.v0y| + |v1x - s_L.v1x| + |v1y - s_L.v1y|``
+(0 for ``d = 0``), capped at 15. Its cost is the rate plus the sum of absolute
+differences between ``p`` and the CU at that level over all its subblocks,
+saturated at ``2^20 - 1``.
+
+The cost is accumulated one prediction row at a time, in subblock raster
+order and rows top to bottom. The running cost starts at the rate, and after
+each row ``running = min(2^20 - 1, running + row_sad)``.
+
+Best and early exit
+^^^^^^^^^^^^^^^^^^^
+
+Candidates of a level are costed strictly in issue order, and the best cost
+and best CPMVs change only when a candidate completes:
+
+- The first candidate of a level always completes and becomes the best.
+- Any other candidate is abandoned at the first row after which its running
+  cost is at least the best cost. An abandoned candidate changes nothing.
+- A candidate that is not abandoned after its last row completes, and its cost
+  (which is then below the best) and CPMVs become the best.
+
+The row order fixes which candidates are abandoned, whatever the pipeline's
+timing. In the pipeline, an abandoned candidate's remaining fetches stop one
+cycle after the decision, even within a subblock, and the next candidate's
+first fetch issues in the cycle after that. Every row carries its candidate's
+tag, and the column store and the SAD stage drop the rows of an abandoned
+candidate.
+
+Rounds
+^^^^^^
+
+A level runs in rounds. The candidates of a round are formed from the best
+after the previous round, so a round starts only when every candidate of the
+previous one has completed or been abandoned. Candidates whose CPMVs repeat an
+earlier candidate are costed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - round
+     - candidates, in issue order
+   * - quarter
+     - 0
+     - the quarter seed ``s_0``
+   * -
+     - 1
+     - translation: for ``dy`` from ``-R`` to ``R``, for ``dx`` from ``-R`` to ``R``, without (0, 0), both CPMVs plus ``(16*dx, 16*dy)``, with ``R = quarter_range``
+   * -
+     - 2
+     - rotation-zoom: the eight table entries in order, if ``quarter_rz`` is set and the CU has more than one subblock at this level
+   * - half
+     - 0
+     - the quarter level's best CPMVs, each component doubled
+   * -
+     - 1
+     - translation as at quarter with ``R = half_range``
+   * -
+     - 2
+     - rotation-zoom, if ``half_rz`` is set
+   * - full
+     - 0
+     - the half level's best CPMVs, each component doubled
+   * -
+     - 1 to ``full_step + 1``
+     - refinement with step ``S = 2^(full_step + 1 - round)``: for each of ``v0x``, ``v0y``, ``v1x``, ``v1y``, the best with that component plus ``S``, then minus ``S``
+
+A round-0 candidate that is invalid is replaced by the pair of zero vectors,
+the CU at its nominal position, which is valid at every level. Invalid
+candidates of the other rounds are skipped. A 16x16 CU is a single subblock at
+quarter resolution, where one vector cannot show a rotation, so that level has
+no rotation-zoom round.
+
+Rotation-zoom candidates
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The candidates are fixed before the search, so the table ``ame_rz_table``
+stores each as two shift-add micro-operations, in the way that the Hough
+transform rotator of "CORDIC Based Parallel/Pipelined Architecture for the
+Hough Transform" (sections 2.1 and 3) stores the micro-rotation directions of
+its fixed angles. A micro-operation updates ``(x, y)`` from the old values:
+
+- rotate by ``+k``: ``(x - (y >>> k), y + (x >>> k))``; by ``-k``: ``(x + (y >>> k), y - (x >>> k))``;
+- zoom by ``+k``: ``(x + (x >>> k), y + (y >>> k))``; by ``-k``: ``(x - (x >>> k), y - (y >>> k))``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - operations
+     - effect
+   * - 0
+     - rotate +4, rotate +5
+     - about +0.094 rad
+   * - 1
+     - rotate -4, rotate -5
+     - about -0.094 rad
+   * - 2
+     - rotate +5, rotate +6
+     - about +0.047 rad
+   * - 3
+     - rotate -5, rotate -6
+     - about -0.047 rad
+   * - 4
+     - zoom +4, zoom +5
+     - scale about 1.096
+   * - 5
+     - zoom -4, zoom -5
+     - scale about 0.908
+   * - 6
+     - zoom +5, zoom +6
+     - scale about 1.048
+   * - 7
+     - zoom -5, zoom -6
+     - scale about 0.954
+
+``ame_rz_rotator`` applies an entry to the best pair ``(v0, v1)`` of the
+translation round. It turns the top-right control point about the top-left
+one and then moves both so that the vector at the CU's centre stays where it
+was:
+
+1. ``D = v1 - v0`` and ``P = (16*W + Dx, Dy)``, the top-right corner's
+   displacement from the top-left one in 1/16 sample.
+2. ``P'`` is ``P`` after the entry's two operations, and ``D' = P' - (16*W, 0)``.
+   Because ``P`` holds the CU's width, a pure translation (``D = 0``) still
+   turns.
+3. With ``E = D' - D``, ``tx`` and ``ty`` are ``E.x`` and ``E.y`` scaled by
+   ``H/W``: shifted left by 1 if ``H > W``, arithmetically right by 1 if
+   ``H < W``, and unchanged if equal.
+4. ``v0' = v0 - ((E.x - ty) >>> 1, (E.y + tx) >>> 1)`` and ``v1' = v0' + D'``.
+
+Step 4 keeps the centre vector, because in the four-parameter model the vector
+at ``(W/2, H/2)`` is ``v0 + (Dx/2 - Dy*H/(2W), Dy/2 + Dx*H/(2W))``. Rotating
+about the top-left corner instead would move every subblock of a CU whose true
+motion is a rotation about its centre, and the correct angle would lose to no
+rotation.
+
+Pairing, propagation and the result
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A search starts when the CU and its window carry the same sequence number
+(the interface document gives the rule that drops the older of two that do
+not). The quarter level starts from ``s_0``. The best CPMVs of a level,
+doubled, start the next. After the full level, the result beats carry the
+absolute CPMVs and the best cost, and the CU's buffer half and the window are
+released.
+
+Arithmetic widths
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - relative CPMV component
+     - 16-bit two's complement, 1/16 sample of the level
+   * - ``mx``, ``my`` before rounding
+     - 28-bit two's complement
+   * - horizontal filter output ``t``
+     - 16-bit two's complement (range -5610 to 21930)
+   * - vertical sum before the shift
+     - 22-bit two's complement
+   * - prediction ``p`` and samples
+     - 8-bit unsigned
+   * - row SAD
+     - 10 bits (at most 1020)
+   * - running and best cost
+     - 20 bits, saturating
+
+Decimation
+^^^^^^^^^^
+
+Each 2:1 decimator replaces a 2x2 block ``a, b, c, d`` by
+``(a + b + c + d + 2) >> 2``. The half window is decimated from the full one
+and the quarter window from the half one, each aligned to the window's top
+left. The CU pyramid is made the same way from the CU, aligned to its top left.
+
+Memories
+--------
+
+All nine memories are kit macros behind wrappers with a one-cycle read. They
+have typical timing views only, so every figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - instances
+     - macro
+     - word
+     - bank and address
+   * - full window, 128x128
+     - ``u_win_bank0`` to ``u_win_bank3``
+     - fakeram_256x128
+     - 16 samples of one row, column ``16*w`` first in bits 7:0
+     - row ``y``, word ``w = 0..7``: bank ``{y[0], w[0]}``, address ``{y[6:1], w[2:1]}``
+   * - half window, 64x64
+     - ``u_half_bank0``, ``u_half_bank1``
+     - fakeram_256x64
+     - 8 samples of one row
+     - word ``w = 0..7``: bank ``w[0]``, address ``{y[5:0], w[2:1]}``
+   * - quarter window, 32x32
+     - ``u_quarter_bank0``, ``u_quarter_bank1``
+     - fakeregfile_64x64
+     - 8 samples of one row
+     - word ``w = 0..3``: bank ``w[0]``, address ``{y[4:0], w[1]}``
+   * - CU pyramid
+     - ``u_cu_buffer``
+     - fakeram_256x128
+     - one 4x4 subblock, row 0 first, sample ``(x, y)`` in bits ``8*(4*y+x)+7:8*(4*y+x)``
+     - half ``h``: ``128*h + base + n`` for subblock ``n`` in raster order, base 0 (full), 64 (half), 80 (quarter)
+
+A 9-sample row segment lies in at most two adjacent words, which are in
+different banks, and two adjacent rows are in different banks at full
+resolution. So the full level reads two rows a cycle from four banks, and the
+coarse levels one row a cycle from two. The window banks are written only in
+the load phase and read only in a search, so they need no arbitration. The CU
+buffer's single port is shared by the SAD stage, which reads one word a
+subblock and always wins, and the CU loader, which writes from a staging store
+in the cycles that the SAD stage leaves free.
+
+Pipeline and throughput
+-----------------------
+
+With ``LANES = 8`` the full level fetches two reference rows a cycle, so a
+subblock takes 5 cycles and a 32x32 candidate 320. The coarse levels fetch one
+row a cycle, 9 cycles a subblock. With ``LANES = 4`` every level fetches one
+row a cycle and a full-level subblock takes 9 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - V
+     - subblock vector, phases and block position, one subblock ahead
+   * - F1
+     - bank addresses for two rows, registered beside the macros
+   * - F2
+     - SRAM read into registers beside the read pins
+   * - A
+     - row alignment, 9 samples of a 32-sample word pair (16 at coarse levels)
+   * - H1 to H3
+     - coefficient select, 6 products a lane, adder tree
+   * - V1 to V3
+     - 9-row column store, vertical 6-tap filter, shift and round to 8 bits
+   * - S
+     - four absolute differences and their sum
+   * - C
+     - running cost, saturation, exit compare, best compare and update, in one cycle
+
+Candidates of a round stream back to back. A round boundary waits for the
+previous round to drain, about 20 cycles, which is counted in the CU's time
+but not in a candidate's.
+
+Performance counters
+^^^^^^^^^^^^^^^^^^^^
+
+``CAND_CYCLES`` adds, for each completed full-level candidate, the cycles from
+its first fetch to the first fetch of the next candidate of the same round, or,
+for the last candidate of a round, to the cycle after its own last fetch. Gaps
+between candidates of a round are therefore counted against the candidate
+before them, and only the drain at a round boundary is left out.
+``CAND_SUBBLOCKS`` adds the same candidates' subblocks. At ``LANES = 8`` with
+no gap the figure ``full_candidate_cycles`` is 320.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - reference loader
+     - ``ame_ref_loader``, ``ame_decimator``
+     - accepts reference beats, writes the three windows, owns the window banks' ports
+   * - CU loader
+     - ``ame_cu_loader``
+     - accepts header and samples, builds the pyramid in the free half of the CU buffer
+   * - subblock vector generator
+     - ``ame_sbv_gen``
+     - subblock vectors, phases and block positions of the candidate in flight
+   * - window fetch and row alignment
+     - ``ame_window_fetch``, ``ame_row_align``
+     - bank addresses, read registers, 9-sample row segments
+   * - interpolator
+     - ``ame_interp_h``, ``ame_interp_v``
+     - ``LANES`` horizontal lanes, ``LANES/2`` vertical lanes
+   * - SAD and cost
+     - ``ame_sad_cost``, ``ame_rate_table``
+     - row SAD, running cost, exit, best, rate
+   * - level sequencer
+     - ``ame_level_seq``, ``ame_rz_table``, ``ame_rz_rotator``
+     - pairing, levels, rounds, candidate validity, propagation
+   * - result output
+     - ``ame_result_out``
+     - two result beats a CU
+   * - register block
+     - ``ame_regs``
+     - register port, configuration and status crossings, performance counters
+   * - wrappers
+     - ``ame_sram_256x128``, ``ame_sram_256x64``, ``ame_rf_64x64``, ``ame_clock_gate``, ``ame_sync``, ``ame_reset_sync``
+     - kit macros and cells
+
+Unit interfaces
+^^^^^^^^^^^^^^^
+
+Vectors between units are relative, 16-bit, in 1/16 sample of the level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``ame_ref_loader``
+     - ``ame_level_seq``
+     - ``window_valid``, ``window_seq[3:0]``
+   * - ``ame_level_seq``
+     - ``ame_ref_loader``
+     - ``window_release`` (pulse)
+   * - ``ame_cu_loader``
+     - ``ame_level_seq``
+     - ``cu_avail``, ``cu_half``, ``cu_seq[3:0]``, ``cu_width32``, ``cu_height32``, ``cu_pos_x[15:0]``, ``cu_pos_y[15:0]``, ``cu_seed_v0x`` .. ``cu_seed_v1y`` (14-bit), for the oldest complete CU
+   * - ``ame_level_seq``
+     - ``ame_cu_loader``
+     - ``cu_release`` (pulse, frees that half)
+   * - ``ame_level_seq``
+     - datapath
+     - ``level[1:0]``, ``log2_width[2:0]``, ``log2_height[2:0]``, ``search_half``, level seed ``seed_v0x`` .. ``seed_v1y``; candidate ``cand_valid``/``cand_ready``, ``cand_v0x`` .. ``cand_v1y``, ``cand_first``, ``cand_round_last``
+   * - datapath
+     - ``ame_level_seq``
+     - ``datapath_idle`` (no candidate in flight), ``best_cost[19:0]``, ``best_v0x`` .. ``best_v1y``
+   * - ``ame_window_fetch``
+     - ``ame_ref_loader``
+     - read requests of the eight banks (enable and address each)
+   * - window banks
+     - ``ame_row_align``
+     - read data
+   * - ``ame_sad_cost``
+     - ``ame_cu_loader``
+     - ``cu_read``, ``cu_read_addr[7:0]``; the read data goes from the buffer to ``ame_sad_cost``
+   * - ``ame_level_seq``
+     - ``ame_result_out``
+     - ``result_valid``/``result_ready``, absolute vectors, cost, ``cu_seq``, position, ``cu_half``
+   * - ``ame_regs``
+     - core units
+     - ``config_valid``, ``quarter_range``, ``half_range``, ``full_step``, ``quarter_rz``, ``half_rz``, ``rate[16][15:0]``
+   * - ``ame_level_seq``
+     - ``ame_regs``
+     - ``search_idle`` (the snapshot may load), ``search_running``
+   * - datapath
+     - ``ame_regs``
+     - ``perf_cand_done``, ``perf_cand_span[15:0]``, ``perf_cand_subblocks[6:0]``
+   * - ``ame_cu_loader``, ``ame_result_out``
+     - ``ame_regs``
+     - ``perf_cu_start`` with ``cu_half``; ``perf_cu_done`` with ``cu_half``
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` runs the datapath and every SRAM, and ``reg_clk`` only the register
+side of ``ame_regs``. No clock is divided or multiplexed.
+
+Each reset passes through ``ame_reset_sync``, two plain flops of its own
+clock that synchronise assertion and release, so that the domain's flops and
+its handshake outputs change on clock edges only and a running neighbour never
+sees ready or valid fall between edges. ``scan_mode`` bypasses both
+synchronisers. Every other flop uses the synchronised reset synchronously and
+is a scan flop. Every clock-gate enable is ORed with its domain's reset, so a
+gated unit still takes its reset.
+
+Configuration crosses from ``reg_clk`` to ``clk`` as held data with a
+four-phase request and acknowledge. The register side holds the committed copy
+stable while its request is up. The core loads the snapshot when it sees the
+request, between CUs, and raises the acknowledge. After a core reset the core
+raises a need signal that makes the register side send the committed copy
+again. After a register reset the register side starts only once the
+acknowledge has fallen and four cycles have passed, and then sends the
+defaults, so the core never loads a copy that changes under it. Status and
+counters cross the other way in the same form, refreshed continuously. Each
+request, acknowledge and need passes through ``ame_sync``.
+
+Modes
+^^^^^
+
+Mode ``func`` holds ``scan_en`` and ``scan_mode`` at 0, and mode ``shift`` holds
+both at 1 with both clocks at 10 ns. These case analyses stand only in the
+sign-off mode constraints. The flow's constraints leave both free, because a
+clock gate whose test enable is held at 1 passes no edge in the timer, and the
+flow would then leave the shift paths without hold repair.
+
+Scan and clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+Every flop but the reset synchronisers' becomes an SDFH scan flop after the
+floorplan, with eight chains stitched by placement. Chains 0 to 6 hold the
+``clk`` flops, balanced by length, and chain 7 the ``reg_clk`` flops. No chain
+ends on a synchroniser's first stage. Clock gates are ICG cells behind
+``ame_clock_gate`` with their test enable on ``scan_en``, one for each unit
+enable: filter lanes, loaders, window read registers and register writes.
