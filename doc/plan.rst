@@ -125,6 +125,10 @@ length of ``d = |v0x - s_L.v0x| + |v0y - s_L.v0y| + |v1x - s_L.v1x| + |v1y - s_L
 differences between ``p`` and the CU at that level over all its subblocks,
 saturated at ``2^20 - 1``.
 
+The largest reachable cost is ``65535 + 1024*255 = 326655``, so the
+saturation never acts at the block's sizes. It is kept because the cost
+format is 20 bits wide and saturating, and no test can reach it.
+
 The cost is accumulated one prediction row at a time, in subblock raster
 order and rows top to bottom. The running cost starts at the rate, and after
 each row ``running = min(2^20 - 1, running + row_sad)``.
@@ -173,7 +177,7 @@ earlier candidate are costed again.
      - rotation-zoom: the eight table entries in order, if ``quarter_rz`` is set and the CU has more than one subblock at this level
    * - half
      - 0
-     - the quarter level's best CPMVs, each component doubled
+     - the quarter level's best CPMVs, each component doubled, then the level's seed ``s_1``
    * -
      - 1
      - translation as at quarter with ``R = half_range``
@@ -182,13 +186,18 @@ earlier candidate are costed again.
      - rotation-zoom, if ``half_rz`` is set
    * - full
      - 0
-     - the half level's best CPMVs, each component doubled
+     - the half level's best CPMVs, each component doubled, then the level's seed ``s_2``
    * -
      - 1 to ``full_step + 1``
      - refinement with step ``S = 2^(full_step + 1 - round)``: for each of ``v0x``, ``v0y``, ``v1x``, ``v1y``, the best with that component plus ``S``, then minus ``S``
 
-A round-0 candidate that is invalid is replaced by the pair of zero vectors,
-the CU at its nominal position, which is valid at every level. Invalid
+The first round-0 candidate, if invalid, is replaced by the pair of zero
+vectors, the CU at its nominal position, which is valid at every level. The
+seed that follows it at the half and full levels is skipped if invalid. The
+seed is costed again because the coarse levels round it to whole quarter
+samples, and a doubled coarse vector then misses a seed that is exactly right
+by up to 3/16 sample in every component, which the one-component refinement
+steps cannot all repair. Invalid
 candidates of the other rounds are skipped. A 16x16 CU is a single subblock at
 quarter resolution, where one vector cannot show a rotation, so that level has
 no rotation-zoom round.
