@@ -1,0 +1,293 @@
+Awka-AME testbench
+==================
+
+The testbench ``ame_tb`` drives one ``ame_top`` through its three streams and
+its register port, using the cases that the model writes into ``tests/cases``.
+Every result beat is compared with the model's, and the port rules of the
+interface document are watched in every run. It was written from the
+specification, the interface document and the cases, without reference to the
+RTL's internals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``tb/ame_tb.sv``
+     - top module: clocks, resets, case loading, stream sources, result
+       checks, register port and the runs
+   * - ``tb/ame_tb_monitor.sv``
+     - port rules: reset synchroniser model, handshakes, register port, output
+       timing
+   * - ``tb/ame_tb_pkg.sv``
+     - register map, beat masks and the failure report
+   * - ``tb/ICGx1_ASAP7_75t_R.sv``
+     - behaviour of the kit's clock gate, for builds that do not bring their own
+       kit cell models
+   * - ``tb/run.sh``
+     - builds the bench and runs every run
+
+Running the bench
+-----------------
+
+Run every run in Verilator from the project root::
+
+    tb/run.sh              # or make bench
+    tb/run.sh regs stalls  # only the runs whose names are given
+
+The script builds once into ``build/tb/verilator`` (about 40 s), runs each
+entry of the run list with ``+period_ns=0.943`` and prints one line per run
+with its time. It ends with ``N passed, N failed``. The twelve runs take about
+10 s together at ``LANES = 8``, against the 40 s that sign-off allows. The log of each run is kept beside the
+build, for example ``build/tb/verilator/test=regs.log``. ``tb/run.sh
+--four-state`` runs the same list in the four-state simulator through
+``tools/bench_sim.sh``. To run the bench on other design sources, such as a
+netlist, give them in ``RTL``::
+
+    RTL="build/ame/synth.v" tb/run.sh workload
+
+You can also start a run by hand from the project root once it is built::
+
+    build/tb/verilator/obj/ame_tb +test=shapes +case=reset +from=2 +count=1 +period_ns=0.943
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, from the table below
+   * - ``+period_ns=P``
+     - period of ``clk``, 0.943 by default. ``reg_clk`` is always 5 ns.
+   * - ``+seed=N``
+     - seed of the stall pattern in ``stalls``
+   * - ``+case=NAME``
+     - replaces the run's main case
+   * - ``+from=N``, ``+count=M``
+     - in the runs that stream whole cases, send only CUs ``N`` to ``N+M-1``
+
+A run passes when its last line is ``BENCH PASS``. Each failed check prints
+``BENCH FAIL`` with the reason and calls ``$error``. Verilator stops at the
+first ``$error``, so there you will see only the first failure, followed by
+Verilator's own abort lines. The four-state simulator goes on and closes with
+``BENCH FAIL`` and the number of errors. A result mismatch also prints both
+beats field by field and the command that gives the model's trace of the case.
+
+How a run works
+---------------
+
+Both resets are held low from time 0 and released a third of a cycle after an
+edge, the core reset after 12 cycles of ``clk`` and the register reset after 6
+cycles of ``reg_clk``. The bench writes the defaults to ``SEARCH`` and
+``RATE0`` to ``RATE15``, then the writes of the case's ``config.hex``, then
+``COMMIT``. It polls ``STATUS`` until bit 1 is set and bit 0 is clear.
+
+Each CU is queued as its window on the reference stream, its header and
+samples on the CU stream, and its two expected result beats. The sources run
+on their own and present a beat a quarter of a period after the edge, so an
+output that follows an input without waiting for an edge is caught. Unless a
+run asks for stalls, valid stays high and ``res_ready`` stays high, so the
+block takes beats as fast as it can. The bench may relabel a CU and its window
+with another sequence number and then expects that number in the result. This
+is how the pairing rule is tested.
+
+At the end of most runs the bench waits for the status crossing to settle and
+reads the counters. ``CU_COUNT`` must equal the cost beats since the last core
+reset, ``CAND_COUNT`` and ``CAND_SUBBLOCKS`` the model's sums over those CUs,
+and ``CU_CYCLES`` the bench's own count from each header beat to its cost beat
+within one cycle a CU. ``CAND_CYCLES`` must be at least 5 a subblock and at
+most the cycles since the reset. The workload run then prints::
+
+    FIGURE full_candidate_cycles N    ceil(64 * CAND_CYCLES / CAND_SUBBLOCKS)
+    FIGURE cu_cycles N                ceil(CU_CYCLES / CU_COUNT)
+
+A watchdog fails the run when no beat and no register transfer has moved for
+300,000 cycles of ``clk``, which is several times the longest search.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - result beats
+     - Every beat equals the model's, including the beat kind (vectors, then
+       cost), ``cu_seq``, the zero fields and the position. A beat that no
+       queued CU accounts for fails, so a CU that the pairing rule drops must
+       give no result.
+   * - result stream
+     - While ``res_ready`` is low, ``res_valid`` stays high and ``res_data``
+       stays the same until the beat moves.
+   * - bench sources
+     - The bench's own sources hold valid and data until the beat moves.
+   * - resets
+     - Each reset is modelled by two flops of its own clock. From the third
+       edge that samples the reset low up to the second edge that samples it
+       high, ``ref_ready``, ``cu_ready`` and ``res_valid`` (core) or
+       ``reg_ack`` (registers) must be low, so no transfer can complete.
+   * - output timing
+     - ``ref_ready``, ``cu_ready``, ``res_valid`` and ``res_data`` change only
+       within an eighth of a period after a rising edge of ``clk``, and
+       ``reg_ack`` and ``reg_rdata`` within 0.2 ns after one of ``reg_clk``.
+       Inputs change a quarter period after the edge and resets a third, so a
+       combinational path from an input or a reset to an output fails.
+   * - register port
+     - ``reg_ack`` is never high in two consecutive cycles, never without a
+       request, and never in the cycle that first shows the request.
+       ``reg_rdata`` is 0 whenever ``reg_ack`` is low.
+   * - scan
+     - ``scan_out`` stays 0 while ``scan_mode`` is 0.
+   * - unknown values
+     - After the first reset, the handshake outputs are never X or Z.
+
+The bench gives every variable of its own a start value, so that it behaves the
+same when the gate-level simulation fills uninitialised variables at random.
+
+Runs
+----
+
+Sign-off takes the same twelve entries as ``tb/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does
+     - review finding
+   * - ``+test=workload``
+     - The six ``workload`` CUs at full rate, each result checked, then the
+       counters and the two figures. Its activity is the power workload.
+     - 4
+   * - ``+test=stalls +seed=1``
+     - ``workload`` with random gaps on both sources, random and long
+       ``res_ready`` stalls, random values in every spare bit and in the data of
+       idle beats, and register reads at random times. Results and counters
+       must not change.
+     -
+   * - ``+test=regs``
+     - Reset values, the first read in the cycle after reset, four patterns
+       written and read back in ``SEARCH`` and every ``RATE``, distinct values
+       to catch aliasing, writes to read-only registers, every unlisted
+       address written and read back as 0, back-to-back transfers, and
+       ``STATUS``. Then, with ``config_a`` and ``config_b`` traffic: a write
+       during a transfer changes the register at once but only the next
+       commit reaches the core, a ``COMMIT`` during a search keeps
+       ``STATUS`` bit 0 high, and ``COMMIT`` during a transfer (twice) gives a
+       second transfer with the values at that time.
+     -
+   * - ``+test=core_reset``
+     - Core reset alone in mid-traffic. Under ``config_b``: inside a window
+       load after one commit, and during a search after two commits. Under
+       the defaults with ``reset``: inside a CU load, between the two result
+       beats, and with CU n+1 taken while window n+1 waits, after which the
+       sources resume with window n+1 but CU n+2 and window n+1 must be
+       dropped. Each restart sends on every stream in the first cycle after
+       release. The leftover beats of the interrupted window or CU are sent
+       first and must be dropped. The registers must keep their contents and
+       the counters must read 0.
+     - 6, 7, 8, 10
+   * - ``+test=reg_reset``
+     - Register reset alone during a search of ``config_b``, after one commit,
+       after two commits with a read waiting at the port, and during a commit
+       transfer. The CU in flight must finish with its configuration, a read
+       in the first cycle after release must return the default, and the next
+       CU must be searched with the defaults (a CU of the first case with the
+       default configuration, normally ``reset``). The counters must not
+       change.
+     - 6, 7, 8
+   * - ``+test=config``
+     - ``config_a`` CUs, ``config_b`` written without a commit during one
+       search, ``COMMIT`` during the next, then the ``config_b`` CUs.
+     -
+   * - ``+test=shapes``
+     - One CU of each shape.
+     - 5
+   * - ``+test=edges``
+     - Candidates at the window edges of all three levels and round 0 falling
+       back to the zero pair.
+     - 2
+   * - ``+test=limits``
+     - ``exact_seed`` (the model's results must equal the seeds), then
+       ``saturation`` and ``exits``.
+     - 3, 4
+   * - ``+test=rotation``
+     - Rotated content with translation-only seeds, and a 16x16 CU, which has
+       no rotation-zoom round at quarter resolution.
+     - 1, 5
+   * - ``+test=framing``
+     - Beats ahead of the framing marks, a new window and a new CU in the
+       middle of partial ones, and the pairing rule at d = 1 and 7 (window
+       dropped) and d = 8 and 15 (CU dropped), across the wrap of the sequence
+       numbers.
+     - 10
+   * - ``+test=stalls +seed=2 +case=shapes``
+     - The stall run on the four shapes.
+     -
+
+The findings not listed (9, 11 and 12) concern synthesis, power and scan, and
+are covered outside the bench.
+
+Faults that the checks were seen to catch
+-----------------------------------------
+
+Before the RTL existed, the bench ran against a behavioural stand-in of the
+block that follows the interface document and replays the cases' results. It
+passed every run. Each of the following faults was then built into the
+stand-in and made at least the named run fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - caught by
+   * - ``ref_ready`` gated directly by ``rst_n``
+     - output timing, ``core_reset``
+   * - ``cu_ready`` high during reset
+     - reset rule, every run
+   * - one wrong bit in one cost beat
+     - result beats, ``limits``
+   * - a result beat that changes while it waits
+     - result stream, ``stalls``
+   * - ``reg_ack`` high for two cycles
+     - register port, every run
+   * - ``reg_rdata`` held after the acknowledge
+     - register port, every run
+   * - an unlisted address that aliases ``COMMIT``
+     - ``regs``
+   * - ``COMMIT`` during a transfer ignored
+     - ``regs``
+   * - after a core reset the core keeps the defaults instead of asking for
+       the committed copy
+     - ``core_reset``
+   * - no transfer of the defaults after a register reset
+     - ``reg_reset``
+   * - a cost beat kept across a core reset
+     - ``core_reset``
+   * - the window dropped at d = 8
+     - watchdog, ``framing``
+   * - CU loader starting a CU on sample beats without a header
+     - watchdog, ``framing``
+   * - ``CAND_COUNT`` one too high
+     - counters, every run that reads them
+
+What is not covered
+-------------------
+
+- Fetches outside the window. The bench sees only results, so a fetch that
+  aliases inside a bank shows only as a wrong result. The assertion on the
+  fetch addresses belongs to the fetch unit.
+- The model's level-by-level costs and the row at which each candidate exits.
+  Only the final result and the candidate counters are visible at the ports.
+- The exact value of ``CAND_CYCLES``, which depends on the pipeline. The bench
+  holds it between 5 cycles a subblock and the cycles since reset, and the
+  figure goal holds it to 320.
+- Scan mode and the chains. ``scan_en`` and ``scan_mode`` stay 0.
+- The read value of register bits that the interface does not name, which are
+  masked, the read value of ``COMMIT``, and ``STATUS`` bit 0 just after a
+  commit made while no search runs, whose length the interface does not give.
+- Counter wrap at 2^32, and both resets asserted together in mid-traffic (they
+  are asserted together only at power-up).
+- Whether X or Z reaches a control output after reset in four-state
+  simulation. That is a separate short run.
