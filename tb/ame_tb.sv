@@ -1234,13 +1234,10 @@ module ame_tb;
     wait_cycles(100);
     resets_before = reg_reset_edges;
     previous = shadow[ADDR_SEARCH];
-    fork
-      reg_read(ADDR_SEARCH, value);
-      begin
-        @(posedge reg_clk);
-        reg_reset_pulse("during a search, after two commits, with a read waiting");
-      end
-    join
+    reset_with_read_done = 0;
+    -> reset_with_read;
+    reg_read(ADDR_SEARCH, value);
+    wait (reset_with_read_done);
     if (ack_reset_edges == resets_before && (value & SEARCH_FIELDS) !== (previous & SEARCH_FIELDS))
       fail($sformatf("a read acknowledged before the reset returned %h", value));
     if (ack_reset_edges != resets_before && (value & SEARCH_FIELDS) !== SEARCH_DEFAULT)
@@ -1337,6 +1334,17 @@ module ame_tb;
   endtask
 
   // Power-up reset of both domains, then the selected run
+  // pulse the register reset while a read waits at the port
+  event reset_with_read;
+  bit reset_with_read_done;
+
+  initial forever begin
+    @(reset_with_read);
+    @(posedge reg_clk);
+    reg_reset_pulse("during a search, after two commits, with a read waiting");
+    reset_with_read_done = 1;
+  end
+
   initial begin
     shadow_defaults();
     test_name = "workload";
