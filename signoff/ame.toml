@@ -42,3 +42,8 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset is sampled by a two-flop synchroniser of its own clock"
+
+# planted faults that a check must catch
+[[fault]]
+patch = "tests/faults/no_window_clamp.patch"
+fails = "bench"
