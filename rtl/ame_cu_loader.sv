@@ -227,9 +227,11 @@ module ame_cu_loader (
 
   // stage full-resolution subblock rows
   always_ff @(posedge clk) begin
-    if (b_sample) begin
-      full_store[{b_column, 1'b0}][32*b_row[1:0] +: 32] <= beat_samples[31:0];
-      full_store[{b_column, 1'b1}][32*b_row[1:0] +: 32] <= beat_samples[63:32];
+    for (int row = 0; row < 4; row++) begin
+      if (b_sample && b_row[1:0] == 2'(row)) begin
+        full_store[{b_column, 1'b0}][32*row +: 32] <= beat_samples[31:0];
+        full_store[{b_column, 1'b1}][32*row +: 32] <= beat_samples[63:32];
+      end
     end
     if (b_sample && b_row[1:0] == 2'd3) begin
       full_band <= load_width32 ? {b_row[4:2], 3'd0} : {1'b0, b_row[4:2], 2'd0};
@@ -254,8 +256,10 @@ module ame_cu_loader (
   );
 
   always_ff @(posedge clk) begin
-    if (d1_valid) begin
-      half_store[d1_column][32*d1_row[1:0] +: 32] <= d1_samples;
+    for (int row = 0; row < 4; row++) begin
+      if (d1_valid && d1_row[1:0] == 2'(row)) begin
+        half_store[d1_column][32*row +: 32] <= d1_samples;
+      end
     end
     if (d1_valid && d1_row[1:0] == 2'd3) begin
       half_band <= load_width32 ? {d1_row[3:2], 2'd0} : {1'b0, d1_row[3:2], 1'b0};
@@ -283,8 +287,10 @@ module ame_cu_loader (
   );
 
   always_ff @(posedge clk) begin
-    if (d2_valid) begin
-      quarter_store[d2_slot][32*d2_row[1:0] +: 32] <= d2_samples;
+    for (int row = 0; row < 4; row++) begin
+      if (d2_valid && d2_row[1:0] == 2'(row)) begin
+        quarter_store[d2_slot][32*row +: 32] <= d2_samples;
+      end
     end
     if (d2_valid && d2_row[1:0] == 2'd3) begin
       quarter_band <= load_width32 ? {d2_row[2], 1'b0} : {1'b0, d2_row[2]};

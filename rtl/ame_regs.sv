@@ -162,7 +162,7 @@ module ame_regs (
       end
       default: begin
         if (reg_addr[7:4] == PAGE_RATE) begin
-          read_value = {16'd0, live_rates[16*reg_addr[3:0] +: 16]};
+          read_value = {16'd0, live_rates[{reg_addr[3:0], 4'd0} +: 16]};
         end
       end
     endcase
@@ -194,8 +194,10 @@ module ame_regs (
       if (search_write) begin
         live_search <= {reg_wdata[13:12], reg_wdata[9:8], reg_wdata[6:4], reg_wdata[2:0]};
       end
-      if (rate_write) begin
-        live_rates[16*reg_addr[3:0] +: 16] <= reg_wdata[15:0];
+      for (int k = 0; k < 16; k++) begin
+        if (rate_write && reg_addr[3:0] == 4'(k)) begin
+          live_rates[16*k +: 16] <= reg_wdata[15:0];
+        end
       end
     end
   end
