@@ -3,7 +3,7 @@
 set results [lindex $argv 0]
 set sources [lrange $argv 1 end]
 
-# Read the slow corner; the first library sets the units, and the memories come last
+# Read the slow corner, whose first library sets the units, with the memories last
 foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
@@ -27,7 +27,7 @@ if {[info exists ::env(SYNTH_HIERARCHICAL)] && $::env(SYNTH_HIERARCHICAL)} {
     set_keep_hierarchy -all
 }
 
-# Top parameters as name and value pairs, such as LANES 4
+# Pass the top parameters, given as name and value pairs such as LANES 4
 set parameters {}
 if {[info exists ::env(VERILOG_TOP_PARAMS)]} {
     foreach {name value} $::env(VERILOG_TOP_PARAMS) {
