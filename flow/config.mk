@@ -1,0 +1,65 @@
+# Awka-AME flow settings
+
+# Design
+export DESIGN_NAME = ame_top
+export PLATFORM = asap7
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 8
+
+# Libraries in LVT and SLVT at three corners, memories last
+LIB_NLDM = $(PLATFORM_DIR)/lib/NLDM
+MEMORIES = fakeram_256x128 fakeram_256x64 fakeregfile_64x64
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                         $(foreach memory,$(MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef)
+CELL_FAMILIES = AO INVBUF OA SEQ SIMPLE
+CORNER_LIBS = $(foreach vt,LVT SLVT,$(foreach family,$(CELL_FAMILIES),$(wildcard $(LIB_NLDM)/asap7sc7p5t_$(family)_$(vt)_$(1)_nldm_*.lib*))) \
+              $(LIB_NLDM)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+export SLOW_LIB_FILES = $(call CORNER_LIBS,SS) $(foreach memory,$(MEMORIES),$(LIB_NLDM)/$(memory).lib)
+export FAST_LIB_FILES = $(call CORNER_LIBS,FF) $(foreach memory,$(MEMORIES),$(LIB_NLDM)/$(memory).lib)
+export TYPICAL_LIB_FILES = $(call CORNER_LIBS,TT) $(foreach memory,$(MEMORIES),$(LIB_NLDM)/$(memory).lib)
+export DONT_USE_CELLS = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+export SDC_FILE = constraints/ame_flow.sdc
+
+# Layout may size scan flops but never picks another kind of flop or gate
+export LAYOUT_DONT_USE = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Floorplan of a 3:2 core at 53% of cells, taps and memories, sized from the scan netlist and its growth
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 2.16
+export CELL_GROWTH = 0.12
+export PLACE_SITE = asap7sc7p5t
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACE_CHANNEL = 20 20
+export MACRO_CHANNEL_MAX = 36
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+
+# Pins on M4 at the side edges and on M5 at the top and bottom
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Signal routing from M2 to M7, above the M1 pins
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Power grid
+export PDN_TCL = flow/pdn.tcl
+
+# IR drop, with each memory's array power (mW) added to its Liberty power
+export MEMORY_POWER_MW = fakeram_256x128 5.0 fakeram_256x64 3.0 fakeregfile_64x64 1.5
+export INPUT_ACTIVITY = 0.1
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_REGISTER_CHAIN = 7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+export SETUP_SLACK_MARGIN = 0

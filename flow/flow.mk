@@ -1,0 +1,106 @@
+# Awka-AME flow
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+include flow/config.mk
+include tools/tools.mk
+
+AME_RTL ?= $(sort $(wildcard rtl/*.sv))
+AME_BUILD ?= build/ame
+export RESULTS_DIR = $(AME_BUILD)
+
+.PHONY: synth floorplan pdn scan place ir pictures check-floorplan check-floorplan-fails FORCE
+
+synth: $(AME_BUILD)/synth.v
+floorplan: $(AME_BUILD)/floorplan.def
+pdn: $(AME_BUILD)/pdn.def
+scan: $(AME_BUILD)/scan.def
+place: $(AME_BUILD)/placed.def
+ir: $(AME_BUILD)/ir.rpt
+pictures: $(AME_BUILD)/floorplan.png $(AME_BUILD)/placed.png
+
+$(AME_BUILD):
+	mkdir -p $@
+
+# A stage reruns only when the content of its inputs changes. Its files are brought up to date,
+# then hashed with the settings that it reads into a file that is replaced only when it differs.
+define stage_inputs
+$(AME_BUILD)/$(1).inputs: FORCE $(2) | $(AME_BUILD)
+	@(sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+# The layout constraints read the functional ones
+SDC_SOURCES = $(SDC_FILE) constraints/ame_func.sdc
+
+LOAD_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
+                LAYOUT_DONT_USE NUM_CORES SDC_FILE
+LOAD_FILES = flow/load.tcl $(SDC_SOURCES)
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH PLACE_SITE MACRO_PLACE_HALO \
+                     MACRO_PLACE_CHANNEL MACRO_CHANNEL_MAX MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME \
+                     TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V
+PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TNS_END_PERCENT SETUP_SLACK_MARGIN \
+                 SCAN_CHAINS SCAN_REGISTER_CHAIN IO_PLACER_V MACRO_PLACE_HALO
+
+$(eval $(call stage_inputs,synth,$(AME_RTL) $(SYNTH_SCRIPT) $(SDC_SOURCES),\
+    DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES DONT_USE_CELLS SDC_FILE \
+    SYNTH_HIERARCHICAL VERILOG_TOP_PARAMS))
+$(eval $(call stage_inputs,floorplan,$(AME_BUILD)/synth.v flow/plan_floorplan.py flow/floorplan.tcl $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply.tcl $(LOAD_FILES),\
+    $(LOAD_SETTINGS)))
+$(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
+    $(LOAD_SETTINGS)))
+$(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/trace.tcl \
+    flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
+$(eval $(call stage_inputs,ir,$(AME_BUILD)/placed.def flow/ir.tcl $(LOAD_FILES),\
+    $(LOAD_SETTINGS) TYPICAL_LIB_FILES MEMORY_POWER_MW INPUT_ACTIVITY))
+
+# Synthesis
+$(AME_BUILD)/synth.v: $(AME_BUILD)/synth.inputs
+	$(SYNTH_RUN) $(AME_BUILD) $(AME_RTL) > $(AME_BUILD)/synth.log 2>&1 || (tail -20 $(AME_BUILD)/synth.log; false)
+	@grep -E "FLOW-040|^cells|^area" $(AME_BUILD)/synth.log
+
+# Floorplan, memories, taps and pins
+$(AME_BUILD)/floorplan.def: $(AME_BUILD)/floorplan.inputs
+	$(PYTHON) flow/plan_floorplan.py $(AME_BUILD)/synth.v $(AME_BUILD)/plan.tcl
+	LOAD_NETLIST=$(AME_BUILD)/synth.v PLAN_TCL=$(AME_BUILD)/plan.tcl \
+	    $(PNR_RUN) flow/floorplan.tcl > $(AME_BUILD)/floorplan.log 2>&1 || (tail -20 $(AME_BUILD)/floorplan.log; false)
+
+# Power grid
+$(AME_BUILD)/pdn.def: $(AME_BUILD)/pdn.inputs
+	LOAD_DB=$(AME_BUILD)/floorplan.odb $(PNR_RUN) $(PDN_TCL) > $(AME_BUILD)/pdn.log 2>&1 || (tail -20 $(AME_BUILD)/pdn.log; false)
+
+# Scan flops in place of the plain ones
+$(AME_BUILD)/scan.def: $(AME_BUILD)/scan.inputs
+	LOAD_DB=$(AME_BUILD)/pdn.odb $(PNR_RUN) flow/scan_swap.tcl > $(AME_BUILD)/scan.log 2>&1 || (tail -20 $(AME_BUILD)/scan.log; false)
+	@grep "^scan:" $(AME_BUILD)/scan.log
+
+# Placement, with the chains stitched after a first global placement
+$(AME_BUILD)/placed.def: $(AME_BUILD)/place.inputs
+	LOAD_DB=$(AME_BUILD)/scan.odb $(PNR_RUN) flow/place.tcl > $(AME_BUILD)/place.log 2>&1 || (tail -20 $(AME_BUILD)/place.log; false)
+	@grep -E "^scan:|^place:|^(tns|wns|worst slack)" $(AME_BUILD)/place.log
+
+# Static IR drop with the memory power estimates
+$(AME_BUILD)/ir.rpt: $(AME_BUILD)/ir.inputs
+	LOAD_DB=$(AME_BUILD)/placed.odb LOAD_CORNERS=typical $(PNR_RUN) flow/ir.tcl > $(AME_BUILD)/ir.log 2>&1 || (tail -20 $(AME_BUILD)/ir.log; false)
+	grep -E "^ir:|^(Net|Total power|Worstcase IR drop|Percentage drop) *:" $(AME_BUILD)/ir.log > $@
+	@cat $@
+
+# Pictures of a stage's DEF, drawn by OpenROAD
+$(AME_BUILD)/%.png: $(AME_BUILD)/%.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture.tcl > $(AME_BUILD)/$*_picture.log 2>&1 || (tail -20 $(AME_BUILD)/$*_picture.log; false)
+
+# Floorplan and scan rules on the placed design
+check-floorplan: $(AME_BUILD)/placed.def
+	$(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/placed.def
+
+# Run the same check on a copy of the placed design with four faults put in, and fail
+# unless it reports each
+check-floorplan-fails: $(AME_BUILD)/placed.def
+	$(PYTHON) tests/cases/break_floorplan.py $(AME_BUILD)/placed.def $(AME_BUILD)/broken.def
+	! $(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/broken.def > $(AME_BUILD)/broken.log
+	@for rule in "stands in R0 or MY" "on its interface's edge" "halo holds no cell" "on exactly one chain"; do \
+	    grep "FAIL.*$$rule" $(AME_BUILD)/broken.log || { echo "check: the fault for '$$rule' was missed"; exit 1; }; \
+	done
