@@ -534,3 +534,40 @@ floorplan, with eight chains stitched by placement. Chains 0 to 6 hold the
 ends on a synchroniser's first stage. Clock gates are ICG cells behind
 ``ame_clock_gate`` with their test enable on ``scan_en``, one for each unit
 enable: filter lanes, loaders, window read registers and register writes.
+
+Floorplan and clocking
+----------------------
+
+The outline is a 3:2 rectangle, wider than tall, sized so that standard
+cells, taps and memories fill 53% of the core on the final layout. The scan
+netlist holds 7,419 um2 of standard cells. Allowing 12% for timing repair,
+the clock tree and hold buffers, and adding 102 um2 of taps and 8,895 um2 of
+memories, gives a core of 220.9 x 147.4 um (32,560 um2) and, with a margin of
+2.16 um, a die of 225.2 x 151.7 um. The figures come from the trial
+placement of the frozen netlist and are recorded in the run records.
+
+The nine memories stand flush against the north edge in the order of the
+data flow, west to east: the CU buffer, the four full-window banks as two
+facing pairs, the two half-window banks stacked, and the two quarter-window
+register files against the east edge. Every macro's pin edge faces a channel.
+The memory row takes 108.7 um of the core's width, which leaves four channels
+of 28.0 um, above the 20 um that the read and address registers of two
+facing macros need. Each memory's own registers (its address, write data and
+read data flops) are kept in a box at the foot of its pin edge, so that the
+read path from the macro to its register crosses only a few microns.
+
+The pins follow the streams: ``ref_*`` on the north edge, ``cu_*`` on the
+west, ``res_*`` on the east, and the register port, scan port, clocks and
+resets on the south. Signals route on M2 to M7. The grid has M1 rails, M5,
+M6 and M7 straps, and M8 and M9 straps that carry the supply to the block's
+pins on M9, and each memory has straps of its own over its M4 supply pins.
+
+``clk`` enters at the middle of the south edge and feeds a trunk with leaves
+by region. Every flop and SRAM clock pin must see at most 350 ps of
+insertion at SS, planned at 300. The SRAM clock pins are tapped about 60 ps
+ahead of the flops, which covers the macros' 50 ps of hold and gives their
+read paths the same time back. ``reg_clk`` has its own small tree for the
+register side of ``ame_regs``.
+
+The block is flat, so its sign-off timing is its flat timing, and no timing
+model of a lower level enters it.
