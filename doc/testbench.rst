@@ -210,7 +210,8 @@ Sign-off takes the same twelve entries as ``tb/run.sh``.
      - 2
    * - ``+test=limits``
      - ``exact_seed`` (the model's results must equal the seeds), then
-       ``saturation`` and ``exits``.
+       ``saturation``, ``exits`` and ``coarse``, whose results rest on the
+       quarter level's translation round alone.
      - 3, 4
    * - ``+test=rotation``
      - Rotated content with translation-only seeds, and a 16x16 CU, which has

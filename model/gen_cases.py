@@ -312,6 +312,13 @@ def case_list():
                contrast=1.6, fine=1.5, noise=3.0),
     ], writes=[(model.REG_SEARCH, search_word(4, 2, 3, 1, 1))], junk=True))
 
+    # let the quarter level alone find a motion far from the seed
+    cases.append(CaseSpec("coarse", 2, 110, [
+        CuSpec(32, 32, (640, 960), (0, 0, 0, 0), (344, -216, 344, -216)),
+        CuSpec(16, 16, (704, 960), (32, 16, 32, 16), (-280, 200, -280, 200)),
+        CuSpec(32, 32, (768, 960), (0, 0, 0, 0), (-424, 40, -424, 40)),
+    ], writes=[(model.REG_SEARCH, search_word(7, 0, 0, 0, 0))] + rate_writes([0] * 16)))
+
     # search one set of CUs under two configurations
     shared = [
         CuSpec(32, 32, (800, 160), (64, 16, 64, 16), rotation_truth(32, 32, 0.05, 1.02, (75, 9))),

@@ -1391,7 +1391,7 @@ module ame_tb;
     wait (run == RUN_CASES);
     case (test_name)
       "workload": case_list = '{case_or("workload")};
-      "limits": case_list = '{case_or("exact_seed"), "saturation", "exits"};
+      "limits": case_list = '{case_or("exact_seed"), "saturation", "exits", "coarse"};
       default: case_list = '{case_or(test_name)};
     endcase
     test_cases(test_name == "workload");
