@@ -4,6 +4,8 @@
 PYTHON ?= python3
 
 include flow/flow.mk
+-include tools/equiv.mk
+-include scripts/checks.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
 
@@ -28,3 +30,111 @@ bench:
 
 bench-four-state:
 	tb/run.sh --four-state
+
+# CI
+CI_OUT ?= build
+SIGNOFF_OUT ?= build/signoff
+CI_JOBS ?= 8
+CI_CASES = $(CI_OUT)/cases
+CI_STEPS = model-test-ci cases-check signoff-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
+           check-floorplan check-floorplan-fails
+
+.PHONY: model-test-ci cases-check signoff-early
+
+# Run every step in order, stop at the first that fails, and time each
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/ci_times.txt
+	@total=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "ci: ==== $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    printf '%-24s %-7s %5d s\n' $$step $$result $$seconds >> $(CI_OUT)/ci_times.txt; \
+	    echo "ci: ==== $$step $$result in $$seconds s"; \
+	    if [ $$result = FAILED ]; then break; fi; \
+	done; \
+	echo "ci: summary"; \
+	cat $(CI_OUT)/ci_times.txt; \
+	echo "ci: total $$(( $$(date +%s) - total )) s"; \
+	if grep -q FAILED $(CI_OUT)/ci_times.txt; then echo "ci: FAIL"; exit 1; fi; \
+	if [ $$(wc -l < $(CI_OUT)/ci_times.txt) -ne $(words $(CI_STEPS)) ]; then echo "ci: FAIL, steps missing"; exit 1; fi; \
+	echo "ci: PASS, $(words $(CI_STEPS)) steps"
+
+# Demand the summary line of the unit tests with no failure
+model-test-ci:
+	@mkdir -p $(CI_OUT)
+	@$(PYTHON) model/test_model.py | tee $(CI_OUT)/model_test.log
+	@tail -n 1 $(CI_OUT)/model_test.log | grep -Eq '^[0-9]+ passed, 0 failed$$' \
+	    || { echo "model-test: FAIL, no clean summary line"; exit 1; }
+
+# Regenerate the cases elsewhere and compare them, file by file, with the committed ones
+cases-check:
+	@rm -rf $(CI_CASES)
+	@mkdir -p $(CI_OUT)
+	@echo "cases: regenerating into $(CI_CASES)"
+	@$(PYTHON) model/gen_cases.py --out $(CI_CASES) > $(CI_OUT)/cases.log 2>&1 \
+	    || { tail -20 $(CI_OUT)/cases.log; echo "cases: FAIL, the generator failed"; exit 1; }
+	@grep -E '^writing|checks failed$$' $(CI_OUT)/cases.log
+	@generated=$$(cd $(CI_CASES) && ls); \
+	committed=$$(cd tests/cases && for folder in */; do ls $$folder*.hex > /dev/null 2>&1 && echo $${folder%/}; done); \
+	if [ "$$(echo $$generated)" != "$$(echo $$committed)" ]; then \
+	    echo "cases: FAIL, generated '$$(echo $$generated)' but tests/cases holds '$$(echo $$committed)'"; exit 1; \
+	fi; \
+	for case in $$generated; do \
+	    diff -rq $(CI_CASES)/$$case tests/cases/$$case || { echo "cases: FAIL, $$case differs"; exit 1; }; \
+	done; \
+	echo "cases: $$(echo $$generated | wc -w) cases equal to tests/cases"
+
+# Demand exit 0 and a last line of SIGNOFF PARTIAL or better from a sign-off run
+define signoff_verdict
+	@test "$$(cat $(1).status)" = 0 || { echo "sign-off: FAIL, exit $$(cat $(1).status)"; exit 1; }
+	@tail -n 1 $(1).log | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' \
+	    || { echo "sign-off: FAIL, the last line is no verdict of PARTIAL or better"; exit 1; }
+endef
+
+signoff-ci:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/ci.status
+	@{ signoff run signoff/ame.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(CI_JOBS); \
+	    echo $$? > $(SIGNOFF_OUT)/ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/ci.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/ci)
+
+signoff-early: $(AME_BUILD)/placed.def
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/early.status
+	@{ signoff run signoff/ame.toml --early $(AME_BUILD)/placed.def --out $(SIGNOFF_OUT)/early; \
+	    echo $$? > $(SIGNOFF_OUT)/early.status; } 2>&1 | tee $(SIGNOFF_OUT)/early.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/early)
+
+# Placed design: constraints, legality, supplies and endpoints
+.PHONY: check-placed
+check-placed: $(AME_BUILD)/placed.def
+	LOAD_DB=$(AME_BUILD)/placed.odb $(PNR_RUN) flow/check_placed.tcl > $(AME_BUILD)/check_placed.log 2>&1 \
+	    || (grep -E "^check:|Error|ERROR" $(AME_BUILD)/check_placed.log | tail -20; false)
+	@grep "^check:" $(AME_BUILD)/check_placed.log
+
+# Show the placed-design check failing on each kind of fault
+BAD = $(AME_BUILD)/bad
+.PHONY: check-placed-fails
+check-placed-fails: $(AME_BUILD)/placed.def
+	mkdir -p $(BAD)
+	@echo "check-placed-fails: a constraint naming a missing port"
+	{ echo "source constraints/ame_flow.sdc"; echo "set_load 4 [get_ports res_missing]"; } > $(BAD)/nomatch.sdc
+	! SDC_FILE=$(BAD)/nomatch.sdc LOAD_DB=$(AME_BUILD)/placed.odb $(PNR_RUN) flow/check_placed.tcl > $(BAD)/nomatch.log 2>&1
+	grep -q "matches nothing" $(BAD)/nomatch.log
+	@echo "check-placed-fails: result outputs without output delay"
+	grep -v "res_outputs$$" constraints/ame_func.sdc > $(BAD)/ame_func.sdc
+	cp constraints/ame_flow.sdc $(BAD)/unconstrained.sdc
+	! SDC_FILE=$(BAD)/unconstrained.sdc LOAD_DB=$(AME_BUILD)/placed.odb $(PNR_RUN) flow/check_placed.tcl > $(BAD)/unconstrained.log 2>&1
+	grep -q "unconstrained endpoints" $(BAD)/unconstrained.log
+	@echo "check-placed-fails: two memories overlapping"
+	BAD_KIND=overlap BAD_FROM=$(AME_BUILD)/placed.odb BAD_TO=$(BAD)/overlap.odb $(PNR_RUN) tests/cases/break_placed.tcl > $(BAD)/overlap_make.log 2>&1
+	! LOAD_DB=$(BAD)/overlap.odb $(PNR_RUN) flow/check_placed.tcl > $(BAD)/overlap.log 2>&1
+	grep -q "DPL-" $(BAD)/overlap.log
+	@echo "check-placed-fails: supply cut over a memory"
+	BAD_KIND=supply BAD_FROM=$(AME_BUILD)/placed.odb BAD_TO=$(BAD)/supply.odb $(PNR_RUN) tests/cases/break_placed.tcl > $(BAD)/supply_make.log 2>&1
+	! LOAD_DB=$(BAD)/supply.odb $(PNR_RUN) flow/check_placed.tcl > $(BAD)/supply.log 2>&1
+	grep -q "PSM-" $(BAD)/supply.log
+	@echo "check-placed-fails: all four faults caught"
