@@ -1,0 +1,202 @@
+Awka-AME own checks
+===================
+
+Sign-off judges the block's timing, clocks, electrical rules, crossings,
+equivalence, coverage and mutants, but it does not shift the scan chains, look
+for unknown outputs after reset, measure clock insertion or count the threshold
+voltage mix. Four short checks of the project cover those rules. Each one
+prints its progress, ends on a line that reads ``PASS`` or ``FAIL`` and exits
+with a non-zero status on a failure. A check that cannot run, for example
+because its layout or chain record is missing, fails as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it holds
+     - limit
+     - input
+     - time
+   * - ``make check-scan``
+     - every chain shifts a pattern from ``scan_in[i]`` to ``scan_out[i]``
+       through exactly its recorded number of flops
+     - the chain record
+     - netlist of the placed or routed database
+     - 15 s
+   * - ``make check-reset-x``
+     - no control output is unknown once a reset has acted
+     - none
+     - RTL
+     - 1 s
+   * - ``make check-insertion``
+     - clock insertion at SS to every flop and memory clock pin of ``clk``
+       and ``reg_clk``
+     - 350 ps
+     - clock-tree or routed DEF
+     - 2 min
+   * - ``make check-vt``
+     - SLVT share of the standard cells
+     - 35% of cells
+     - newest DEF
+     - 2 s
+
+The limits are the specification's. ``INSERTION_LIMIT_PS`` and
+``SLVT_LIMIT_PCT`` hold them in ``scripts/checks.mk``. Every check writes its
+logs and scratch files into ``build/checks`` (``CHECK_BUILD``) and uses at most
+two threads (``CHECK_THREADS``), so that it can run beside a layout job. The
+checks read the layout in ``build/ame`` (``AME_BUILD``) and never rebuild it.
+
+Scan shift
+----------
+
+The check writes a netlist from the layout database with ``flow/netlist.tcl``,
+simulates it in four states with the testbench ``tb/scan_shift_tb.sv`` and
+compares each output with its own input. It takes the routed database
+(``route.odb``) once that exists, and the placed one (``placed.odb``) before.
+``SCAN_STAGE`` names the database, so you can check any stage that has one::
+
+    make check-scan SCAN_STAGE=cts
+
+The testbench holds ``scan_mode`` and ``scan_en`` at 1, runs both clocks at
+10 ns in phase and drives an independent random bit stream into each
+``scan_in[i]``. It shifts for the length of the longest chain plus 200 cycles,
+and then requires that ``scan_out[i]`` equals ``scan_in[i]`` delayed by the
+chain's length in every cycle after the pattern arrives. The SDFH scan flops
+have only an inverted output, so a chain with an odd number of flops delivers
+the pattern inverted, and the comparison allows for that. Because every flop
+starts unknown, a chain that is cut or left unclocked shows unknown or constant
+values. The lengths come from the chain record that placement writes
+(``build/ame/scan_chains.txt``), and the netlist must hold exactly as many
+scan flops as the record lists. On a mismatch the testbench looks for the
+input and the delay that the output does follow, and prints them. Finally it
+lowers ``scan_mode`` and requires all of ``scan_out`` to be 0.
+
+The cell models are generated into ``build/checks/cells.v`` from the Liberty
+functions of the LVT and SLVT cells, by Yosys's ``read_liberty``, with empty
+modules for cells that have only supply pins (taps, fill and decap). The kit's
+own Verilog models name only the RVT cells and hold their data in user-defined
+primitives behind timing-check delayed nets, while the layout uses LVT and SLVT
+cells, so the Liberty functions serve both flavours with no copy of the kit's
+files. Liberty gives the clock gate only as a state table, which the
+translation leaves out, so the clock gate takes its model from
+``tb/ICGx1_ASAP7_75t_R.sv``. The memories take their models from
+``tb/models``. Cells have no delay, so the check proves connectivity and order,
+not shift timing, which sign-off covers in mode ``shift``.
+
+Reset state
+-----------
+
+``tb/reset_x_tb.sv`` runs the RTL in the four-state simulator, with the clocks
+at their functional periods (943 ps and 5 ns). Every register and memory starts
+unknown, and both resets are asserted from the start. Once a domain's reset
+has acted (the third rising edge of its clock), the testbench samples that
+domain's outputs between edges for the rest of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - rule
+   * - ``ref_ready``, ``cu_ready``, ``res_valid``
+     - never unknown, and low while the core is in reset
+   * - ``res_data``
+     - never unknown while ``res_valid`` is high
+   * - ``reg_ack``
+     - never unknown, and low while the register domain is in reset
+   * - ``reg_rdata``
+     - 0 while ``reg_ack`` is low, and never unknown while it is high
+   * - ``scan_out``
+     - 0 throughout, since ``scan_mode`` is low
+
+After both resets are released, the testbench reads every register and two
+unlisted addresses, and loads a 16x16 CU and the first 64 beats of its window,
+so that the loaders count. It then asserts the core reset alone and the
+register reset alone, each off the clock edge and each followed by a read in
+the first cycle after release and by the same traffic. The run also reports
+whether ``res_data`` stayed known while ``res_valid`` was low, which the
+interface leaves free and the check does not judge.
+
+Clock insertion
+---------------
+
+The check reads the kit, the memories and the SS Liberty into OpenROAD with the
+functional constraints (``constraints/ame_func.sdc``), propagates the clocks,
+and takes the late rising arrival at every clock pin of a flop or memory,
+including each register file's write clock. The arrival is counted from the
+clock port's edge and includes the port's driving cell and the constraints' 5%
+late derate. It reads the newest of ``final.def``, ``groute.def`` and
+``cts.def`` in ``build/ame`` (``INSERTION_DEF``). Parasitics come from the SPEF of the same name when there
+is one (``INSERTION_SPEF``). Otherwise they are estimated from placement with
+the platform's wire RC, and clock wires take the resistance and capacitance of
+the layer that the flow builds the tree for (``CTS_WIRE_LAYER``). The first line
+of the output says which, and you should read an estimated figure as an
+estimate.
+
+The check fails with ``no clock tree in ...`` when none of these exists, or when
+any clock pin reaches its port through clock gates alone, which is the case on
+the placed layout. Otherwise it prints the number of pins, the minimum, mean
+and maximum for each clock, and the ten latest pins, and fails if any pin is
+over the limit.
+
+Vt mix
+------
+
+``scripts/check_vt.py`` counts the components of the newest DEF in
+``build/ame`` (``final.def``, ``groute.def``, ``cts.def``, then ``placed.def``;
+``LATEST_DEF``)
+by the Vt suffix of their cells and prints a table by flavour. Taps, fill and
+decap cells and the memories are listed but not counted, and tie cells are
+counted. The share of SLVT cells must not exceed the limit. A component whose
+cell has no known suffix, an unplaced component or a count that differs from
+the DEF's header fails the check.
+
+Failure tests
+-------------
+
+Each check has a target that gives it a bad input and passes only when the
+check fails for the expected reason. The inputs are made by scripts in
+``tests/cases`` or given by variable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bad input
+     - expected report
+   * - ``make check-scan-fails``
+     - ``tests/cases/break_scan.py`` ties the scan input of the middle flop of
+       chain 2 low and swaps the outputs of the gates that end chains 5 and 6
+     - ``scan_out[2] carries no scan input's pattern`` and ``scan_out[5]
+       carries the pattern of scan_in[6]``
+   * - ``make check-reset-x-fails``
+     - the run leaves the register reset out of the start
+       (``+skip_reset=register``)
+     - unknown ``reg_rdata`` with ``reg_ack``
+   * - ``make check-insertion-fails``
+     - the placed layout, then the clock-tree layout against a limit of 100 ps
+     - ``no clock tree in build/ame/placed.def``, then ``clock pins over 100
+       ps``
+   * - ``make check-vt-fails``
+     - ``tests/cases/rename_slvt.py`` renames every other LVT cell of the
+       newest DEF to its SLVT twin
+     - ``check-vt: FAIL, SLVT``
+
+Until a clock tree exists, ``make check-insertion-fails`` shows only the first
+of its two failures and then fails itself, because it has no tree to hold to
+the tight limit.
+
+What the checks leave out
+-------------------------
+
+- The scan check uses cells without delay, so it shows no hold or setup fault
+  on the shift paths, and it shifts without capture cycles, so it does not test
+  the functional inputs of the flops or fault coverage.
+- The reset check runs the RTL only. A netlist can lose a reset that the RTL
+  has, which the gate-level runs of sign-off from random start states cover.
+  It sees an unknown value only where it reaches an output that it samples,
+  so an unknown that stays in a data register until traffic overwrites it is
+  not found.
+- The insertion check gives estimated figures until there is a SPEF, and uses
+  the same late derate for every pin. It does not judge skew, which sign-off
+  covers in its clock checks.
+- The Vt check counts cells, not area or leakage.

@@ -1,0 +1,97 @@
+# Awka-AME own checks
+
+CHECK_BUILD ?= build/checks
+CHECK_THREADS ?= 2
+export CHECK_THREADS OPENROAD
+
+# Limits of the specification
+INSERTION_LIMIT_PS ?= 350
+SLVT_LIMIT_PCT ?= 35
+
+# The newest layout, by stage
+LATEST_DEF ?= $(firstword $(wildcard $(foreach stage,final groute cts placed,$(AME_BUILD)/$(stage).def)))
+
+.PHONY: check-scan check-scan-fails scan-netlist check-reset-x check-reset-x-fails \
+        check-insertion check-insertion-fails check-vt check-vt-fails
+
+$(CHECK_BUILD):
+	mkdir -p $@
+
+# Scan shift through every chain of the laid-out netlist, the routed one once it exists
+SCAN_STAGE ?= $(if $(wildcard $(AME_BUILD)/route.odb),route,placed)
+SCAN_DB ?= $(AME_BUILD)/$(SCAN_STAGE).odb
+SCAN_NETLIST = $(CHECK_BUILD)/$(SCAN_STAGE).v
+SCAN_RECORD ?= $(AME_BUILD)/scan_chains.txt
+CELL_MODEL_LIBS = $(filter $(LIB_NLDM)/asap7sc7p5t_%,$(filter-out %_RVT_TT_nldm_220123.lib,$(TYPICAL_LIB_FILES)))
+
+$(CHECK_BUILD)/cells.v: scripts/cell_models.py flow/config.mk | $(CHECK_BUILD)
+	@$(PYTHON) scripts/cell_models.py $@ --liberty $(CELL_MODEL_LIBS) --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# Write the netlist on every run, as the database can change under it
+scan-netlist: | $(CHECK_BUILD)
+	@test -f $(SCAN_DB) || { echo "check-scan: FAIL, no layout database $(SCAN_DB)"; exit 1; }
+	@echo "check-scan: writing the $(SCAN_STAGE) netlist of $(SCAN_DB)"
+	@NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_NETLIST) $(PNR_RUN) flow/netlist.tcl > $(CHECK_BUILD)/netlist.log 2>&1 \
+	    || { tail -5 $(CHECK_BUILD)/netlist.log; echo "check-scan: FAIL, the netlist could not be written"; exit 1; }
+
+check-scan: scan-netlist $(CHECK_BUILD)/cells.v
+	@scripts/scan_check.sh $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan.log
+
+# Cut one chain and cross the ends of two others in a copy of the netlist, and fail unless
+# the check reports both
+check-scan-fails: scan-netlist $(CHECK_BUILD)/cells.v
+	$(PYTHON) tests/cases/break_scan.py $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD)/scan_broken.v
+	! scripts/scan_check.sh $(CHECK_BUILD)/scan_broken.v $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan_broken.log
+	@grep "scan_out\[2\] carries no scan input's pattern" $(CHECK_BUILD)/scan_broken.log \
+	    || { echo "check-scan-fails: FAIL, the cut in chain 2 was missed"; exit 1; }
+	@grep "scan_out\[5\] carries the pattern of scan_in\[6\]" $(CHECK_BUILD)/scan_broken.log \
+	    || { echo "check-scan-fails: FAIL, the crossed ends of chains 5 and 6 were missed"; exit 1; }
+	@echo "check-scan-fails: PASS, the check failed on both faults"
+
+# Four-state reset run of the RTL
+RESET_X_FILES = $(AME_RTL) $(sort $(wildcard tb/models/*.sv)) tb/ICGx1_ASAP7_75t_R.sv tb/reset_x_tb.sv
+
+check-reset-x: | $(CHECK_BUILD)
+	@printf '%s\n' $(RESET_X_FILES) > $(CHECK_BUILD)/reset_x.f
+	@scripts/sim_check.sh check-reset-x "RESET PASS" $(CHECK_BUILD)/reset_x.f reset_x_tb $(CHECK_BUILD)/reset_x.log
+
+# Leave the register reset out of the start, and fail unless the check sees the unknown read data
+check-reset-x-fails: | $(CHECK_BUILD)
+	@printf '%s\n' $(RESET_X_FILES) > $(CHECK_BUILD)/reset_x.f
+	! scripts/sim_check.sh check-reset-x "RESET PASS" $(CHECK_BUILD)/reset_x.f reset_x_tb \
+	    $(CHECK_BUILD)/reset_x_broken.log +skip_reset=register
+	@grep -i -E "reg_rdata is [0-9a-f]*x" $(CHECK_BUILD)/reset_x_broken.log > /dev/null \
+	    || { echo "check-reset-x-fails: FAIL, the unknown read data was missed"; exit 1; }
+	@echo "check-reset-x-fails: PASS, the check failed on the missing register reset"
+
+# Clock insertion at SS on the clock-tree or routed layout
+INSERTION_DEF ?= $(firstword $(wildcard $(foreach stage,final groute cts,$(AME_BUILD)/$(stage).def)))
+INSERTION_SPEF ?= $(wildcard $(INSERTION_DEF:.def=.spef))
+
+check-insertion: | $(CHECK_BUILD)
+	@test -n "$(INSERTION_DEF)" || { echo "check-insertion: FAIL, no clock tree in $(AME_BUILD): no final.def, groute.def or cts.def"; exit 1; }
+	@scripts/insertion_check.sh $(INSERTION_DEF) "$(INSERTION_SPEF)" $(INSERTION_LIMIT_PS) $(CHECK_BUILD)/insertion.log
+
+# Fail on the placed layout, which has no tree, and on the tree under a limit that it can't meet
+check-insertion-fails: | $(CHECK_BUILD)
+	! scripts/insertion_check.sh $(AME_BUILD)/placed.def "" $(INSERTION_LIMIT_PS) $(CHECK_BUILD)/insertion_placed.log
+	@grep -q "no clock tree in $(AME_BUILD)/placed.def" $(CHECK_BUILD)/insertion_placed.log \
+	    || { echo "check-insertion-fails: FAIL, the placed layout passed for a tree"; exit 1; }
+	@test -n "$(INSERTION_DEF)" || { echo "check-insertion-fails: FAIL, no clock tree in $(AME_BUILD) to hold to a tight limit"; exit 1; }
+	! scripts/insertion_check.sh $(INSERTION_DEF) "$(INSERTION_SPEF)" 100 $(CHECK_BUILD)/insertion_tight.log
+	@grep -q "clock pins over 100 ps" $(CHECK_BUILD)/insertion_tight.log \
+	    || { echo "check-insertion-fails: FAIL, no pin was found over 100 ps"; exit 1; }
+	@echo "check-insertion-fails: PASS, the check failed without a tree and under a 100 ps limit"
+
+# SLVT share of the cells of the newest layout
+check-vt:
+	@test -n "$(LATEST_DEF)" || { echo "check-vt: FAIL, no layout in $(AME_BUILD)"; exit 1; }
+	@$(PYTHON) scripts/check_vt.py $(LATEST_DEF) --limit $(SLVT_LIMIT_PCT)
+
+# Turn cells to SLVT in a copy of the layout, and fail unless the check reports the share
+check-vt-fails: | $(CHECK_BUILD)
+	@test -n "$(LATEST_DEF)" || { echo "check-vt-fails: FAIL, no layout in $(AME_BUILD)"; exit 1; }
+	$(PYTHON) tests/cases/rename_slvt.py $(LATEST_DEF) $(CHECK_BUILD)/slvt.def
+	! $(PYTHON) scripts/check_vt.py $(CHECK_BUILD)/slvt.def --limit $(SLVT_LIMIT_PCT) > $(CHECK_BUILD)/slvt.log
+	@grep "^check-vt: FAIL, SLVT" $(CHECK_BUILD)/slvt.log || { echo "check-vt-fails: FAIL, the SLVT share was missed"; exit 1; }
+	@echo "check-vt-fails: PASS, the check failed on the renamed cells"

@@ -1,0 +1,29 @@
+#!/usr/bin/env bash
+# Scan shift check of one netlist
+set -u
+
+netlist=$1
+record=$2
+work=$3
+log=$4
+
+# Take the chain lengths from the stitching record
+if ! grep -q '^chain ' "$record" 2>/dev/null; then
+  echo "check-scan: FAIL, no chains in $record"
+  exit 1
+fi
+echo "check-scan: chain lengths in $record: $(awk '/^chain/ { printf "%s ", $4 }' "$record")"
+lengths=$(awk '/^chain/ { printf "+length%d=%d ", $2, $4 }' "$record")
+
+# Every scan flop of the netlist must be on a chain of the record
+flops=$(grep -c -E '^ SDFH\w+ ' "$netlist")
+recorded=$(awk '/^chain/ { total += $4 } END { print total }' "$record")
+echo "check-scan: $flops scan flops in $netlist, $recorded in the record"
+if [ "$flops" != "$recorded" ]; then
+  echo "check-scan: FAIL, the netlist and the chain record differ"
+  exit 1
+fi
+
+# Simulate with the cell models, the macro models and the clock gate's own model
+printf '%s\n' "$work/cells.v" $(ls tb/models/*.sv) tb/ICGx1_ASAP7_75t_R.sv "$netlist" tb/scan_shift_tb.sv > "$work/scan.f"
+exec scripts/sim_check.sh check-scan "SCAN PASS" "$work/scan.f" scan_shift_tb "$log" $lengths
