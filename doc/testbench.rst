@@ -211,7 +211,10 @@ Sign-off takes the same twelve entries as ``tb/run.sh``.
    * - ``+test=limits``
      - ``exact_seed`` (the model's results must equal the seeds), then
        ``saturation``, ``exits`` and ``coarse``, whose results rest on the
-       quarter level's translation round alone.
+       quarter level's translation round alone. The last ``coarse`` CU is
+       16x32 with a zoom, and its quarter winner has a block on the
+       window's last row, so a corner check that misjudges a 4-sample-wide
+       CU with ``v1 != v0`` changes its result.
      - 3, 4
    * - ``+test=rotation``
      - Rotated content with translation-only seeds, and a 16x16 CU, which has
@@ -272,6 +275,69 @@ stand-in and made at least the named run fail.
      - watchdog, ``framing``
    * - ``CAND_COUNT`` one too high
      - counters, every run that reads them
+
+Mutants that survive
+--------------------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in control
+logic. Of the survivors of the first draw, the change to the corner check of
+the candidate validity (``log2_width_q[2]`` stuck at 1 in the case for width
+4) is now caught by ``limits`` through the last ``coarse`` CU. The six below
+change nothing that the ports can show, so no test can catch them. The
+numbers are those of the draw in ``mutants/mutants.csv``. Each reason was also
+checked in all twelve runs with a probe in a copy of the RTL that flagged the
+condition under which the mutant could act. Only the early drain of 101 was
+seen, once for each ``coarse`` CU.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - change
+     - reason
+   * - 19
+     - clock of ``u_regs.u_snapshot_gate`` inverted, so the snapshot loads on
+       the falling edge of the load cycle
+     - The committed copy is held from the start of a transfer until after
+       its acknowledge, so both edges take the same value. A load happens
+       only while no search runs, and nothing reads the snapshot between the
+       two edges.
+   * - 25
+     - ``start_level`` stuck at 0 in the logic of ``gen_dy`` in
+       ``ame_level_seq``
+     - A level starts only in the check and drain states, where the
+       candidate generator is inactive, so ``gen_dy`` holds either way. Every
+       translation round also sets ``gen_dy`` before its first candidate.
+   * - 27
+     - reset value of ``round_kind`` in ``ame_level_seq`` changed from
+       round 0 to translation
+     - Every level start sets ``round_kind``, and after a reset the first
+       candidate always follows a level start. Until then ``round_kind`` is
+       read only together with valid flags that reset low.
+   * - 92
+     - ``on_current`` stuck at 1 in the load condition of ``previous_last`` in
+       ``ame_interp_v``
+     - It differs only when a new subblock starts in the cycle that the
+       vertical engine leaves a previous subblock while a live one waits
+       between them. The engine finishes a previous subblock within four
+       cycles, but a live subblock takes five cycles to write its nine rows,
+       and a subblock cut short belongs to an abandoned candidate, whose rows
+       are dropped without their last flag.
+   * - 101
+     - the ``round_done`` arm of ``drain_wait`` in ``ame_level_seq`` never
+       taken
+     - A drain may end one cycle sooner when the datapath was already idle in
+       the last cycle of the round (the empty half translation round of
+       ``coarse``). The best pair is final by then, so only the latency moves,
+       by one or two cycles per ``coarse`` CU. The interface does not fix the
+       latency of a search, and ``CU_CYCLES`` moves with the cost beat.
+   * - 105
+     - ``new_subblock`` inverted in the load condition of ``writer_subblock``
+       in ``ame_interp_v``
+     - ``writer_subblock`` then follows the horizontal stage's subblock
+       number one cycle late, which holds between rows. It is read only for
+       the first output row of a subblock, which waits for six rows (three
+       writes), by which time the register holds the right number.
 
 What is not covered
 -------------------

@@ -317,6 +317,7 @@ def case_list():
         CuSpec(32, 32, (640, 960), (0, 0, 0, 0), (344, -216, 344, -216)),
         CuSpec(16, 16, (704, 960), (32, 16, 32, 16), (-280, 200, -280, 200)),
         CuSpec(32, 32, (768, 960), (0, 0, 0, 0), (-424, 40, -424, 40)),
+        CuSpec(16, 32, (832, 960), (32, -8, 128, -8), (-160, 440, -64, 440), fine=0.8),
     ], writes=[(model.REG_SEARCH, search_word(7, 0, 0, 0, 0))] + rate_writes([0] * 16)))
 
     # search one set of CUs under two configurations
@@ -422,6 +423,17 @@ def check_case(name, records):
         checks.append(("full abandons at every row", all(rows[(2, row)] for row in range(4))))
         checks.append(("full abandons at 20 or more subblocks",
                        sum(1 for (lv, _) in subblocks if lv == 2) >= 20))
+    if name == "coarse":
+        spec, _, result = records[3]
+        geometry = model.level_geometry(0, spec.width, spec.height)
+        best = result.levels[0].best
+        bottom = max(model.block_position(geometry, best, 0, j)[1] for j in range(geometry.rows))
+        checks.append(("CU 3 is 16 samples wide", spec.width == 16))
+        checks.append(("CU 3 wins at quarter with v1 - v0 not zero", best[:2] != best[2:]))
+        checks.append(("CU 3 quarter winner's block ends on the window's last row",
+                       bottom + 8 == geometry.size - 1))
+        checks.append(("CU 3 quarter winner comes from the translation round",
+                       result.levels[0].best_round == 1))
     if name == "reset":
         checks.append(("five or more CUs", len(records) >= 5))
     return checks
