@@ -75,6 +75,14 @@ module ame_tb;
 
   logic core_in_reset;
   logic reg_in_reset;
+
+  // Outputs mean nothing until the first core reset has acted, since a
+  // netlist starts from any state
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (core_in_reset)
+      core_reset_seen <= 1'b1;
   int core_reset_edges;
   int reg_reset_edges;
 
@@ -494,7 +502,7 @@ module ame_tb;
         cu_items_done++;
       end
     end
-    if (res_valid && res_ready) begin
+    if (core_reset_seen && res_valid && res_ready) begin
       last_activity = cycle;
       if (sink_mode == SINK_STOP_AFTER_VECTORS && res_data[63] == 1'b0)
         sink_stopped = 1;
@@ -539,7 +547,9 @@ module ame_tb;
       end
     end
 
-    case (sink_mode)
+    if (!core_reset_seen)
+      res_ready = 1'b0;
+    else case (sink_mode)
       SINK_READY: res_ready = 1'b1;
       SINK_HOLD: res_ready = 1'b0;
       SINK_STOP_AFTER_VECTORS: res_ready = !sink_stopped;
