@@ -5,6 +5,9 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds scan_mode at 1, so that both reset synchronisers are bypassed and the scan
 # outputs are open.
 set_case_analysis 1 [get_ports scan_mode]
+# Shift mode holds both resets released. scan_mode joins each reset straight to every flop of
+# its domain, and the tester keeps the resets high while the chains shift.
+set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
 # Core clock
 create_clock -name clk -period 10000 [get_ports clk]
@@ -38,8 +41,7 @@ set core_edge [at_mean_arrival clk]
 set register_edge [at_mean_arrival reg_clk]
 
 # Core-clock ports
-# The bypassed synchroniser makes rst_n an ordinary input of the core clock here.
-set core_inputs [get_ports {rst_n ref_valid ref_data[*] cu_valid cu_data[*] res_ready scan_en scan_mode
+set core_inputs [get_ports {ref_valid ref_data[*] cu_valid cu_data[*] res_ready scan_en scan_mode
                             scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {ref_ready cu_ready res_valid res_data[*]
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -49,8 +51,7 @@ set_output_delay {*}$core_edge -max 5000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
 # Register-clock ports
-# reg_rst_n likewise is an ordinary input of the register clock.
-set register_inputs [get_ports {reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
+set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[7]}]
 set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[7]}]
 set_input_delay {*}$register_edge -max 5000 $register_inputs
 set_input_delay {*}$register_edge -min 0 $register_inputs

@@ -388,4 +388,5 @@ Mode ``shift`` holds ``scan_mode`` and ``scan_en`` at 1 and runs both clocks at
 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops. The scan flops have
 only an inverted output, so a chain inverts the data at every stage and the
 pattern at ``scan_out[i]`` depends on the chain's length. ``scan_mode`` bypasses
-both reset synchronisers, so the resets act directly while it is high.
+both reset synchronisers, so the resets act directly while it is high, and
+``rst_n`` and ``reg_rst_n`` must be held high while the chains shift.
