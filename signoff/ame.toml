@@ -36,67 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# inputs that the interface leaves unread
-[[allow]]
-what = "unread_input"
-names = [
-    "ref_data[0]", "ref_data[1]", "ref_data[10]", "ref_data[16]", "ref_data[17]",
-    "ref_data[26]", "ref_data[27]", "ref_data[28]", "ref_data[29]", "ref_data[30]",
-    "ref_data[31]", "ref_data[32]", "ref_data[33]", "ref_data[42]", "ref_data[43]",
-    "ref_data[44]", "ref_data[45]", "ref_data[46]", "ref_data[47]", "ref_data[48]",
-    "ref_data[49]", "ref_data[58]", "ref_data[59]", "ref_data[60]", "ref_data[61]",
-    "ref_data[62]", "ref_data[63]", "ref_data[64]", "ref_data[65]", "ref_data[74]",
-    "ref_data[75]", "ref_data[76]", "ref_data[77]", "ref_data[78]", "ref_data[79]",
-    "ref_data[80]", "ref_data[81]", "ref_data[90]", "ref_data[91]", "ref_data[92]",
-    "ref_data[93]", "ref_data[94]", "ref_data[95]", "ref_data[96]", "ref_data[97]",
-    "ref_data[106]", "ref_data[107]", "ref_data[108]", "ref_data[109]", "ref_data[110]",
-    "ref_data[111]", "ref_data[112]", "ref_data[113]", "ref_data[122]", "ref_data[123]",
-    "ref_data[124]", "ref_data[125]", "ref_data[126]", "ref_data[127]",
-]
-reason = "the reference stream uses bits 9:2 of each lane's sample and, of the spare bits 15:10, only the framing marks in bits 15:11 of lane 0. The interface ignores the rest."
-
-[[allow]]
-what = "unread_input"
-names = [
-    "cu_data[58]", "cu_data[59]", "cu_data[60]", "cu_data[61]", "cu_data[62]", "cu_data[63]",
-    "cu_data[64]", "cu_data[65]", "cu_data[74]", "cu_data[75]", "cu_data[76]", "cu_data[77]",
-    "cu_data[78]", "cu_data[79]", "cu_data[112]", "cu_data[113]",
-]
-reason = "these bits are ignored in the CU header (bits 120:112 and 79:56) and are sample bits 1:0 or spare bits 15:10 in sample beats, which the interface ignores too"
-
-[[allow]]
-what = "unread_input"
-names = [
-    "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
-    "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
-    "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
-    "reg_wdata[31]",
-]
-reason = "no writable register is wider than 16 bits (SEARCH uses bits 13:0, RATE0 to RATE15 bits 15:0), so write data bits 31:16 are ignored"
-
 # clock-domain crossings
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "each reset is sampled by a two-flop synchroniser of its own clock"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regs.config_req", "u_regs.config_ack", "u_regs.need", "u_regs.status_req", "u_regs.status_ack"]
-reason = "four-phase request and acknowledge of the configuration and status transfers, and the core's request for the committed copy after its reset, each through a two-flop ame_sync of the receiving clock"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.committed"]
-to = ["u_regs.snapshot"]
-reason = "the register side holds the committed copy stable while config_req is up, and the core loads its snapshot only after the synchronised request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.status_hold"]
-to = ["u_regs.status_copy"]
-reason = "the core holds the status copy stable while status_req is up, and the register side loads it only after the synchronised request"
 
 # planted faults that a check must catch
 [[fault]]
