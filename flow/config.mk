@@ -63,3 +63,35 @@ export SCAN_REGISTER_CHAIN = 7
 export PLACE_DENSITY = 0.62
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
+
+# Clock trunks on M5 to M7 from each clock pin, trees under their leaves, and the memories
+# tapped ahead of the registers
+export CTS_TRUNK_LAYERS = M5-M7
+export CTS_WIRE_LAYER = M5
+export CTS_CLK_FANOUTS = 4 4
+export CTS_REG_CLK_FANOUTS = 1
+export CTS_TRUNK_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_MEMORY_TAP_CELL = BUFx12_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_MAX_SKEW = 20
+export CTS_BALANCE_TOLERANCE = 4
+export CTS_MEMORY_ADVANCE = 60
+
+# Timing repair after the tree, in ps
+export HOLD_SLACK_MARGIN = 15
+
+# Fill after routing
+export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# GDS merge of the kit's cell layouts, with the memories left as empty cells since the kit
+# has no layout for them
+export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# Scan shift constraints, for a second hold repair on the global routes. Its margin is
+# smaller, since the functional repair has already kept 15 ps on every path the two modes share.
+export SHIFT_SDC_FILE = constraints/ame_shift.sdc
+export SHIFT_HOLD_SLACK_MARGIN = 5

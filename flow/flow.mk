@@ -9,7 +9,7 @@ AME_RTL ?= $(sort $(wildcard rtl/*.sv))
 AME_BUILD ?= build/ame
 export RESULTS_DIR = $(AME_BUILD)
 
-.PHONY: synth floorplan pdn scan place ir pictures check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan pdn scan place ir cts groute route gds pictures check-floorplan check-floorplan-fails FORCE
 
 synth: $(AME_BUILD)/synth.v
 floorplan: $(AME_BUILD)/floorplan.def
@@ -17,7 +17,11 @@ pdn: $(AME_BUILD)/pdn.def
 scan: $(AME_BUILD)/scan.def
 place: $(AME_BUILD)/placed.def
 ir: $(AME_BUILD)/ir.rpt
-pictures: $(AME_BUILD)/floorplan.png $(AME_BUILD)/placed.png
+cts: $(AME_BUILD)/cts.def
+groute: $(AME_BUILD)/groute.def
+route: $(AME_BUILD)/final.def
+gds: $(AME_BUILD)/final.gds
+pictures: $(AME_BUILD)/floorplan.png $(AME_BUILD)/placed.png $(AME_BUILD)/final.png
 
 $(AME_BUILD):
 	mkdir -p $@
@@ -41,6 +45,10 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH 
                      TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TNS_END_PERCENT SETUP_SLACK_MARGIN \
                  SCAN_CHAINS SCAN_REGISTER_CHAIN IO_PLACER_V MACRO_PLACE_HALO
+REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+CTS_SETTINGS = CTS_WIRE_LAYER CTS_CLK_FANOUTS CTS_REG_CLK_FANOUTS CTS_TRUNK_CELLS CTS_MEMORY_TAP_CELL CTS_BUF_LIST \
+               CTS_MAX_SKEW CTS_BALANCE_TOLERANCE CTS_MEMORY_ADVANCE
+REPORT_FILES = flow/stage_report.tcl flow/clock_report.tcl flow/supply.tcl
 
 $(eval $(call stage_inputs,synth,$(AME_RTL) $(SYNTH_SCRIPT) $(SDC_SOURCES),\
     DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES DONT_USE_CELLS SDC_FILE \
@@ -53,6 +61,14 @@ $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/tra
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/trace.tcl \
     flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
+$(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl $(REPORT_FILES) $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS)))
+$(eval $(call stage_inputs,groute,$(AME_BUILD)/cts.def flow/groute.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) \
+    $(REPORT_FILES) $(LOAD_FILES),$(LOAD_SETTINGS) $(REPAIR_SETTINGS) SHIFT_SDC_FILE SHIFT_HOLD_SLACK_MARGIN))
+$(eval $(call stage_inputs,route,$(AME_BUILD)/groute.def flow/route.tcl $(REPORT_FILES) $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME))
+$(eval $(call stage_inputs,gds,$(AME_BUILD)/final.def flow/merge_gds.py,\
+    TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE))
 $(eval $(call stage_inputs,ir,$(AME_BUILD)/placed.def flow/ir.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS) TYPICAL_LIB_FILES MEMORY_POWER_MW INPUT_ACTIVITY))
 
@@ -80,6 +96,29 @@ $(AME_BUILD)/scan.def: $(AME_BUILD)/scan.inputs
 $(AME_BUILD)/placed.def: $(AME_BUILD)/place.inputs
 	LOAD_DB=$(AME_BUILD)/scan.odb $(PNR_RUN) flow/place.tcl > $(AME_BUILD)/place.log 2>&1 || (tail -20 $(AME_BUILD)/place.log; false)
 	@grep -E "^scan:|^place:|^(tns|wns|worst slack)" $(AME_BUILD)/place.log
+
+# Clock trunks and trees, then setup and hold repair at both corners
+$(AME_BUILD)/cts.def: $(AME_BUILD)/cts.inputs
+	LOAD_DB=$(AME_BUILD)/placed.odb $(PNR_RUN) flow/cts.tcl > $(AME_BUILD)/cts.log 2>&1 || (tail -20 $(AME_BUILD)/cts.log; false)
+	@grep -E "^cts(_repaired)?: (clk|reg_clk) .* registers|^cts: [a-z]+ (setup|balanced)|^cts: [0-9]+ cells" $(AME_BUILD)/cts.log
+
+# Global route, repair on the routed wires, antennas, and hold repair in scan shift
+$(AME_BUILD)/groute.def: $(AME_BUILD)/groute.inputs
+	LOAD_DB=$(AME_BUILD)/cts.odb $(PNR_RUN) flow/groute.tcl > $(AME_BUILD)/groute.log 2>&1 || (tail -20 $(AME_BUILD)/groute.log; false)
+	@grep -E "^groute(_before_repair)?: [a-z0-9]+ |^groute: (clk|reg_clk) .* registers|GRT-0096|Total " $(AME_BUILD)/groute.log
+	LOAD_DB=$(AME_BUILD)/groute.odb SDC_FILE=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/shift_hold.tcl > $(AME_BUILD)/shift_hold.log 2>&1 \
+	    || (tail -20 $(AME_BUILD)/shift_hold.log; false)
+	@grep -E "^groute_shift: |RSZ-0032" $(AME_BUILD)/shift_hold.log
+
+# Detailed route, fill, the routed netlist and parasitics
+$(AME_BUILD)/final.def: $(AME_BUILD)/route.inputs
+	LOAD_DB=$(AME_BUILD)/groute.odb $(PNR_RUN) flow/route.tcl > $(AME_BUILD)/route.log 2>&1 || (tail -20 $(AME_BUILD)/route.log; false)
+	@grep -E "^route: [a-z0-9]+ |^route: (clk|reg_clk) .* registers|DRT-9903" $(AME_BUILD)/route.log
+
+# GDS from the routed DEF and the cells' layouts, merged by KLayout
+$(AME_BUILD)/final.gds: $(AME_BUILD)/gds.inputs
+	$(PYTHON) flow/merge_gds.py $(AME_BUILD)/final.def $@ > $(AME_BUILD)/gds.log 2>&1 || (tail -20 $(AME_BUILD)/gds.log; false)
+	@tail -3 $(AME_BUILD)/gds.log
 
 # Static IR drop with the memory power estimates
 $(AME_BUILD)/ir.rpt: $(AME_BUILD)/ir.inputs

@@ -149,7 +149,9 @@ def main():
             pin = top - cell["height"] + cell["first_pin"] - PIN_TRACK_OFFSET
             y = top - cell["height"] - (pin - snap(pin, PIN_TRACK_PITCH))
             placements[role] = (name, round(x, 4), round(y, 4), orient, cell["width"], cell["height"])
-            top = y
+            # Keep a halo between stacked memories: where they meet, their M4 supply pins and
+            # obstructions break the spacing rule.
+            top = y - halo_y
         x += max(roles[r][1]["width"] for r in column)
 
     # Keep pins off the edges that the memories cover

@@ -160,6 +160,40 @@ proc release_output {net} {
     }
 }
 
+# Find the place on the south edge nearest x that keeps four tracks from every other pin there
+proc free_south_x {x name} {
+    set block [ord::get_db_block]
+    set pitch [[[[ord::get_db] getTech] findLayer $::env(IO_PLACER_V)] getPitch]
+    set die_y0 [[$block getDieArea] yMin]
+    set taken {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getName] eq $name} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            if {[$box yMin] == $die_y0} {
+                lappend taken [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+    for {set step 0} {$step < 1000} {incr step} {
+        foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
+            set clear 1
+            foreach other $taken {
+                if {abs($candidate - $other) < 4 * $pitch} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                return $candidate
+            }
+        }
+    }
+    error "scan: no free place on the south edge near [ord::dbu_to_microns $x] um for $name"
+}
+
 # Stitch each chain from scan_in through QN to SI, and end it on scan_out behind a gate on scan_mode
 set enable [[$block findBTerm scan_en] getNet]
 set mode [[$block findBTerm scan_mode] getNet]
@@ -189,12 +223,13 @@ dict for {chain flops} $order {
     $gate setLocation {*}$here
     $gate setPlacementStatus PLACED
 
-    # Put the chain's pins under its ends
-    set start [lindex [[lindex $flops 0] getLocation] 0]
+    # Put the chain's pins under its ends, on the nearest track that no other pin holds
+    set start [free_south_x [lindex [[lindex $flops 0] getLocation] 0] "scan_in\[$chain\]"]
     place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
         -location [list [ord::dbu_to_microns $start] $die_y0]
+    set end [free_south_x [lindex $here 0] "scan_out\[$chain\]"]
     place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns [lindex $here 0]] $die_y0]
+        -location [list [ord::dbu_to_microns $end] $die_y0]
 
     set clock [clock_root [lindex $flops 0]]
     puts [format "scan: chain %d on %s, %d flops, %.0f um, from %s to %s" $chain $clock [llength $flops] \

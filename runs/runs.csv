@@ -4,3 +4,11 @@ synth LANES=8 modules kept,-0.409,,,,,15448.1
 synth LANES=4,0.002,,,,,14933.3
 place LANES=8,0.036,0.000,-0.013,0,,16742
 place LANES=8 register boxes,0.052,0.000,-0.012,0,,16769
+groute LANES=8 scan pins on one spot,,,,,,
+route LANES=8 stacked memories,,,,0,3,
+place LANES=8 memories apart,0.054,0.000,-0.011,0,,16768
+cts LANES=8 trunk,0.003,0.000,0.014,,,17229
+groute LANES=8 both modes,0.009,0.000,0.015,0,,17364
+route LANES=8,0.015,0.000,0.013,0,0,17364
+signoff LANES=8,-0.349,-12.020,0.012,0,0,17364
+signoff timing LANES=8 resets held in shift,0.041,0.000,0.012,0,0,17364

@@ -271,11 +271,14 @@ def main():
     report.check(dict(counts) == MEMORY_COUNT, f"memories {dict(counts)}")
     boxes = {name: box_of(c, cells[c["master"]], units) for name, c in macros.items()}
     tolerance = round(0.05 * units)
+    # A stacked memory stands a halo below the one above it, because memories that meet
+    # break the M4 spacing rule with their supply pins and obstructions.
+    stack_gap = round(float(setting("MACRO_PLACE_HALO").split()[1]) * units)
     flush = {}
     for name in sorted(boxes, key=lambda n: -boxes[n][3]):
         box = boxes[name]
         flush[name] = abs(box[3] - core[3]) <= tolerance or any(
-            flush.get(other) and abs(box[3] - boxes[other][1]) <= tolerance and overlap(
+            flush.get(other) and abs(boxes[other][1] - box[3] - stack_gap) <= tolerance and overlap(
                 (box[0], 0, box[2], 1), (boxes[other][0], 0, boxes[other][2], 1)) for other in boxes)
     for name in sorted(macros):
         component, box = macros[name], boxes[name]
@@ -284,7 +287,7 @@ def main():
         report.check(component["orient"] in ("N", "FN"), f"{name} stands in R0 or MY ({component['orient']})")
         report.check(core[0] <= box[0] and box[2] <= core[2] and core[1] <= box[1] and box[3] <= core[3],
                      f"{name} lies inside the core")
-        report.check(flush[name], f"{name} stands against the north edge or under a memory that does")
+        report.check(flush[name], f"{name} stands against the north edge or a halo under a memory that does")
         others = [boxes[o] for o in boxes if o != name]
         report.check(not any(overlap(box, other) for other in others), f"{name} overlaps no memory")
 

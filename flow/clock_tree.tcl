@@ -1,0 +1,389 @@
+# Awka-AME clock trunks
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_clock_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Find the clock pins behind a net through buffers, and the clock gates on the way
+proc clock_sinks {net} {
+    set sinks {}
+    set gates {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_clock_buffer $inst]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[is_clock_gate $inst]} {
+                lappend gates $inst
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return [list $sinks $gates]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Rising clock arrival at a pin, midway between early and late as sign-off takes it
+proc arrival {iterm {scene slow}} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 [sta_pin $iterm]]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock arrival at [get_full_name [sta_pin $iterm]]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc mean_arrival {iterms {scene slow}} {
+    set total 0.0
+    foreach iterm $iterms {
+        set total [expr {$total + [arrival $iterm $scene]}]
+    }
+    return [expr {$total / [llength $iterms]}]
+}
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [arrival $iterm]
+        }
+    }
+    return 0.0
+}
+
+proc clock_retime {} {
+    estimate_parasitics -placement
+}
+
+# Add a clock buffer at a place, driven from a net, and return the net that it drives
+proc add_clock_buffer {master name x y input} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::clock_trunk_cells $inst
+    return $output
+}
+
+# Cut a list of {iterm x y} in two halves of equal count across its longer side
+proc halve {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc centroid {sinks} {
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        incr x [lindex $sink 1]
+        incr y [lindex $sink 2]
+    }
+    return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+proc box_centre {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                 [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# Build a trunk from a clock port: a root buffer beside the pin, then one level for each
+# fanout, each node splitting its sinks across the longer side of its region. A leaf
+# buffer stands at the centroid of its region's sinks and every node above at the centre
+# of its children, so that the longest wire out of each node is as short as it can be.
+proc build_trunk {clock fanouts masters} {
+    global block
+    set port_net [[$block findBTerm $clock] getNet]
+    lassign [clock_sinks $port_net] iterms gates
+    set sinks {}
+    foreach iterm $iterms {
+        lassign [centre_of [$iterm getInst]] x y
+        lappend sinks [list $iterm $x $y]
+        $iterm disconnect
+    }
+    set ::clock_gates($clock) $gates
+
+    # Cut the sinks into regions, level by level
+    set regions [list $sinks]
+    foreach fanout $fanouts {
+        set next {}
+        foreach region $regions {
+            set parts [list $region]
+            while {[llength $parts] < $fanout} {
+                set split {}
+                foreach part $parts {
+                    lappend split {*}[halve $part]
+                }
+                set parts $split
+            }
+            lappend next {*}$parts
+        }
+        set regions $next
+    }
+
+    # Place nodes bottom up: leaves at their centroids, the rest at the centre of their children
+    set places [lmap region $regions { centroid $region }]
+    set tree [list $places]
+    foreach fanout [lreverse [lrange $fanouts 1 end]] {
+        set above {}
+        for {set i 0} {$i < [llength $places]} {incr i $fanout} {
+            lappend above [box_centre [lrange $places $i [expr {$i + $fanout - 1}]]]
+        }
+        set tree [linsert $tree 0 $above]
+        set places $above
+    }
+
+    # Put the root beside the pin
+    set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+    set root_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set root_y [expr {[$pin yMax] + [ord::microns_to_dbu 1.0]}]
+    set root [add_clock_buffer [lindex $masters 0] ${clock}_root $root_x $root_y $port_net]
+    set ::clock_trunk($clock) [list $port_net $root]
+
+    # Wire the levels top down
+    set inputs [list $root]
+    set level 0
+    foreach fanout $fanouts places $tree {
+        set master [lindex $masters [expr {min($level + 1, [llength $masters] - 1)}]]
+        set outputs {}
+        set index 0
+        foreach place $places {
+            set parent [lindex $inputs [expr {$index / $fanout}]]
+            lappend outputs [add_clock_buffer $master ${clock}_trunk_${level}_$index {*}$place $parent]
+            incr index
+        }
+        lappend ::clock_trunk($clock) {*}$outputs
+        set inputs $outputs
+        incr level
+    }
+    foreach net $inputs region $regions place [lindex $tree end] {
+        foreach sink $region {
+            [lindex $sink 0] connect $net
+        }
+        puts [format "cts: %s leaf %s drives %d sinks around %.1f %.1f um" $clock [$net getName] [llength $region] \
+            [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
+    }
+    set ::clock_leaves($clock) $inputs
+}
+
+proc distance {a b} {
+    return [ord::dbu_to_microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+# Give each memory a tap buffer beside its clock pins, fed from the nearest node of the
+# trunk above the leaves. Balancing later delays it to its place ahead of the registers.
+proc add_memory_taps {clock memory_pins master} {
+    set nodes [lrange $::clock_trunk($clock) 1 end-[llength $::clock_leaves($clock)]]
+    set by_memory [dict create]
+    foreach iterm $memory_pins {
+        dict lappend by_memory [$iterm getInst] $iterm
+    }
+    set taps {}
+    dict for {memory pins} $by_memory {
+        set box [[lindex $pins 0] getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest ""
+        foreach net $nodes {
+            set far [distance [centre_of [driver_of $net]] $place]
+            if {$nearest eq "" || $far < $nearest_far} {
+                set nearest $net
+                set nearest_far $far
+            }
+        }
+        set name [string map {. _} [$memory getName]]_clock_tap
+        set tap [add_clock_buffer $master $name {*}$place $nearest]
+        foreach iterm $pins {
+            $iterm connect $tap
+        }
+        dict set taps $tap $pins
+        puts [format "cts: %s taps %s, %.0f um from %s" $name [join [lmap iterm $pins { [$iterm getMTerm] getName }] ,] \
+            $nearest_far [$nearest getName]]
+    }
+    set ::memory_taps($clock) $taps
+}
+
+# Delay a branch by buffers ahead of its input pin until its sinks arrive within the
+# tolerance of the target. A buffer that leaves the branch further off than it was is
+# taken out again. Returns the buffers added.
+proc pad_branch {input sinks target tolerance name} {
+    global block
+    set added 0
+    set mean [mean_arrival $sinks]
+    while {$target - $mean > $tolerance && $added < 8} {
+        set master [expr {$target - $mean > 2.5 * $tolerance ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        lassign [centre_of [$input getInst]] x y
+        set buffer [insert_buffer -buffer_cell $master -load_pins [list [sta_pin $input]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${name}_delay -net_name ${name}_delay]
+        set inst [$block findInst [get_full_name $buffer]]
+        set output [[$inst findITerm Y] getNet]
+        $output setSigType CLOCK
+        clock_retime
+        set padded [mean_arrival $sinks]
+        if {abs($padded - $target) >= abs($target - $mean)} {
+            set feed [[$inst findITerm A] getNet]
+            $input disconnect
+            $input connect $feed
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            clock_retime
+            break
+        }
+        lappend ::clock_trunk_cells $inst
+        incr added
+        set mean $padded
+    }
+    return $added
+}
+
+# Move each clock gate to the latest trunk net from which its branch still reaches its
+# registers by the target
+proc tap_gates {clock target} {
+    set nets [lrange $::clock_trunk($clock) 0 end-[llength $::clock_leaves($clock)]]
+    foreach gate $::clock_gates($clock) {
+        set clock_pin [$gate findITerm CLK]
+        set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+        set branch [expr {[mean_arrival $sinks] - [arrival $clock_pin]}]
+        set best [lindex $nets 0]
+        set best_time -1e9
+        foreach net $nets {
+            set time [expr {[net_arrival $net] + $branch}]
+            # Allow about 0.3 ps for each micron of new wire on the trunk layers.
+            set driver [driver_of $net]
+            if {$driver ne ""} {
+                set time [expr {$time + 0.3 * [distance [centre_of $driver] [centre_of $gate]]}]
+            }
+            if {$time <= $target && $time > $best_time} {
+                set best $net
+                set best_time $time
+            }
+        }
+        $clock_pin connect $best
+        puts [format "cts: %s on %s, its branch %.1f ps" [$gate getName] [$best getName] $branch]
+    }
+    clock_retime
+}
+
+proc leaf_input {net} {
+    return [[driver_of $net] findITerm A]
+}
+
+proc branch_sinks {input} {
+    set inst [$input getInst]
+    set net [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]] getNet]
+    return [lindex [clock_sinks $net] 0]
+}
+
+# Balance a clock: gates to their trunk nets, then every leaf and gate delayed to the
+# latest of them, and the memories to the given advance ahead of it
+proc balance_clock {clock tolerance advance} {
+    set branches [lmap leaf $::clock_leaves($clock) { leaf_input $leaf }]
+    set target [tcl::mathfunc::max {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
+    tap_gates $clock $target
+    foreach gate $::clock_gates($clock) {
+        lappend branches [$gate findITerm CLK]
+    }
+    set target [tcl::mathfunc::max {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
+    for {set round 0} {$round < 2} {incr round} {
+        set pads 0
+        foreach input $branches {
+            set name [string map {. _} [[$input getInst] getName]]
+            incr pads [pad_branch $input [branch_sinks $input] $target $tolerance $name]
+        }
+        if {[info exists ::memory_taps($clock)]} {
+            dict for {tap pins} $::memory_taps($clock) {
+                incr pads [pad_branch [leaf_input $tap] $pins [expr {$target - $advance}] $tolerance [$tap getName]]
+            }
+        }
+        puts [format "cts: %s balanced to %.1f ps at SS with %d delay buffers" $clock $target $pads]
+    }
+    trim_branches $branches $target
+    foreach input $branches {
+        set sinks [branch_sinks $input]
+        puts [format "cts: %s branch %s, %d registers at %.1f ps at SS, %.1f at FF" $clock [[$input getInst] getName] \
+            [llength $sinks] [mean_arrival $sinks] [mean_arrival $sinks fast]]
+    }
+}
+
+# Trim each branch by the size of its last delay buffer, or of its leaf buffer where it
+# has none, to the size that brings its registers nearest the target at SS and nearest
+# the mean of all branches at FF. The fast corner weighs 1.6 times, the ratio of the
+# insertion delays at the two corners.
+proc trim_branches {branches target} {
+    global db
+    set fast_target 0.0
+    foreach input $branches {
+        set fast_target [expr {$fast_target + [mean_arrival [branch_sinks $input] fast]}]
+    }
+    set fast_target [expr {$fast_target / [llength $branches]}]
+    set trimmed 0
+    foreach input $branches {
+        set cell [$input getInst]
+        set driver [driver_of [$input getNet]]
+        if {$driver ne "" && [string match *_delay* [$driver getName]]} {
+            set cell $driver
+            set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+        } elseif {[is_clock_buffer $cell]} {
+            set sizes {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+        } else {
+            continue
+        }
+        set sinks [branch_sinks $input]
+        set original [[$cell getMaster] getName]
+        set best $original
+        set best_cost 1e9
+        foreach size $sizes {
+            $cell swapMaster [$db findMaster $size]
+            clock_retime
+            set cost [expr {abs([mean_arrival $sinks] - $target) + 1.6 * abs([mean_arrival $sinks fast] - $fast_target)}]
+            if {$cost < $best_cost} {
+                set best $size
+                set best_cost $cost
+            }
+        }
+        $cell swapMaster [$db findMaster $best]
+        if {$best ne $original} {
+            incr trimmed
+        }
+    }
+    clock_retime
+    puts "cts: trimmed $trimmed branches"
+}
