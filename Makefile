@@ -97,7 +97,7 @@ endef
 signoff-ci:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/ci.status
-	@{ signoff run signoff/ame.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci -j $(CI_JOBS); \
+	@{ signoff run signoff/ame.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/ci.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/ci)
 
@@ -138,3 +138,11 @@ check-placed-fails: $(AME_BUILD)/placed.def
 	! LOAD_DB=$(BAD)/supply.odb $(PNR_RUN) flow/check_placed.tcl > $(BAD)/supply.log 2>&1
 	grep -q "PSM-" $(BAD)/supply.log
 	@echo "check-placed-fails: all four faults caught"
+
+# Everything from a clean checkout to GDS, the whole sign-off and the own checks
+.PHONY: signoff
+signoff:
+	rm -rf $(AME_BUILD)
+	$(MAKE) gds pictures
+	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
+	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS)

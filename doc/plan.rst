@@ -542,9 +542,9 @@ The outline is a 3:2 rectangle, wider than tall, sized so that standard
 cells, taps and memories fill 53% of the core on the final layout. The scan
 netlist holds 7,419 um2 of standard cells. Allowing 12% for timing repair,
 the clock tree and hold buffers, and adding 102 um2 of taps and 8,895 um2 of
-memories, gives a core of 220.9 x 147.4 um (32,560 um2) and, with a margin of
-2.16 um, a die of 225.2 x 151.7 um. The figures come from the trial
-placement of the frozen netlist and are recorded in the run records.
+memories, gives a core of 220.86 x 147.42 um (32,559 um2) and, with a margin of
+2.16 um, a die of 225.18 x 151.74 um (34,169 um2). The routed layout fills
+53.3% of the core. The outline was chosen at RTL freeze and is fixed.
 
 The nine memories stand flush against the north edge in the order of the
 data flow, west to east: the CU buffer, the four full-window banks as two
@@ -571,3 +571,11 @@ register side of ``ame_regs``.
 
 The block is flat, so its sign-off timing is its flat timing, and no timing
 model of a lower level enters it.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that declares it in the README. From then on
+a change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, written in its commit message, and coverage is part of every
+CI run.
