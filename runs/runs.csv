@@ -12,3 +12,4 @@ groute LANES=8 both modes,0.009,0.000,0.015,0,,17364
 route LANES=8,0.015,0.000,0.013,0,0,17364
 signoff LANES=8,-0.349,-12.020,0.012,0,0,17364
 signoff timing LANES=8 resets held in shift,0.041,0.000,0.012,0,0,17364
+signoff whole LANES=8,0.041,0.000,0.012,0,0,17364
