@@ -3,8 +3,8 @@ Whole sign-off: PASS
 
 The second whole run, ``signoff run signoff/ame.toml -j 10 --record``, read
 the routed layout of ``make gds pictures`` built from the sources of commit
-223c41e, after the fixes that the first whole run called for (see
-``first_signoff.rst``): both resets held released in mode shift, the ignored
+223c41e, after the fixes that the first whole run called for (see the record
+"First whole sign-off"): both resets held released in mode shift, the ignored
 input bits, the register-block crossings and the restructured filter
 registers listed in the configuration, and a testbench that takes result
 beats only after the first core reset has acted. It took 38 minutes on 10

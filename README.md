@@ -12,7 +12,7 @@ SRAMs and about 55,000 placed cells.
 
 **Status: SIGNOFF PASS** from the whole sign-off run on the routed layout
 of commit 223c41e, with the project's own checks passing on the same layout
-(`runs/whole_signoff.rst`). `make signoff` has not yet been run in one go
+(run record "Whole sign-off: PASS"). `make signoff` has not yet been run in one go
 from a clean checkout, so the release run that the requirements ask for is
 still to come.
 
@@ -55,7 +55,7 @@ the whole sign-off run. `signoff/pending` is therefore empty and absent.
 
 Open: `make signoff` in one go from a clean checkout; six mutants that
 survive and cannot be seen at the ports (listed with reasons in
-`doc/testbench.rst`); the cost saturation at 2^20 - 1, which no input can
+the testbench guide); the cost saturation at 2^20 - 1, which no input can
 reach (the largest cost is 326,655); the CU loader at 9,241 cells against a
 plan of 2,500, because its staging stores are flops; and the placed count,
 above the planned 48,000 because hold repair on the scan links added about
@@ -63,7 +63,7 @@ above the planned 48,000 because hold repair on the scan links added about
 
 Sign-off is the installed `signoff` command; only SIGNOFF PASS is signed off.
 Items not met stand in `signoff/pending` with their figures. The own checks
-in `doc/checks.rst` (scan shift, four-state reset, insertion, Vt share) stand
+of the checks guide (scan shift, four-state reset, insertion, Vt share) stand
 beside it, each shown failing on a bad input.
 
 ## Using the repository
