@@ -61,3 +61,18 @@ typical views only. The own checks passed on the same layout:
 Not run in this session: ``make signoff`` in one go from a clean checkout.
 Each of its stages was run, and the layout that this run read was built by
 the committed stage scripts.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run in a fresh clone of commit 6bae618 on 8
+threads. It rebuilt the same layout (54,925 cells) from synthesis to GDS in
+about 8 minutes, passed ``check-placed``, ``check-floorplan``, ``equiv``,
+``check-scan``, ``check-reset-x``, ``check-insertion`` and ``check-vt``, and
+the whole sign-off run ended::
+
+   PASS  record       ...
+   SIGNOFF PASS ame: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock check had nothing to compare in that clone, which has no locked
+copy beside it.

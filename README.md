@@ -10,11 +10,11 @@ SRAMs and about 55,000 placed cells.
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS** from the whole sign-off run on the routed layout
-of commit 223c41e, with the project's own checks passing on the same layout
-(run record "Whole sign-off: PASS"). `make signoff` has not yet been run in one go
-from a clean checkout, so the release run that the requirements ask for is
-still to come.
+**Status: SIGNOFF PASS.** `make signoff`, run from a fresh clone of commit
+6bae618, rebuilt the layout from synthesis to GDS, passed the project's own
+checks, and the whole sign-off run gave SIGNOFF PASS (29 checks passed, its
+figures within 2% of `runs/signoff.csv`). In that clone the lock check had
+no locked copy beside it to compare; CI runs it.
 
 The RTL and the outline are frozen (see the specification's "RTL freeze").
 
@@ -53,7 +53,7 @@ runs, all passing on the RTL and on both netlists from random starts), the
 floorplan, power grid, scan, clock tree, routing and GDS, and every check of
 the whole sign-off run. `signoff/pending` is therefore empty and absent.
 
-Open: `make signoff` in one go from a clean checkout; six mutants that
+Open: six mutants that
 survive and cannot be seen at the ports (listed with reasons in
 the testbench guide); the cost saturation at 2^20 - 1, which no input can
 reach (the largest cost is 326,655); the CU loader at 9,241 cells against a
