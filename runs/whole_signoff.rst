@@ -71,7 +71,7 @@ about 8 minutes, passed ``check-placed``, ``check-floorplan``, ``equiv``,
 ``check-scan``, ``check-reset-x``, ``check-insertion`` and ``check-vt``, and
 the whole sign-off run ended::
 
-   PASS  record       ...
+   PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS ame: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 The lock check had nothing to compare in that clone, which has no locked
