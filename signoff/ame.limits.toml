@@ -82,3 +82,10 @@ macro_mw = { fakeram_256x128 = 5.0, fakeram_256x64 = 3.0, fakeregfile_64x64 = 1.
 [[goal]]
 figure = "bench_full_candidate_cycles"
 max = 320
+
+# outline fixed at RTL freeze: 3:2 core of 220.86 x 147.42 um at 53% utilisation,
+# die 225.18 x 151.74 um
+[[goal]]
+figure = "die_area_um2"
+min = 34168.0
+max = 34170.0
