@@ -9,5 +9,9 @@ SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
 PNR = laypnr
 PNR_RUN = $(PNR) -exit
 
+# Hold repair pads only the ends under the margin. Without this option the router's repair also
+# pads ends that meet the margin narrowly, which took 900 buffers at global route.
+export PNR_HOLD_OPTIONS = -hold_missed_only
+
 # Pictures and checks that read a DEF
 OPENROAD = openroad
