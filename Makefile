@@ -6,6 +6,7 @@ PYTHON ?= python3
 include flow/flow.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include flow/triage.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
 
@@ -14,6 +15,7 @@ help:
 	@echo "make model-test   unit tests of the model"
 	@echo "make bench        every testbench run in Verilator"
 	@echo "make synth floorplan pdn scan place ir check-floorplan"
+	@echo "make triage       setup and hold endpoints of the routed layout by unit and class"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      full sign-off from a clean build"
 

@@ -1,5 +1,7 @@
 # Awka-AME stage report
 
+source flow/triage_report.tcl
+
 proc ps {seconds} {
     return [format %.1f [expr {$seconds * 1e12}]]
 }
@@ -49,4 +51,5 @@ proc report_stage {stage} {
         -fields {slew cap input_pins fanout} > $results/${stage}_hold_paths.rpt
     report_checks -path_delay min -sort_by_slack -group_path_count 50 -format end > $results/${stage}_hold_endpoints.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/${stage}_limits.rpt
+    write_triage_reports $stage
 }
