@@ -26,6 +26,10 @@ export SDC_FILE = constraints/ame_flow.sdc
 # Layout may size scan flops but never picks another kind of flop or gate
 export LAYOUT_DONT_USE = *_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
+# Hold repair may use the kit's delay cells, which have views at all three corners. One of them
+# stands in for a string of two to four buffers on a path that needs much delay.
+export LAYOUT_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # Floorplan of a 3:2 core at 53% of cells, taps and memories, sized from the scan netlist and its growth
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.6667
@@ -77,8 +81,9 @@ export CTS_MAX_SKEW = 20
 export CTS_BALANCE_TOLERANCE = 4
 export CTS_MEMORY_ADVANCE = 60
 
-# Timing repair after the tree, in ps
-export HOLD_SLACK_MARGIN = 15
+# Timing repair after the tree, in ps. The hold margin is derived in the specification
+# ("Hold margin") from the measured difference between the flow's and sign-off's hold.
+export HOLD_SLACK_MARGIN = 3
 
 # Fill after routing
 export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -91,7 +96,6 @@ export GDS_FILES = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
 export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
 export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-# Scan shift constraints, for a second hold repair on the global routes. Its margin is
-# smaller, since the functional repair has already kept 15 ps on every path the two modes share.
+# Scan shift constraints, for a second hold repair on the global routes, with the same margin
 export SHIFT_SDC_FILE = constraints/ame_shift.sdc
-export SHIFT_HOLD_SLACK_MARGIN = 5
+export SHIFT_HOLD_SLACK_MARGIN = $(HOLD_SLACK_MARGIN)

@@ -49,6 +49,11 @@ foreach inst $::clock_trunk_cells {
 }
 clock_retime
 
+# Join the scan links again along the tree, and legalise the moved port cells
+source flow/scan_restitch.tcl
+detailed_placement
+clock_retime
+
 # Report the trees
 report_clock_trees cts
 write_db $::env(RESULTS_DIR)/clock_tree.odb
@@ -62,7 +67,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

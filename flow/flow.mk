@@ -9,7 +9,7 @@ AME_RTL ?= $(sort $(wildcard rtl/*.sv))
 AME_BUILD ?= build/ame
 export RESULTS_DIR = $(AME_BUILD)
 
-.PHONY: synth floorplan pdn scan place ir cts groute route gds pictures check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan pdn scan place ir cts groute route gds pictures check-floorplan check-floorplan-fails hold-census FORCE
 
 synth: $(AME_BUILD)/synth.v
 floorplan: $(AME_BUILD)/floorplan.def
@@ -38,14 +38,15 @@ endef
 SDC_SOURCES = $(SDC_FILE) constraints/ame_func.sdc
 
 LOAD_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
-                LAYOUT_DONT_USE NUM_CORES SDC_FILE
+                LAYOUT_DONT_USE LAYOUT_DELAY_CELLS NUM_CORES SDC_FILE
 LOAD_FILES = flow/load.tcl $(SDC_SOURCES)
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH PLACE_SITE MACRO_PLACE_HALO \
                      MACRO_PLACE_CHANNEL MACRO_CHANNEL_MAX MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME \
                      TAPCELL_DISTANCE IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY TNS_END_PERCENT SETUP_SLACK_MARGIN \
                  SCAN_CHAINS SCAN_REGISTER_CHAIN IO_PLACER_V MACRO_PLACE_HALO
-REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+REPAIR_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER CTS_TRUNK_LAYERS TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN \
+                  PNR_HOLD_OPTIONS
 CTS_SETTINGS = CTS_WIRE_LAYER CTS_CLK_FANOUTS CTS_REG_CLK_FANOUTS CTS_TRUNK_CELLS CTS_MEMORY_TAP_CELL CTS_BUF_LIST \
                CTS_MAX_SKEW CTS_BALANCE_TOLERANCE CTS_MEMORY_ADVANCE
 REPORT_FILES = flow/stage_report.tcl flow/clock_report.tcl flow/supply.tcl flow/triage_report.tcl
@@ -59,9 +60,10 @@ $(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
-$(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/trace.tcl \
+$(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/trace.tcl \
     flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
-$(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl $(REPORT_FILES) $(LOAD_FILES),\
+$(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl flow/scan_restitch.tcl \
+    flow/scan_common.tcl flow/trace.tcl $(REPORT_FILES) $(LOAD_FILES),\
     $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS)))
 $(eval $(call stage_inputs,groute,$(AME_BUILD)/cts.def flow/groute.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) \
     $(REPORT_FILES) $(LOAD_FILES),$(LOAD_SETTINGS) $(REPAIR_SETTINGS) SHIFT_SDC_FILE SHIFT_HOLD_SLACK_MARGIN))
@@ -142,4 +144,13 @@ check-floorplan-fails: $(AME_BUILD)/placed.def
 	! $(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/broken.def > $(AME_BUILD)/broken.log
 	@for rule in "stands in R0 or MY" "on its interface's edge" "halo holds no cell" "on exactly one chain"; do \
 	    grep "FAIL.*$$rule" $(AME_BUILD)/broken.log || { echo "check: the fault for '$$rule' was missed"; exit 1; }; \
+	done
+
+# Hold buffers of each stage's database by the kind of endpoint that they delay
+hold-census:
+	@for stage in cts groute route; do \
+	    test -f $(AME_BUILD)/$$stage.odb || { echo "census: FAIL, no $(AME_BUILD)/$$stage.odb"; exit 1; }; \
+	    LOAD_DB=$(AME_BUILD)/$$stage.odb CENSUS_STAGE=$$stage $(PNR_RUN) flow/hold_census.tcl > $(AME_BUILD)/census_$$stage.log 2>&1 \
+	        || { tail -5 $(AME_BUILD)/census_$$stage.log; exit 1; }; \
+	    grep "^census:" $(AME_BUILD)/census_$$stage.log || { echo "census: FAIL, no count for $$stage"; exit 1; }; \
 	done

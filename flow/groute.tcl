@@ -16,7 +16,11 @@ report_stage groute_before_repair
 # Repair setup, then hold, on the routed wires
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# GROUTE_HOLD_REPAIR=0 leaves the hold repair out, to make a layout that misses hold for
+# trying the ECO stage
+if {![info exists ::env(GROUTE_HOLD_REPAIR)] || $::env(GROUTE_HOLD_REPAIR)} {
+    repair_hold $::env(HOLD_SLACK_MARGIN)
+}
 
 # Legalise what the repair moved, and route it again
 global_route -start_incremental

@@ -31,3 +31,14 @@ read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_thread_count $::env(NUM_CORES)
+
+# Repair hold with the delay cells, which no other repair may use
+proc repair_hold {margin args} {
+    unset_dont_use $::env(LAYOUT_DELAY_CELLS)
+    set options {}
+    if {[info exists ::env(PNR_HOLD_OPTIONS)]} {
+        set options $::env(PNR_HOLD_OPTIONS)
+    }
+    repair_timing -hold -hold_margin $margin {*}$options {*}$args
+    set_dont_use $::env(LAYOUT_DELAY_CELLS)
+}

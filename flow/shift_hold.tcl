@@ -13,7 +13,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # that miss setup in this mode, since those run from ports straight to ports and no
 # resizing mends them.
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -allow_setup_violations
+repair_hold $::env(SHIFT_HOLD_SLACK_MARGIN) -allow_setup_violations
 
 # Legalise the new buffers and route them
 global_route -start_incremental
