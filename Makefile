@@ -7,6 +7,7 @@ include flow/flow.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include flow/triage.mk
+-include flow/pictures.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
 

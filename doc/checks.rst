@@ -26,8 +26,8 @@ because its layout or chain record is missing, fails as well.
    * - ``make check-reset-x``
      - no control output is unknown once a reset has acted
      - none
-     - RTL
-     - 1 s
+     - RTL, then the routed netlist
+     - 1 s and 3 s
    * - ``make check-insertion``
      - clock insertion at SS to every flop and memory clock pin of ``clk``
        and ``reg_clk``
@@ -116,6 +116,18 @@ the first cycle after release and by the same traffic. The run also reports
 whether ``res_data`` stayed known while ``res_valid`` was low, which the
 interface leaves free and the check does not judge.
 
+``make check-reset-x`` runs the same testbench twice: on the RTL
+(``check-reset-x-rtl``) and on the routed netlist ``build/ame/final.v``
+(``check-reset-x-routed``), so that an output left unknown by synthesis, scan
+insertion or timing repair is seen. The netlist run uses the cell models of
+the scan check, the memory models in ``tb/models`` and the clock gate's own
+model, and every flop and memory word starts unknown. The testbench holds
+``scan_en`` and ``scan_mode`` at 0, as in function. The check fails when
+there is no routed netlist. ``RESET_X_NETLIST`` names another one, for example
+the netlist that ``make scan-netlist`` writes from a database::
+
+    make check-reset-x-routed RESET_X_NETLIST=build/checks/route.v
+
 Clock insertion
 ---------------
 
@@ -169,9 +181,12 @@ check fails for the expected reason. The inputs are made by scripts in
      - ``scan_out[2] carries no scan input's pattern`` and ``scan_out[5]
        carries the pattern of scan_in[6]``
    * - ``make check-reset-x-fails``
-     - the run leaves the register reset out of the start
-       (``+skip_reset=register``)
-     - unknown ``reg_rdata`` with ``reg_ack``
+     - the RTL run leaves the register reset out of the start
+       (``+skip_reset=register``), then ``tests/cases/break_reset.py`` ties
+       the input of the first flop of the core reset synchroniser in a copy
+       of the routed netlist to 1, so that the core is never reset
+     - unknown ``reg_rdata`` with ``reg_ack``, then unknown ``ref_ready``,
+       ``cu_ready`` and ``res_valid``
    * - ``make check-insertion-fails``
      - the placed layout, then the clock-tree layout against a limit of 100 ps
      - ``no clock tree in build/ame/placed.def``, then ``clock pins over 100
@@ -191,11 +206,11 @@ What the checks leave out
 - The scan check uses cells without delay, so it shows no hold or setup fault
   on the shift paths, and it shifts without capture cycles, so it does not test
   the functional inputs of the flops or fault coverage.
-- The reset check runs the RTL only. A netlist can lose a reset that the RTL
-  has, which the gate-level runs of sign-off from random start states cover.
-  It sees an unknown value only where it reaches an output that it samples,
-  so an unknown that stays in a data register until traffic overwrites it is
-  not found.
+- The reset check runs the netlist with cells and memories without delay, so
+  it shows no timing fault on the reset paths, which sign-off covers. It sees
+  an unknown value only where it reaches an output that it samples, so an
+  unknown that stays in a data register until traffic overwrites it is not
+  found.
 - The insertion check gives estimated figures until there is a SPEF, and uses
   the same late derate for every pin. It does not judge skew, which sign-off
   covers in its clock checks.

@@ -11,7 +11,8 @@ SLVT_LIMIT_PCT ?= 35
 # The newest layout, by stage
 LATEST_DEF ?= $(firstword $(wildcard $(foreach stage,final groute cts placed,$(AME_BUILD)/$(stage).def)))
 
-.PHONY: check-scan check-scan-fails scan-netlist check-reset-x check-reset-x-fails \
+.PHONY: check-scan check-scan-fails scan-netlist check-reset-x check-reset-x-fails check-reset-x-rtl \
+        check-reset-x-rtl-fails check-reset-x-routed check-reset-x-routed-fails \
         check-insertion check-insertion-fails check-vt check-vt-fails
 
 $(CHECK_BUILD):
@@ -48,21 +49,47 @@ check-scan-fails: scan-netlist $(CHECK_BUILD)/cells.v
 	    || { echo "check-scan-fails: FAIL, the crossed ends of chains 5 and 6 were missed"; exit 1; }
 	@echo "check-scan-fails: PASS, the check failed on both faults"
 
-# Four-state reset run of the RTL
-RESET_X_FILES = $(AME_RTL) $(sort $(wildcard tb/models/*.sv)) tb/ICGx1_ASAP7_75t_R.sv tb/reset_x_tb.sv
+# Four-state reset runs of the RTL and of the routed netlist
+RESET_X_MODELS = $(sort $(wildcard tb/models/*.sv)) tb/ICGx1_ASAP7_75t_R.sv
+RESET_X_FILES = $(AME_RTL) $(RESET_X_MODELS) tb/reset_x_tb.sv
+RESET_X_NETLIST ?= $(AME_BUILD)/final.v
 
-check-reset-x: | $(CHECK_BUILD)
+check-reset-x: check-reset-x-rtl check-reset-x-routed
+
+check-reset-x-fails: check-reset-x-rtl-fails check-reset-x-routed-fails
+
+check-reset-x-rtl: | $(CHECK_BUILD)
 	@printf '%s\n' $(RESET_X_FILES) > $(CHECK_BUILD)/reset_x.f
 	@scripts/sim_check.sh check-reset-x "RESET PASS" $(CHECK_BUILD)/reset_x.f reset_x_tb $(CHECK_BUILD)/reset_x.log
 
 # Leave the register reset out of the start, and fail unless the check sees the unknown read data
-check-reset-x-fails: | $(CHECK_BUILD)
+check-reset-x-rtl-fails: | $(CHECK_BUILD)
 	@printf '%s\n' $(RESET_X_FILES) > $(CHECK_BUILD)/reset_x.f
 	! scripts/sim_check.sh check-reset-x "RESET PASS" $(CHECK_BUILD)/reset_x.f reset_x_tb \
 	    $(CHECK_BUILD)/reset_x_broken.log +skip_reset=register
 	@grep -i -E "reg_rdata is [0-9a-f]*x" $(CHECK_BUILD)/reset_x_broken.log > /dev/null \
 	    || { echo "check-reset-x-fails: FAIL, the unknown read data was missed"; exit 1; }
 	@echo "check-reset-x-fails: PASS, the check failed on the missing register reset"
+
+# The netlist starts from X like the RTL, with scan_en and scan_mode held low
+check-reset-x-routed: $(CHECK_BUILD)/cells.v
+	@test -f $(RESET_X_NETLIST) || { echo "check-reset-x-routed: FAIL, no routed netlist $(RESET_X_NETLIST)"; exit 1; }
+	@printf '%s\n' $(CHECK_BUILD)/cells.v $(RESET_X_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(CHECK_BUILD)/reset_x_routed.f
+	@scripts/sim_check.sh check-reset-x-routed "RESET PASS" $(CHECK_BUILD)/reset_x_routed.f reset_x_tb \
+	    $(CHECK_BUILD)/reset_x_routed.log
+
+# Cut the core reset out of its synchroniser in a copy of the netlist, and fail unless the
+# check sees the core's handshake outputs unknown after release
+check-reset-x-routed-fails: $(CHECK_BUILD)/cells.v
+	@test -f $(RESET_X_NETLIST) || { echo "check-reset-x-routed-fails: FAIL, no routed netlist $(RESET_X_NETLIST)"; exit 1; }
+	$(PYTHON) tests/cases/break_reset.py $(RESET_X_NETLIST) $(CHECK_BUILD)/reset_x_routed_broken.v
+	@printf '%s\n' $(CHECK_BUILD)/cells.v $(RESET_X_MODELS) $(CHECK_BUILD)/reset_x_routed_broken.v tb/reset_x_tb.sv \
+	    > $(CHECK_BUILD)/reset_x_routed_broken.f
+	! scripts/sim_check.sh check-reset-x-routed "RESET PASS" $(CHECK_BUILD)/reset_x_routed_broken.f reset_x_tb \
+	    $(CHECK_BUILD)/reset_x_routed_broken.log
+	@grep -i -E "reset: .*(ref_ready|cu_ready|res_valid) x" $(CHECK_BUILD)/reset_x_routed_broken.log > /dev/null \
+	    || { echo "check-reset-x-routed-fails: FAIL, the unknown handshake outputs were missed"; exit 1; }
+	@echo "check-reset-x-routed-fails: PASS, the check failed on the synchroniser without its reset"
 
 # Clock insertion at SS on the clock-tree or routed layout
 INSERTION_DEF ?= $(firstword $(wildcard $(foreach stage,final groute cts,$(AME_BUILD)/$(stage).def)))
