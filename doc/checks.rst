@@ -65,7 +65,8 @@ chain's length in every cycle after the pattern arrives. The SDFH scan flops
 have only an inverted output, so a chain with an odd number of flops delivers
 the pattern inverted, and the comparison allows for that. Because every flop
 starts unknown, a chain that is cut or left unclocked shows unknown or constant
-values. The lengths come from the chain record that placement writes
+values. The lengths come from the chain record that placement writes and the
+clock tree step writes again when it stitches the chains along the tree
 (``build/ame/scan_chains.txt``), and the netlist must hold exactly as many
 scan flops as the record lists. On a mismatch the testbench looks for the
 input and the delay that the output does follow, and prints them. Finally it
@@ -146,7 +147,8 @@ estimate.
 
 The check fails with ``no clock tree in ...`` when none of these exists, or when
 any clock pin reaches its port through clock gates alone, which is the case on
-the placed layout. Otherwise it prints the number of pins, the minimum, mean
+the placed layout. The spare flops (``spare_*``) keep their clock tied low until
+an ECO uses them, so they are counted apart and left out. Otherwise it prints the number of pins, the minimum, mean
 and maximum for each clock, and the ten latest pins, and fails if any pin is
 over the limit.
 

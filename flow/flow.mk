@@ -61,7 +61,7 @@ $(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply
 $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/trace.tcl \
-    flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
+    flow/spares.tcl flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
 $(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl flow/scan_restitch.tcl \
     flow/scan_common.tcl flow/trace.tcl $(REPORT_FILES) $(LOAD_FILES),\
     $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS)))
@@ -137,12 +137,13 @@ $(AME_BUILD)/%.png: $(AME_BUILD)/%.def flow/picture.tcl
 check-floorplan: $(AME_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/placed.def
 
-# Run the same check on a copy of the placed design with four faults put in, and fail
+# Run the same check on a copy of the placed design with six faults put in, and fail
 # unless it reports each
 check-floorplan-fails: $(AME_BUILD)/placed.def
 	$(PYTHON) tests/cases/break_floorplan.py $(AME_BUILD)/placed.def $(AME_BUILD)/broken.def
 	! $(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/broken.def > $(AME_BUILD)/broken.log
-	@for rule in "stands in R0 or MY" "on its interface's edge" "halo holds no cell" "on exactly one chain"; do \
+	@for rule in "stands in R0 or MY" "on its interface's edge" "halo holds no cell" "on exactly one chain" \
+	    "every spare input is tied low" "every spare output is free"; do \
 	    grep "FAIL.*$$rule" $(AME_BUILD)/broken.log || { echo "check: the fault for '$$rule' was missed"; exit 1; }; \
 	done
 

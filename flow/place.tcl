@@ -20,8 +20,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
-# Legalise
+# Legalise, then add the spare cells
 detailed_placement
+source flow/spares.tcl
 optimize_mirroring
 check_placement -verbose
 source flow/supply.tcl

@@ -15,6 +15,7 @@ PIN_EDGES = [
 ]
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 CONE_LIMIT = 32
+SPARE_PREFIX = "spare_"
 
 
 def setting(name):
@@ -348,9 +349,32 @@ def main():
                   if any(layer not in allowed for layer in info["layers"] if layer in LAYER_ORDER))
     report.check(not high, f"no signal wire above M7 {high[:3] if high else ''}")
 
-    # Scan flops, enable tree and chains
+    # Spare cells, each input on a tie-low cell and each output free
     netlist = Netlist(design, cells)
-    flops = sorted(n for n in components if netlist.is_flop(n))
+    spares = sorted(n for n in components if n.startswith(SPARE_PREFIX))
+    groups = {n[len(SPARE_PREFIX):].split("_")[0] for n in spares}
+    kinds = defaultdict(int)
+    untied, driving = [], []
+    for name in spares:
+        kinds[re.sub(r"\d+$", "", name.split("_")[-1])] += 1
+        for pin, (direction, use) in cells[netlist.master(name)]["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net = netlist.pin_net.get((name, pin))
+            if direction == "INPUT":
+                driver = netlist.driver.get(net, (None, None))[0]
+                if driver in (None, "PIN") or not netlist.master(driver).startswith("TIELO"):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and not netlist.master(name).startswith("TIELO") and netlist.loads.get(net):
+                driving.append(f"{name}/{pin}")
+    mix = ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items()))
+    report.check(spares, f"{len(spares)} spare cells in {len(groups)} groups {f'({mix})' if spares else ''}")
+    report.check(not untied, f"every spare input is tied low {untied[:3] if untied else ''}")
+    report.check(not driving, f"every spare output is free {driving[:3] if driving else ''}")
+
+    # Scan flops, enable tree and chains. Spare flops stay off the chains, with their clock and
+    # data tied low until an ECO puts them to use, so the flop rules leave them out.
+    flops = sorted(n for n in components if netlist.is_flop(n) and not n.startswith(SPARE_PREFIX))
     scan = [n for n in flops if netlist.master(n).startswith("SDFH")]
     plain = [n for n in flops if n not in scan]
     reset_sources = {"rst_n", "reg_rst_n"}

@@ -88,6 +88,7 @@ if {[llength $pins] == 0} {
 
 # Trace each pin to its port, then take its late rising arrival
 set bare 0
+set spares 0
 set records {}
 set seen [dict create]
 set sources [dict create]
@@ -108,6 +109,12 @@ foreach pin $pins {
         dict set sources $net_name [clock_source $net]
     }
     lassign [dict get $sources $net_name] clock buffered
+
+    # Leave out a spare flop while its clock is still tied low, until an ECO puts it to use
+    if {$clock eq "" && [string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {$clock ni {clk reg_clk}} {
         fail "$name is clocked from neither clk nor reg_clk"
     }
@@ -157,4 +164,5 @@ if {$over > 0} {
     puts [format "insertion: FAIL, %d of %d clock pins over %g ps, latest %.1f ps" $over [llength $records] $limit $latest]
     exit 1
 }
-puts [format "insertion: PASS, %d clock pins, latest %.1f ps, limit %g ps" [llength $records] $latest $limit]
+puts [format "insertion: PASS, %d clock pins, latest %.1f ps, limit %g ps, %d unused spare flops left out" \
+    [llength $records] $latest $limit $spares]

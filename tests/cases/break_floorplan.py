@@ -32,5 +32,19 @@ link = re.compile(r"\( (\S+) SI \) ?").search(text, nets)
 text = text[:link.start()] + text[link.end():]
 print(f"fault: scan chain cut before {link.group(1)}")
 
+# Untie the first spare input, and hang a spare output on another group's tie net ahead of its tie
+tie_nets = re.findall(r"^\s*- (spare_\S+_tie) \( (\S+) (\S+) \)", text[nets:], re.M)
+if len(tie_nets) < 2:
+    sys.exit("fault: the placed design has fewer than two groups of spare cells")
+net, inst, pin = tie_nets[0]
+link = re.compile(rf"(^\s*- {net} )\( {re.escape(inst)} {pin} \) ", re.M).search(text, nets)
+text = text[:link.start()] + link.group(1) + text[link.end():]
+print(f"fault: {inst}/{pin} untied from {net}")
+net = tie_nets[1][0]
+group = net[:-len("_tie")]
+link = re.compile(rf"^\s*- {net} ", re.M).search(text, nets)
+text = text[:link.end()] + f"( {group}_inv0 Y ) " + text[link.end():]
+print(f"fault: {group}_inv0/Y drives {net}")
+
 open(target, "w").write(text)
 print(f"fault: written {target}")
