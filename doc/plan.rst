@@ -529,11 +529,17 @@ Scan and clock gating
 ^^^^^^^^^^^^^^^^^^^^^
 
 Every flop but the reset synchronisers' becomes an SDFH scan flop after the
-floorplan, with eight chains stitched by placement. Chains 0 to 6 hold the
-``clk`` flops, balanced by length, and chain 7 the ``reg_clk`` flops. No chain
-ends on a synchroniser's first stage. Clock gates are ICG cells behind
-``ame_clock_gate`` with their test enable on ``scan_en``, one for each unit
-enable: filter lanes, loaders, window read registers and register writes.
+floorplan, with eight chains. Chains 0 to 6 hold the ``clk`` flops, balanced
+by length, and chain 7 the ``reg_clk`` flops. No chain ends on a
+synchroniser's first stage. The chains are stitched by placement after a first
+global placement, and again once the clock tree stands: each clock's tree is
+walked depth first, always to the nearest branch not yet taken, and the flops
+are linked in that order. Nearly every link then joins two flops of one clock
+driver, so that the common clock path cancels the on-chip variation on the
+link's hold check, and the scan pins follow the new chain ends. Clock gates
+are ICG cells behind ``ame_clock_gate`` with their test enable on ``scan_en``,
+one for each unit enable: filter lanes, loaders, window read registers and
+register writes.
 
 Floorplan and clocking
 ----------------------
@@ -571,6 +577,112 @@ register side of ``ame_regs``.
 
 The block is flat, so its sign-off timing is its flat timing, and no timing
 model of a lower level enters it.
+
+Hold margin
+^^^^^^^^^^^
+
+Hold repair after the clock tree, at global route and in shift mode keeps a
+margin of 3.8 ps at FF above the 8 ps hold uncertainty. It is the sum of two
+measured differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - difference at FF
+     - measured
+     - source
+   * - the flow's hold at global route, where the last repair runs, against
+       sign-off's on the extracted layout
+     - 2.6 ps (+15.0 against +12.4)
+     - whole sign-off run of the layout of commit 223c41e
+   * - a port's hold timed through the block's Liberty model, as the
+       integrator times it, against the flat timing
+     - 1.2 ps at most (``reg_addr``)
+     - model check of the hand-off views
+   * - margin
+     - 3.8 ps
+     -
+
+At SS the flow's hold at global route read 1.5 ps below sign-off's, so that
+corner needs no margin of its own. The detailed route and extraction then
+move the worst hold end by under 1 ps. The margin is the same for every
+class of end, since the repair takes one margin.
+
+Hold repair may use the kit's delay cells (HB1xp67 to HB4xp67, LVT), which
+have views at all three corners. One delay cell stands in for a string of
+buffers where a path needs much delay. No other repair may pick them, since
+they are slow.
+
+Spare cells
+-----------
+
+The layout carries groups of spare cells, so that a late functional fix can
+be made in the metal layers alone. They are added right after placement is
+legalised, before the clock tree, by ``flow/spares.tcl``. Every group holds
+the cells below, all LVT at sizes that the layout already uses. One tie-low
+cell holds every input of the group low, the clock and data of the flop
+included, and every output is left unconnected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in each group
+   * - inverter
+     - INVx1
+     - 3
+   * - buffer
+     - BUFx2
+     - 2
+   * - NAND2, NOR2
+     - NAND2x1, NOR2x1
+     - 2 each
+   * - AOI22, OAI22
+     - AOI22x1, OAI22x1
+     - 1 each
+   * - flop
+     - DFFHQNx1
+     - 1
+   * - tie low
+     - TIELOx1
+     - 1
+
+The groups are spread from the placement. The core is cut into bins of about
+25 um, and every bin whose rows, outside the memories, their halos and the
+register boxes, cover at least a quarter of it gets one group at the centre
+of that area. A bin then gets one more group for each multiple of the mean
+number of ``u_datapath`` registers per bin that it holds, placed at the centre
+of those registers, because the interpolator, row alignment and cost logic
+hold most of the arithmetic and so most of the likely fixes. Each cell takes
+the free sites nearest its group's point. On the current placement this
+gives 76 groups (45 on the grid and 31 on the datapath) of 988 cells and
+95 um2, which is 1.2% of the standard-cell area and 0.3% of the core. Every
+placed cell has a group within 27 um, half of them within 10 um. A group can
+make a typical fix by itself: a multiplexer from the AOI22 and an inverter,
+an added term from a NAND2 or NOR2, an inverted condition, or a register
+stage. The set raises the utilisation by 0.3 points, so the routed layout
+stays at the outline's 53% (52.5% routed with the spares).
+
+Every spare is named ``spare_<group>_<kind><n>`` (for example
+``spare_17_nand1``), and its group's tie net ``spare_<group>_tie``. The gates,
+tie cells and tie nets are dont_touch, so that timing repair neither removes
+nor resizes them. The spare flops are not, because the clock tree builder
+stops on a dont_touch flop. A spare flop is on no clock tree and no scan
+chain while its clock is tied. The floorplan check counts the spares and
+holds their inputs tied and their outputs free.
+
+To use spares in an ECO on the routed database:
+
+1. Take the group nearest the logic to be changed, by its name.
+2. Clear dont_touch on each spare that you use and on its tie net. The
+   database refuses to reconnect them otherwise.
+3. Move the inputs that you need from the tie net to the functional nets, and
+   connect the output. A flop's clock goes to the nearest leaf net of the
+   ``clk`` tree. It then has no scan path, so the fix is not covered by the
+   scan test.
+4. Route only the changed nets, with no cell moved, so that the base layers
+   stay as they were.
 
 RTL freeze
 ----------
