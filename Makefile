@@ -4,6 +4,7 @@
 PYTHON ?= python3
 
 include flow/flow.mk
+include flow/handoff.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
 -include flow/triage.mk
@@ -16,6 +17,7 @@ help:
 	@echo "make model-test   unit tests of the model"
 	@echo "make bench        every testbench run in Verilator"
 	@echo "make synth floorplan pdn scan place ir check-floorplan"
+	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF, SDC and timing reports"
 	@echo "make triage       setup and hold endpoints of the routed layout by unit and class"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      full sign-off from a clean build"
@@ -147,5 +149,6 @@ check-placed-fails: $(AME_BUILD)/placed.def
 signoff:
 	rm -rf $(AME_BUILD)
 	$(MAKE) gds pictures
+	$(MAKE) handoff
 	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
 	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS)

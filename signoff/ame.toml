@@ -7,6 +7,19 @@ synth = "build/ame/synth.v"
 def = "build/ame/final.def"
 gds = "build/ame/final.gds"
 
+# hand-off views, rebuilt by make handoff
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/ame/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/ame/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/ame/handoff/*.sdc"
+
 # sign-off modes
 [[mode]]
 name = "func"
