@@ -19,7 +19,7 @@ place: $(AME_BUILD)/placed.def
 ir: $(AME_BUILD)/ir.rpt
 cts: $(AME_BUILD)/cts.def
 groute: $(AME_BUILD)/groute.def
-route: $(AME_BUILD)/final.def
+route: $(AME_BUILD)/route.def
 gds: $(AME_BUILD)/final.gds
 pictures: $(AME_BUILD)/floorplan.png $(AME_BUILD)/placed.png $(AME_BUILD)/final.png
 
@@ -112,10 +112,16 @@ $(AME_BUILD)/groute.def: $(AME_BUILD)/groute.inputs
 	    || (tail -20 $(AME_BUILD)/shift_hold.log; false)
 	@grep -E "^groute_shift: |RSZ-0032" $(AME_BUILD)/shift_hold.log
 
-# Detailed route, fill, the routed netlist and parasitics
-$(AME_BUILD)/final.def: $(AME_BUILD)/route.inputs
+# Detailed route and fill
+$(AME_BUILD)/route.def: $(AME_BUILD)/route.inputs
 	LOAD_DB=$(AME_BUILD)/groute.odb $(PNR_RUN) flow/route.tcl > $(AME_BUILD)/route.log 2>&1 || (tail -20 $(AME_BUILD)/route.log; false)
 	@grep -E "^route: [a-z0-9]+ |^route: (clk|reg_clk) .* registers|DRT-9903" $(AME_BUILD)/route.log
+
+$(AME_BUILD)/route.odb: $(AME_BUILD)/route.def ;
+
+# Timing repair on the extracted layout, which writes the final database, DEF, netlist and parasitics
+ECO_OUTPUT = $(AME_BUILD)/final
+include flow/eco.mk
 
 # GDS from the routed DEF and the cells' layouts, merged by KLayout
 $(AME_BUILD)/final.gds: $(AME_BUILD)/gds.inputs

@@ -39,7 +39,7 @@ HANDOFF_ENV = HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF)
 
 $(eval $(call handoff_inputs,extract,$(HANDOFF_LAYOUT)/final.def flow/handoff_extract.tcl,\
     TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR SLOW_LIB_FILES))
-$(eval $(call handoff_inputs,lef,$(HANDOFF_LAYOUT)/route.odb flow/handoff_lef.tcl flow/handoff_lef_check.tcl,\
+$(eval $(call handoff_inputs,lef,$(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow/handoff_lef_check.tcl,\
     TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER))
 $(foreach view,$(HANDOFF_VIEWS),\
     $(eval $(call handoff_inputs,model_$(view),$(HANDOFF_TIMING_FILES) flow/handoff_model.tcl constraints/ame_model.sdc,\
@@ -57,7 +57,7 @@ $(HANDOFF_SPEF): $(HANDOFF_DIR)/extract.inputs
 
 # Abstract with every pin as placed, checked against the layout
 $(HANDOFF_DIR)/ame_top.lef: $(HANDOFF_DIR)/lef.inputs
-	HANDOFF_DB=$(HANDOFF_LAYOUT)/route.odb HANDOFF_LEF=$@ $(PNR_RUN) flow/handoff_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
+	HANDOFF_DB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_LEF=$@ $(PNR_RUN) flow/handoff_lef.tcl > $(HANDOFF_DIR)/lef.log 2>&1 \
 	    || { rm -f $@; grep -E "^lef_check: FAIL|Error|ERROR" $(HANDOFF_DIR)/lef.log; tail -5 $(HANDOFF_DIR)/lef.log; false; }
 	@grep -E "^(handoff|lef_check):" $(HANDOFF_DIR)/lef.log
 
@@ -127,7 +127,7 @@ handoff-fails: $(HANDOFF_DIR)/ame_top.lef $(HANDOFF_DIR)/ame_top_ss.sdc $(HANDOF
 	@echo "handoff-fails: an abstract without VSS and with the first M5 pin on M6"
 	awk '/^  PIN VSS$$/ { skip = 1 } !skip { print } /^  END VSS$$/ { skip = 0 }' $(HANDOFF_DIR)/ame_top.lef \
 	    | sed '0,/LAYER M5 ;/s//LAYER M6 ;/' > $(BAD_HANDOFF)/ame_top.lef
-	! HANDOFF_DB=$(HANDOFF_LAYOUT)/route.odb HANDOFF_LEF=$(BAD_HANDOFF)/ame_top.lef \
+	! HANDOFF_DB=$(HANDOFF_LAYOUT)/final.odb HANDOFF_LEF=$(BAD_HANDOFF)/ame_top.lef \
 	    $(PNR_RUN) flow/handoff_lef_check.tcl > $(BAD_HANDOFF)/lef.log 2>&1
 	@grep "^lef_check: FAIL, pin VSS (GROUND) is missing" $(BAD_HANDOFF)/lef.log \
 	    || { echo "handoff-fails: FAIL, the missing VSS pin was not reported"; exit 1; }

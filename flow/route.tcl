@@ -22,13 +22,12 @@ drt::check_drc -output_file $results/route_check.rpt
 
 # Save the layout before extraction, which drops the router's patches
 write_db $results/route.odb
-write_def $results/final.def
-write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $results/final.v
+write_def $results/route.def
 
 # Time on extracted wires, which the timer sees only once the SPEF is read back
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+write_spef $results/route.spef
+read_spef $results/route.spef
 report_clock_trees route
 report_stage route
 report_wire_length -detailed_route -summary

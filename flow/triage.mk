@@ -2,7 +2,7 @@
 
 TRIAGE_BUILD ?= build/triage
 TRIAGE_STAGE ?= route
-TRIAGE_DB ?= $(AME_BUILD)/route.odb
+TRIAGE_DB ?= $(AME_BUILD)/final.odb
 TRIAGE_SPEF ?= $(AME_BUILD)/final.spef
 TRIAGE_SETUP = $(TRIAGE_BUILD)/$(TRIAGE_STAGE)_triage_setup.rpt
 TRIAGE_HOLD = $(TRIAGE_BUILD)/$(TRIAGE_STAGE)_triage_hold.rpt

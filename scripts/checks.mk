@@ -19,7 +19,7 @@ $(CHECK_BUILD):
 	mkdir -p $@
 
 # Scan shift through every chain of the laid-out netlist, the routed one once it exists
-SCAN_STAGE ?= $(if $(wildcard $(AME_BUILD)/route.odb),route,placed)
+SCAN_STAGE ?= $(if $(wildcard $(AME_BUILD)/final.odb),final,placed)
 SCAN_DB ?= $(AME_BUILD)/$(SCAN_STAGE).odb
 SCAN_NETLIST = $(CHECK_BUILD)/$(SCAN_STAGE).v
 SCAN_RECORD ?= $(AME_BUILD)/scan_chains.txt
