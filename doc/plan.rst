@@ -582,8 +582,9 @@ Hold margin
 ^^^^^^^^^^^
 
 Hold repair after the clock tree, at global route and in shift mode keeps a
-margin of 3.8 ps at FF above the 8 ps hold uncertainty. It is the sum of two
-measured differences:
+margin of 4.4 ps at FF above the 8 ps hold uncertainty. It is the sum of two
+measured differences, each taken where the flow's figure reads more slack
+than the one it stands for:
 
 .. list-table::
    :header-rows: 1
@@ -597,10 +598,10 @@ measured differences:
      - whole sign-off run of the layout of commit 223c41e
    * - a port's hold timed through the block's Liberty model, as the
        integrator times it, against the flat timing
-     - 1.2 ps at most (``reg_addr``)
-     - model check of the hand-off views
+     - 1.8 ps more slack in the model (``res_ready``)
+     - model check of the hand-off views of the same layout
    * - margin
-     - 3.8 ps
+     - 4.4 ps
      -
 
 At SS the flow's hold at global route read 1.5 ps below sign-off's, so that

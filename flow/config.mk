@@ -84,7 +84,7 @@ export CTS_MEMORY_ADVANCE = 60
 # Timing repair after the tree, in ps. The hold margin is derived in the specification
 # ("Hold margin") from the measured differences between the flow's hold, sign-off's and the
 # hand-off model's at FF.
-export HOLD_SLACK_MARGIN = 3.8
+export HOLD_SLACK_MARGIN = 4.4
 
 # Fill after routing
 export FILL_CELLS = $(foreach vt,L SL R,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
