@@ -26,13 +26,10 @@ $(ECO_OUTPUT).gds: $(AME_BUILD)/eco_gds.inputs
 endif
 
 # A layout that misses hold, for trying the stage: the groute and route stages on a copy of
-# cts.odb in AME_BUILD, without the hold repair on the global routes
+# cts.odb in AME_BUILD, without the hold repair on the global routes in either mode
 eco-trial-layout:
 	LOAD_DB=$(AME_BUILD)/cts.odb GROUTE_HOLD_REPAIR=0 $(PNR_RUN) flow/groute.tcl > $(AME_BUILD)/groute.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/groute.log; false)
 	@grep -E "^groute(_before_repair)?: [a-z0-9]+ |GRT-0096|Total " $(AME_BUILD)/groute.log
-	LOAD_DB=$(AME_BUILD)/groute.odb SDC_FILE=$(SHIFT_SDC_FILE) $(PNR_RUN) flow/shift_hold.tcl > $(AME_BUILD)/shift_hold.log 2>&1 \
-	    || (tail -20 $(AME_BUILD)/shift_hold.log; false)
-	@grep -E "^groute_shift: |RSZ-0032" $(AME_BUILD)/shift_hold.log
 	LOAD_DB=$(AME_BUILD)/groute.odb $(PNR_RUN) flow/route.tcl > $(AME_BUILD)/route.log 2>&1 || (tail -20 $(AME_BUILD)/route.log; false)
 	@grep -E "^route: [a-z0-9]+ |DRT-9903" $(AME_BUILD)/route.log

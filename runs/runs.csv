@@ -13,3 +13,8 @@ route LANES=8,0.015,0.000,0.013,0,0,17364
 signoff LANES=8,-0.349,-12.020,0.012,0,0,17364
 signoff timing LANES=8 resets held in shift,0.041,0.000,0.012,0,0,17364
 signoff whole LANES=8,0.041,0.000,0.012,0,0,17364
+route chains along the tree 3 ps margin,0.021,0.000,0.007,0,0,17060
+route hold ends above the margin left alone,0.027,0.000,0.004,0,0,17038
+route spare cells,0.026,0.000,0.003,0,0,17130
+route 4.4 ps hold margin,0.027,0.000,0.004,0,0,17076
+eco trial without global-route hold repair,0.028,0.000,-0.003,0,0,17076
