@@ -139,6 +139,12 @@ $(AME_BUILD)/%.png: $(AME_BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(AME_BUILD)/$*_picture.log 2>&1 || (tail -20 $(AME_BUILD)/$*_picture.log; false)
 
+# The README's small picture of the routed layout, at about 0.47 um a pixel
+.PHONY: readme-picture
+readme-picture: $(AME_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture.tcl > $(AME_BUILD)/readme_picture.log 2>&1 || (tail -20 $(AME_BUILD)/readme_picture.log; false)
+
 # Floorplan and scan rules on the placed design
 check-floorplan: $(AME_BUILD)/placed.def
 	$(PYTHON) scripts/check_floorplan.py $(AME_BUILD)/placed.def
