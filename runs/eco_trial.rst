@@ -14,7 +14,7 @@ A layout with a real miss
 
 ``make eco-trial-layout`` runs global routing without its hold repair, in
 either mode, on a copy of the clock-tree database, and then the detailed
-route. On the clock tree of commit 26f7982 it gave a routed layout that
+route. On the clock tree of commit b7b0a31 it gave a routed layout that
 misses hold at FF after extraction:
 
 ::
