@@ -50,7 +50,7 @@ with their obstructions and raised nothing.
 
 The same run read 126 to 215 ps of insertion at SS and 22 ps of hold miss after
 extraction. The timer had no wires at all: the extractor hands its result to
-the timer only through a SPEF (LPN-0014), so the route stage now writes the
+the timer only through a SPEF, as the router warned, so the route stage now writes the
 SPEF and reads it back. Reading the global route guides from a file before the
 detailed route also warned that they differed in 18,209 places from the routes
 built from them (GRT-1282). The database keeps the global routes, so the route

@@ -221,8 +221,50 @@ worst of them, clock expanded:
     -66.23  876.77   library setup time
              26.97   slack (MET)
 
-The second and third end at ``u_regs.live_rates[247]`` and
-``u_regs.committed[260]`` through the same buffers, at 27.51 and 27.52 ps.
+The second and third, through other branches of the same ``scan_en`` tree:
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs.live_rates[247]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+    471.50  766.89 v input external delay
+      0.00  766.89 v scan_en (in)
+     25.07  791.96 v input213/Y (BUFx12f_ASAP7_75t_SL)
+     16.14  808.09 ^ rebuffer3324/Y (INVx11_ASAP7_75t_SL)
+     15.47  823.56 v rebuffer7283/Y (INVx3_ASAP7_75t_SL)
+     16.72  840.28 ^ rebuffer7331/Y (INVx3_ASAP7_75t_SL)
+     21.26  861.54 ^ rebuffer4542/Y (BUFx12f_ASAP7_75t_SL)
+     11.58  873.12 v rebuffer7335/Y (INVx6_ASAP7_75t_SL)
+      1.28  874.39 v u_regs.live_rates[247]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+            874.39   data arrival time
+    943.00  943.00   max_delay
+    -41.09  901.91   library setup time
+           -874.39   data arrival time
+             27.51   slack (MET)
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs.status_copy[153]$_DFF_P_
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+    471.50  766.89 v input external delay
+      0.00  766.89 v scan_en (in)
+     25.07  791.96 v input213/Y (BUFx12f_ASAP7_75t_SL)
+     16.27  808.22 ^ rebuffer3049/Y (INVx6_ASAP7_75t_SL)
+     13.45  821.67 v rebuffer5329/Y (INVx5_ASAP7_75t_L)
+     21.72  843.39 v rebuffer4344/Y (BUFx6f_ASAP7_75t_SL)
+     19.78  863.16 v rebuffer2922/Y (BUFx12f_ASAP7_75t_SL)
+     20.21  883.38 v rebuffer3029/Y (BUFx3_ASAP7_75t_SL)
+      0.18  883.55 v u_regs.status_copy[153]$_DFF_P_/SE (SDFHx4_ASAP7_75t_L)
+            883.55   data arrival time
+    943.00  943.00   max_delay
+    -31.81  911.19   library setup time
+           -883.55   data arrival time
+             27.63   slack (MET)
+
 In mode ``func`` sign-off holds ``scan_en`` at 0, and in mode ``shift`` these
 paths have 10 ns.
 

@@ -1,0 +1,268 @@
+Awka-AME integration notes
+==========================
+
+Awka-AME (``ame_top``) is the affine motion estimator of one encoder core. It
+is a flat ASAP7 macro of 225.18 x 151.74 um with nine SRAMs, clocked by
+``clk`` at 943 ps and ``reg_clk`` at 5 ns, and it takes its supply on M9 pins
+that cover the block. What it does at its ports and registers is in the
+interface specification, and the search, clocking and floorplan are in the
+specification.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed layout in ``build/ame``
+(``route.odb``, ``final.def``, ``final.v`` and ``final.gds``) into
+``$(AME_BUILD)/handoff``, which is ``build/ame/handoff``. Then
+``make handoff-views`` copies the LEF, the Liberty files and the block SDCs
+into ``views/``, which is committed, and sign-off checks that the committed
+copies match a rebuild. The GDS, netlist and SPEF are not committed, so you
+build them with ``make handoff``.
+
+======================================  =====
+file                                    content
+======================================  =====
+``ame_top.gds``                         layout, with the SRAMs as empty cells because the kit has no layout for them
+``ame_top.lef``                         abstract with the pins as placed
+``ame_top.v``                           routed netlist with the scan chains
+``ame_top.spef``                        parasitics of the routed layout, extracted as sign-off extracts them
+``ame_top_ss.lib``, ``ame_top_ff.lib``  timing models at SS and FF, functional mode
+``ame_top_ss.sdc``, ``ame_top_ff.sdc``  block constraints at SS and FF, functional mode
+``reports/*.rpt``                       timing at SS and FF in modes ``func`` and ``shift``
+``model_check.txt``                     the timing models against the flat timing, port by port
+``arrival_*.txt``                       clock arrival at the port registers
+======================================  =====
+
+Pins and routing over the block
+-------------------------------
+
+Each signal pin is a 0.024 x 0.084 um shape on the die edge. The positions
+below are those of the abstract from the hand-off build of the routed layout
+(``views/ame_top.lef``), measured from the south-west corner. The scan pins
+stand at the chain ends, so they can move when the layout is rebuilt.
+
+======  =====  =====  ==================  =====
+edge    layer  count  position (um)       pins
+======  =====  =====  ==================  =====
+north   M5     130    x 2.02 to 145.54    ``ref_valid``, ``ref_ready``, ``ref_data[127:0]``
+west    M4     130    y 2.21 to 63.26     ``cu_valid``, ``cu_ready``, ``cu_data[127:0]``
+east    M4     66     y 35.04 to 62.21    ``res_valid``, ``res_ready``, ``res_data[63:0]``
+south   M5     97     x 2.02 to 183.36    ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, the register port, ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+area    M9     166    x 2.36 to 223.21    ``VDD`` and ``VSS``, straps 0.8 um wide from y 2.15 to 149.59, alternating every 1.35 um
+======  =====  =====  ==================  =====
+
+The specification sets no halo around the block. Its cells and supply metal
+stay about 2.1 um inside the die edge (the margin around the core), and only
+the signal pins and their wires reach the edge, so you need only the room
+that your placer and router take to reach the pins on M4 and M5.
+
+The abstract blocks M1 to M7 over the whole die. On M8 it blocks only the
+straps, which run east to west at the pitch of the M9 pins, and on M9 it holds
+only the supply pins. The gaps left open on M8 and M9 are 0.55 um wide, while
+the kit asks 0.5 um between a wire over 0.5 um wide and a neighbour that runs
+beside it for more than 1.8 um. Apart from the strips along the edges that the
+straps leave free, no signal of yours can therefore cross the block, and M9
+over it carries only your supply connection.
+
+Port timing
+-----------
+
+Each budget counts from the mean clock arrival at the port registers, as the
+specification's targets give it. An input delay is the time that your
+side takes from that edge to the pin, and an output delay the time that it
+needs from the pin to its register before the next edge. The minimum of 0
+means that an input holds until the edge's mean arrival and that an output
+does not change before it. Inputs are timed with a BUFx4_ASAP7_75t_L driver
+and outputs with 4 fF. In mode ``shift`` all ports have 5 ns each way.
+
+=================  ===========  ==========  ===========  =====
+interface          clock        input (ps)  output (ps)  ports, inputs then outputs
+=================  ===========  ==========  ===========  =====
+reference stream   ``clk``      470 / 0     470 / 0      ``ref_valid``, ``ref_data``, then ``ref_ready``
+current CU         ``clk``      380 / 0     380 / 0      ``cu_valid``, ``cu_data``, then ``cu_ready``
+results            ``clk``      380 / 0     380 / 0      ``res_ready``, then ``res_valid``, ``res_data``
+register port      ``reg_clk``  2250 / 0    2250 / 0     ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, then ``reg_ack``, ``reg_rdata``
+=================  ===========  ==========  ===========  =====
+
+The block SDCs stand alone and carry these budgets as numbers, counted from
+the clock port and referred to the port register nearest the mean arrival. An
+input's maximum delay is its budget plus that register's late arrival, and its
+minimum the early arrival. An output's maximum is its budget less the early
+arrival, and its minimum the late arrival, negated. The figures below are from
+the hand-off build of the routed layout. The mean and the early and late
+arrival count through the BUFx4 driver on the clock port, as the block was
+closed. The last column counts from an undriven clock pin, as at the top, and
+is the latency that the timing models hold.
+
+======  ===========  =========  =================  ===================
+corner  clock        mean (ps)  early / late (ps)  mean, undriven (ps)
+======  ===========  =========  =================  ===================
+SS      ``clk``      256.9      237.7 / 276.1      248.9
+SS      ``reg_clk``  144.7      131.5 / 157.8      120.9
+FF      ``clk``      160.7      149.2 / 172.1      156.7
+FF      ``reg_clk``  80.6       74.0 / 87.2        70.2
+======  ===========  =========  =================  ===================
+
+The pre-analysis and mode-decision neighbours close their port registers
+against the same latency. Your clock tree must therefore reach their port
+registers when it reaches the block's, which is the arrival at the ``clk``
+pin plus the undriven mean. In the whole sign-off run the registers on port
+paths lay within 8.7 ps of the mean.
+
+The timing models were checked against the flat timing. Each was placed alone
+in a top under its block SDC, and the slack of each port was compared with the
+flat slack to a limit of 5 ps. The largest differences, model minus flat, in
+``model_check.txt`` of the hand-off build are:
+
+======  =====================  =====================
+corner  setup (ps)             hold (ps)
+======  =====================  =====================
+SS      -1.22 (``reg_ack``)    +0.77 (``res_ready``)
+FF      -1.57 (``reg_rdata``)  +0.97 (``res_ready``)
+======  =====================  =====================
+
+The delay arcs of the models carry no derate, while their check arcs hold
+those of the block. When you time the block through its models, keep the block
+SDC's 5% early and late derates on cell and net delays, as the check did. A
+model cannot credit the clock path that an output shares with the reference
+register (up to 29.8 ps at SS), so it reads that much less output slack. The
+resets were left out, because their bound ignores clock latency, which a model
+cannot follow.
+
+Clocks and resets
+-----------------
+
+===========  ======  =================  ================  ===============
+clock        period  setup uncertainty  hold uncertainty  pin, south edge
+===========  ======  =================  ================  ===============
+``clk``      943 ps  28 ps              8 ps              x 112.56 um
+``reg_clk``  5 ns    150 ps             8 ps              x 62.21 um
+===========  ======  =================  ================  ===============
+
+The two clocks are asynchronous, and neither is divided or multiplexed. Each
+reset is active low and sampled by a two-flop synchroniser of its clock, for
+assertion and release. The domain's handshake outputs fall at the second edge
+that samples the reset low and its flops reset at the third, so the clock
+must run during reset, and a reset pulse must last at least three cycles of
+its clock. No port accepts a transfer while its domain is in reset.
+
+A core reset (``rst_n``) alone empties the pipeline, drops the window and
+both CUs held and any result not yet sent, clears the counters and the
+configuration snapshot, and leaves the registers alone. The core then requests
+the committed configuration and starts no search until it has loaded it. The
+loaders drop beats until the next framing mark, so your sources must restart
+at a CU boundary.
+
+A register reset (``reg_rst_n``) alone restores the register defaults and
+commits them. The core keeps its snapshot, finishes its CU and takes the
+defaults between CUs, after any transfer in flight has completed. A read in
+the first cycle after the reset returns the default.
+
+At power-up, assert both resets with both clocks running and hold each for at
+least three cycles of its clock. They may be released in either order,
+because the core starts no search until it holds a configuration, and the
+register side sends the defaults once it leaves reset.
+
+On the register port you raise ``reg_req`` with ``reg_we``, ``reg_addr`` and
+``reg_wdata`` stable. The block raises ``reg_ack`` for one cycle of
+``reg_clk``, no earlier than the cycle after it sees the request, with
+``reg_rdata`` valid in that cycle. The interface specification, section
+"Register port", gives the registers and the configuration commit.
+
+Power
+-----
+
+Connect your grid to the ``VDD`` and ``VSS`` pins on M9, since the M8 straps
+are not pins. Inside the block the grid is built as below, and each SRAM has
+M5 to M7 straps of its own over its M4 supply pins.
+
+==========  ==============================  ===================  ====================
+layer       use                             width (um)           pitch, each net (um)
+==========  ==============================  ===================  ====================
+M1          rails on every row, also on M2  0.018                row
+M5, M6, M7  straps                          0.12, 0.288, 0.544   1.35, 2.7, 5.4
+M8, M9      straps, on M9 the pins          0.8                  2.7
+==========  ==============================  ===================  ====================
+
+The whole sign-off run gave these figures at TT for the testbench's workload:
+
+===================================  ===================
+figure                               value
+===================================  ===================
+static IR drop, worst rail           0.34% (2.4 mV), limit 2% per rail
+power                                87.3 mW
+of which in the nine SRAMs           66.7 mW
+===================================  ===================
+
+The SRAMs have typical-only views and no characterised power. Sign-off adds
+an estimate of 5, 3 and 1.5 mW for each 256x128, 256x64 and 64x64 macro to
+what their views give, so the SRAM power and the IR drop are estimates. The
+drop is counted from the M9 pins, and the drop of your grid up to them adds to
+it.
+
+Test
+----
+
+The block is full scan with eight chains, from ``scan_in[i]`` to
+``scan_out[i]``, whose lengths the chain record of the routed layout gives
+(``build/ame/scan_chains.txt``).
+
+======  ===========  =====
+chain   clock        flops
+======  ===========  =====
+0       ``clk``      1,325
+1 to 6  ``clk``      1,326
+7       ``reg_clk``  741
+======  ===========  =====
+
+``scan_mode`` at 1 bypasses both reset synchronisers, so that each reset acts
+directly on its flops, and opens ``scan_out``. ``scan_en`` at 1 makes every
+scan flop load its scan input and opens the clock gates through their test
+enable. To shift, hold both at 1 and both resets released (high), and run
+both clocks at 10 ns (100 MHz). The scan flops have only an inverted output,
+so chains of odd length (0 and 7) deliver the pattern inverted. In function,
+tie ``scan_en`` and ``scan_mode`` to 0, and ``scan_out`` is then 0. The block
+SDC also holds ``scan_in`` at 0 in function.
+
+The project's scan check shifts a pattern through each chain of the routed
+netlist without delays, and sign-off times mode ``shift`` at SS and FF.
+Capture cycles and fault coverage are not checked.
+
+Spare cells
+-----------
+
+Groups of spare cells are placed after legalisation, before the clock tree,
+so that a late fix can be made in the metal layers alone. Each group holds
+three INVx1, two BUFx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1 and
+one DFFHQNx1, all LVT, with a TIELOx1 that holds their inputs low, and their
+outputs are left open. The specification, section "Spare cells", gives 76
+groups (45 on a 25 um grid and 31 on the datapath) of 988 cells and 95 um2,
+with a group within 27 um of any placed cell.
+
+A spare is named ``spare_<group>_<kind><n>`` (for example ``spare_17_nand1``)
+and its tie net ``spare_<group>_tie``. The gates, tie cells and tie nets are
+dont_touch, and the spare flops are not. To use spares on the routed
+database:
+
+1. Take the group nearest the logic to be changed, by its name.
+2. Clear dont_touch on each spare that you use and on its tie net.
+3. Move the inputs that you need from the tie net to the functional nets, and
+   connect the output. A flop's clock goes to the nearest leaf net of the
+   ``clk`` tree. The flop then has no scan path, so the fix is not covered by
+   the scan test.
+4. Route only the changed nets, with no cell moved, so that the base layers
+   stay as they were.
+
+Open items
+----------
+
+The whole sign-off run of the layout gave SIGNOFF PASS, so
+``signoff/pending``, which would list any open sign-off item with its figure,
+is absent. The README lists what else is open. For integration these matter:
+
+- The SRAM timing, power and IR figures rest on typical-only views and on the
+  power estimates above.
+- The timing models cover mode ``func``. Mode ``shift`` is given by the
+  timing reports alone.
+- The abstract carries no antenna figures. The kit's LEF states no antenna
+  rules, so none were checked inside the block either.

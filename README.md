@@ -6,65 +6,109 @@ reference window at quarter, half and full resolution and returns the two
 control-point vectors of the four-parameter affine model at 1/16 sample with
 their cost, bit-exact to the model in `model/`. It is hardened as one flat
 ASAP7 macro at 943 ps (1.06 GHz) at SS, 0.63 V, 100 C with 5% OCV, with nine
-SRAMs and about 55,000 placed cells.
+SRAMs, about 50,000 placed cells and 988 spare cells for metal-only ECOs.
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS.** `make signoff`, run from a fresh clone of commit
-6bae618, rebuilt the layout from synthesis to GDS, passed the project's own
-checks, and the whole sign-off run gave SIGNOFF PASS (29 checks passed, its
-figures within 2% of `runs/signoff.csv`). In that clone the lock check had
-no locked copy beside it to compare; CI runs it.
-
-The RTL and the outline are frozen (see the specification's "RTL freeze").
+**Status: SIGNOFF PASS.** The whole sign-off run `signoff run
+signoff/ame.toml --record` gave SIGNOFF PASS (30 checks passed) on the layout
+that the flow of commit fc3cbc0 builds, and renewed `runs/signoff.csv`. The
+project's own checks passed on the same layout. The RTL and the outline are
+frozen (see the specification's "RTL freeze").
 
 ## Targets and measured results
 
-Figures are from the whole sign-off run `signoff run signoff/ame.toml
---record` on the layout built from commit 223c41e (recorded in
-`runs/signoff.csv`), unless the row says otherwise. The SRAMs have typical
-timing views only, so the timing, power and IR figures that rest on them are
-estimates.
+Figures are from that whole sign-off run (record "Whole sign-off of the
+closure layout" in `runs/`), unless the row names another source. The SRAMs
+have typical timing views only, so the timing, power and IR figures that rest
+on them are estimates.
 
 | target | specification | measured |
 | --- | --- | --- |
-| setup slack, func, SS / TT / FF | at least 0 at 943 ps | +40.9 / +183.1 / +243.5 ps |
-| hold slack, func, SS / TT / FF | at least 0 | +29.4 / +19.5 / +12.4 ps |
-| setup and hold, mode shift (100 MHz) | at least 0 | +788.6 ps setup at SS, +12.4 ps hold at FF |
+| setup slack, func, SS / TT / FF | at least 0 at 943 ps | +58.7 / +211.4 / +266.4 ps |
+| hold slack, func, SS / TT / FF | at least 0 | +19.5 / +10.7 / +4.0 ps |
+| setup and hold, mode shift (100 MHz) | at least 0 | +762.1 ps setup at SS, +4.0 ps hold at FF |
 | cost loop | one cycle | one cycle (`ame_sad_cost`), within the setup slack above |
-| clock insertion at SS, every flop and SRAM clock pin | at most 350 ps | clk 204 to 286 ps, reg_clk 155 to 162 ps (`make check-insertion`) |
-| clock skew, port registers from the mean | sign-off limits | 19.8 ps skew, 8.4 ps at most |
+| clock insertion at SS, every flop and SRAM clock pin | at most 350 ps | latest 288.1 ps (`make check-insertion`) |
+| clock skew, port registers from the mean | sign-off limits | 22.9 ps skew, 8.7 ps at most |
 | full-level candidate (`bench_full_candidate_cycles`) | 320 cycles | 320 |
-| placed cells | about 48,000 | 54,925 (44,939 after synthesis, about 5,200 hold buffers) |
-| utilisation, 3:2 outline | 53% | 53.3%, core 220.86 x 147.42 um, die 225.18 x 151.74 um |
-| SLVT share | at most 35% of cells | 7.4% (`make check-vt`) |
+| die area (`die_area_um2`) | 34,168 to 34,170 um2 | 34,169 um2, die 225.18 x 151.74 um |
+| utilisation, 3:2 outline | 53% | 52.4%, core 220.86 x 147.42 um |
+| placed cells | about 48,000 | 50,813 with taps; 49,620 cells of the design, 988 spares, 359 of them hold cells |
+| SLVT share | at most 35% of cells | 9.0% (`make check-vt`) |
 | static IR drop, with the SRAM estimates | 2% per rail | 0.34% (2.4 mV) |
-| power, workload run at TT | | 87.4 mW, 66.7 mW of it in the SRAMs |
+| power, workload run at TT | | 87.3 mW, 66.7 mW of it in the SRAMs |
 | router violations, DRC, LVS | none | 0, 0, clean |
 | coverage | 90% lines and branches | 98.7% lines, 97.9% branches |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) |
 | scan | eight chains | 7 on clk of 1,325 or 1,326 flops, 1 on reg_clk of 741, shift verified (`make check-scan`) |
 
+The worst paths of the layout, from the flow's own reports (`make triage`,
+router's extraction, which reads setup about 30 ps below sign-off's):
+
+| check | class | from, to | slack |
+| --- | --- | --- | --- |
+| setup at SS | crossing, flow constraints only | `scan_en` to `u_regs.u_status_gate` | +27.0 ps |
+| setup at SS | register to register | `u_level_seq` to `u_level_seq` | +52.9 ps |
+| setup at SS | register to register | `u_level_seq` to `u_level_seq.u_rz_rotator` | +63.4 ps |
+| setup at SS | register to register | `u_datapath.u_interp_v` to `u_datapath.u_sad_cost` | +68.5 ps |
+| hold at FF | input | `cu_data` to `u_cu_loader` | +3.9 ps |
+| hold at FF | register to register | `u_datapath.u_row_align` to `u_datapath.u_interp_h` | +4.7 ps |
+| hold at FF | scan link | `u_regs` to `u_regs.u_status_req_sync` | +5.4 ps |
+
+The record "Hold repair at its cause" gives the whole triage, the three worst
+paths with their clocks, and what to try next on each group.
+
+## Hand-off views
+
+`make handoff` builds the views from the final layout into
+`build/ame/handoff/`, each step only when its inputs change. The integration
+notes (`doc/integration.rst`) tell how to use them.
+
+| view | file | committed |
+| --- | --- | --- |
+| layout | `ame_top.gds` | no |
+| abstract | `ame_top.lef` | `views/ame_top.lef` |
+| routed netlist | `ame_top.v` | no |
+| parasitics, as sign-off extracts them | `ame_top.spef` | no |
+| timing models at SS and FF | `ame_top_ss.lib`, `ame_top_ff.lib` | `views/` |
+| block constraints at SS and FF | `ame_top_ss.sdc`, `ame_top_ff.sdc` | `views/` |
+| timing reports, SS and FF, both modes | `reports/*.rpt` | no |
+
+Sign-off's rebuilt check holds the committed views equal to a rebuild. The
+models agree with the flat port timing within 1.6 ps at both corners (record
+"Hand-off views against the layout").
+
 ## What is closed and what is open
 
-Closed: the specification and interface, the bit-exact model and its unit
-tests, the whole RTL at full size with `LANES = 8`, the testbench (twelve
-runs, all passing on the RTL and on both netlists from random starts), the
-floorplan, power grid, scan, clock tree, routing and GDS, and every check of
-the whole sign-off run. `signoff/pending` is therefore empty and absent.
+Closed: the specification and interface, the bit-exact model, the whole RTL
+at full size with `LANES = 8`, the testbench, the layout from synthesis to
+GDS with scan, clock tree, spare cells and the post-route ECO stage, the
+hand-off views, and every check of the whole sign-off run.
+`signoff/pending` is therefore empty and absent.
 
-Open: six mutants that
-survive and cannot be seen at the ports (listed with reasons in
-the testbench guide); the cost saturation at 2^20 - 1, which no input can
-reach (the largest cost is 326,655); the CU loader at 9,241 cells against a
-plan of 2,500, because its staging stores are flops; and the placed count,
-above the planned 48,000 because hold repair on the scan links added about
-5,200 buffers.
+Open:
+
+- Six mutants survive that cannot be seen at the ports (the testbench guide
+  gives the reason for each).
+- The cost saturation at 2^20 - 1 cannot be reached by any input (the
+  largest cost is 326,655).
+- The CU loader has 9,241 cells against a plan of 2,500, because its staging
+  stores are flops. With it the placed count is 50,813, above the planned
+  about 48,000, although hold repair now adds only 359 cells.
+- The ECO stage times the flow's constraints only, so a hold miss that only
+  mode `shift` sees is left to sign-off, and its repair of a slew,
+  capacitance or fanout limit alone has not been exercised.
+- The timing models cover mode `func`; mode `shift` is given by the timing
+  reports. The LEF carries no antenna figures.
+- The equivalence proof's run time depends on its wall budget (900 s gave no
+  answer, 1,800 s proves in under a minute).
 
 Sign-off is the installed `signoff` command; only SIGNOFF PASS is signed off.
 Items not met stand in `signoff/pending` with their figures. The own checks
-of the checks guide (scan shift, four-state reset, insertion, Vt share) stand
-beside it, each shown failing on a bad input.
+of the checks guide (scan shift, four-state reset on the RTL and the routed
+netlist, insertion, Vt share) stand beside it, each shown failing on a bad
+input.
 
 ## Using the repository
 
@@ -77,15 +121,18 @@ Python 3 with NumPy do the rest.
 | --- | --- |
 | `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants`, the flow through placement with the placed-design check, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check |
 | `make bench` | every testbench run in Verilator |
-| `make place`, `make route`, `make gds` | the flow into `build/ame/`, each stage rerun only when its inputs change |
-| `make signoff` | everything from a clean build to GDS, the own checks and the whole sign-off |
+| `make place`, `make route`, `make gds` | the flow into `build/ame/`, each stage rerun only when its inputs change; `make gds` includes the ECO stage |
+| `make handoff` | the hand-off views |
+| `make triage`, `make hold-census` | the worst endpoints by unit and class, and the hold cells by stage |
+| `make signoff` | everything from a clean build to GDS, the views, the own checks and the whole sign-off |
 
 `build/` holds every result and is never committed.
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan and clocking
+- `doc/plan.rst`: the specification, with the floorplan, clocking, hold margin and spare cells
 - `doc/interface.rst`: ports, streams and registers
+- `doc/integration.rst`: the integration notes
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/testbench.rst`: the testbench runs and the surviving mutants
 - `doc/checks.rst`: the project's own checks
