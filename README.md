@@ -10,16 +10,19 @@ SRAMs, about 50,000 placed cells and 988 spare cells for metal-only ECOs.
 
 ![Routed layout](doc/layout.png)
 
-**Status: SIGNOFF PASS.** The whole sign-off run `signoff run
-signoff/ame.toml --record` gave SIGNOFF PASS (30 checks passed) on the layout
-that the flow of commit fc3cbc0 builds, and renewed `runs/signoff.csv`. The
-project's own checks passed on the same layout. The RTL and the outline are
-frozen (see the specification's "RTL freeze").
+**Status: SIGNOFF PASS, release 1.0.** Release 1.0 is commit 2142a21. From
+a fresh clone of it, `make signoff` (a clean build to GDS, the hand-off views,
+the project's own checks and the whole sign-off) and `signoff run
+signoff/ame.toml --release` both gave SIGNOFF PASS with 31 checks passed, and
+`make handoff` then had nothing left to build (record "Release 1.0" in
+`runs/`). The RTL and the outline are frozen (see the specification's "RTL
+freeze").
 
 ## Targets and measured results
 
-Figures are from that whole sign-off run (record "Whole sign-off of the
-closure layout" in `runs/`), unless the row names another source. The SRAMs
+Figures are from the sign-off runs of release 1.0 (commit 2142a21), which
+equal those of the whole run of the same layout recorded in "Whole sign-off
+of the closure layout", unless the row names another source. The SRAMs
 have typical timing views only, so the timing, power and IR figures that rest
 on them are estimates.
 
