@@ -81,6 +81,103 @@ nothing to mend and wrote the layout unchanged: its database, DEF, netlist
 and SPEF were byte-equal to its input's, and its GDS differed only in the
 time stamps.
 
+Timing triage after the ECO
+---------------------------
+
+The flow's triage of the trial layout after the ECO stage (``scripts/timing_triage.py`` on the stage's
+path reports), the worst groups and the three worst setup paths at SS:
+
+::
+
+   Setup at SS
+   class                 start unit                     end unit                                  endpoints  worst slack (ps)
+   crossing              scan_en                        u_regs.u_status_gate                              1             27.81
+   crossing              scan_en                        u_regs                                          298             28.30
+   crossing              scan_en                        u_regs.u_status_req_sync                          1             32.25
+   input                 scan_en                        u_datapath.u_window_fetch.u_quarter_gate          1             51.03
+   input                 scan_en                        u_datapath.u_interp_v.u_window_gate               1             52.53
+   input                 scan_en                        u_datapath.u_row_align.u_align_gate               1             52.54
+   register to register  u_level_seq                    u_level_seq                                      27             53.09
+   input                 scan_en                        u_ref_loader.u_beat_gate                          1             54.18
+   input                 scan_en                        u_datapath.u_window_fetch.u_full_gate             1             56.53
+   input                 scan_en                        u_datapath.u_window_fetch.u_half_gate             1             58.91
+   register to register  u_level_seq                    u_level_seq.u_rz_rotator                         13             62.43
+   register to register  u_level_seq.u_rz_rotator       u_level_seq.u_rz_rotator                          4             66.59
+   register to register  u_datapath.u_rate_table        u_datapath.u_rate_table                           3             67.94
+   input                 scan_en                        u_datapath.u_interp_v.u_lane_gate                 1             69.04
+
+   Hold at FF
+   class                 start unit                        end unit                          endpoints  worst slack (ps)
+   register to register  u_datapath.u_row_align            u_datapath.u_interp_h                    11              4.79
+   input                 cu_data                           u_cu_loader                              72              5.00
+   scan link             u_regs                            u_regs.u_status_req_sync                  1              5.75
+   register to register  u_cu_loader                       u_cu_loader                              53              6.27
+   input                 ref_data                          u_ref_loader                              6              6.47
+   register to register  u_datapath.u_interp_h             u_datapath.u_interp_v                    26              6.62
+   register to register  u_datapath.u_sad_cost             u_datapath.u_sad_cost                    13              6.64
+   scan link             u_datapath.u_window_fetch         u_datapath.u_window_fetch                12              6.93
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs.u_status_gate.u_cell
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+    471.50  766.68 ^ input external delay
+      0.00  766.68 ^ scan_en (in)
+     23.95  790.63 ^ input213/Y (BUFx12f_ASAP7_75t_SL)
+     29.44  820.07 ^ rebuffer4340/Y (BUFx10_ASAP7_75t_SL)
+     12.37  832.44 v rebuffer7450/Y (INVx11_ASAP7_75t_SL)
+     15.52  847.96 ^ rebuffer7453/Y (INVx11_ASAP7_75t_SL)
+      1.00  848.96 ^ u_regs.u_status_gate.u_cell/SE (ICGx1_ASAP7_75t_R)
+            848.96   data arrival time
+    943.00  943.00   max_delay
+    -66.23  876.77   library setup time
+           -848.96   data arrival time
+             27.81   slack (MET)
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs.live_rates[247]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+    471.50  766.06 v input external delay
+      0.00  766.06 v scan_en (in)
+     25.06  791.12 v input213/Y (BUFx12f_ASAP7_75t_SL)
+     16.18  807.30 ^ rebuffer3324/Y (INVx11_ASAP7_75t_SL)
+     15.49  822.79 v rebuffer7283/Y (INVx3_ASAP7_75t_SL)
+     16.72  839.51 ^ rebuffer7331/Y (INVx3_ASAP7_75t_SL)
+     21.25  860.76 ^ rebuffer4542/Y (BUFx12f_ASAP7_75t_SL)
+     11.57  872.32 v rebuffer7335/Y (INVx6_ASAP7_75t_SL)
+      1.28  873.60 v u_regs.live_rates[247]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+            873.60   data arrival time
+    943.00  943.00   max_delay
+    -41.10  901.90   library setup time
+           -873.60   data arrival time
+             28.30   slack (MET)
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_regs.live_rates[39]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by reg_clk)
+   Path Group: path delay
+    471.50  766.06 v input external delay
+      0.00  766.06 v scan_en (in)
+     25.06  791.12 v input213/Y (BUFx12f_ASAP7_75t_SL)
+     16.18  807.30 ^ rebuffer3324/Y (INVx11_ASAP7_75t_SL)
+     23.90  831.19 ^ rebuffer4103/Y (BUFx6f_ASAP7_75t_SL)
+     12.82  844.01 v rebuffer7284/Y (INVx4_ASAP7_75t_SL)
+     27.57  871.58 v rebuffer4729/Y (BUFx3_ASAP7_75t_SL)
+      0.64  872.22 v u_regs.live_rates[39]$_DFFE_PP_/SE (SDFHx1_ASAP7_75t_L)
+            872.22   data arrival time
+    943.00  943.00   max_delay
+    -42.42  900.58   library setup time
+           -872.22   data arrival time
+             28.36   slack (MET)
+
+
 Not checked
 -----------
 

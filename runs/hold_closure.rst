@@ -172,8 +172,8 @@ misses, so the trunk was not balanced again on routed wires.
 Timing triage
 -------------
 
-``make triage`` on the routed layout, worst groups only (the full tables are
-in ``build/ame/triage``):
+The route stage's triage reports, before the ECO stage, read by
+``scripts/timing_triage.py``, worst groups only:
 
 ::
 

@@ -46,8 +46,9 @@ on them are estimates.
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) |
 | scan | eight chains | 7 on clk of 1,325 or 1,326 flops, 1 on reg_clk of 741, shift verified (`make check-scan`) |
 
-The worst paths of the layout, from the flow's own reports (`make triage`,
-router's extraction, which reads setup about 30 ps below sign-off's):
+The worst paths of the layout, from the flow's own reports after the ECO stage
+(`make triage`, on the router's extraction, which reads setup about 30 ps
+below sign-off's):
 
 | check | class | from, to | slack |
 | --- | --- | --- | --- |
@@ -55,8 +56,8 @@ router's extraction, which reads setup about 30 ps below sign-off's):
 | setup at SS | register to register | `u_level_seq` to `u_level_seq` | +52.9 ps |
 | setup at SS | register to register | `u_level_seq` to `u_level_seq.u_rz_rotator` | +63.4 ps |
 | setup at SS | register to register | `u_datapath.u_interp_v` to `u_datapath.u_sad_cost` | +68.5 ps |
-| hold at FF | input | `cu_data` to `u_cu_loader` | +3.9 ps |
 | hold at FF | register to register | `u_datapath.u_row_align` to `u_datapath.u_interp_h` | +4.7 ps |
+| hold at FF | input | `cu_data` to `u_cu_loader` | +5.2 ps |
 | hold at FF | scan link | `u_regs` to `u_regs.u_status_req_sync` | +5.4 ps |
 
 The record "Hold repair at its cause" gives the whole triage, the three worst
