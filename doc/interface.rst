@@ -4,7 +4,7 @@ Awka-AME interface
 Awka-AME is seen from outside through three streams on ``clk``, a register
 port on ``reg_clk``, and the scan port. This document gives everything that is
 visible at those ports, with the exact outcome wherever two requests meet on
-one address or resource. The search itself is specified in the plan.
+one address or resource. The search itself is given in the specification.
 
 Ports
 -----
@@ -254,7 +254,9 @@ and ``reg_wdata`` stable. The block raises ``reg_ack`` for exactly one cycle of
 transfer completes in that cycle. ``reg_rdata`` is valid in that cycle and 0
 otherwise. The requester lowers ``reg_req`` after the acknowledge or keeps it
 high for the next transfer, and ``reg_ack`` is never high in two consecutive
-cycles. Addresses that are not listed read 0 and ignore writes.
+cycles. Addresses that are not listed read 0 and ignore writes. Bits that are
+not listed in a register read 0 and must be written 0, so software written for
+release 1.0 must write bit 14 of ``SEARCH`` as 0.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +269,7 @@ cycles. Addresses that are not listed read 0 and ignore writes.
    * - 0x00
      - ``ID``
      - R
-     - 0x414D4501
+     - 0x414D4502
      - block identifier
    * - 0x01
      - ``COMMIT``
@@ -283,7 +285,7 @@ cycles. Addresses that are not listed read 0 and ignore writes.
      - ``SEARCH``
      - RW
      - 0x00003312
-     - 2:0 ``quarter_range``, 6:4 ``half_range``, 9:8 ``full_step``, 12 ``quarter_rz``, 13 ``half_rz``
+     - 2:0 ``quarter_range``, 6:4 ``half_range``, 9:8 ``full_step``, 12 ``quarter_rz``, 13 ``half_rz``, 14 ``early_exit_off``
    * - 0x10 to 0x1F
      - ``RATE0`` to ``RATE15``
      - RW
@@ -321,14 +323,55 @@ returns values that are at most 16 cycles of ``clk`` and 4 cycles of ``reg_clk``
 old. The mean cycles of a full-level candidate, the figure
 ``full_candidate_cycles``, is ``ceil(64 * CAND_CYCLES / CAND_SUBBLOCKS)``.
 
+With ``early_exit_off`` at 1 the counters count the same events. For the same
+CUs and configuration they read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - with ``early_exit_off`` at 1
+   * - ``CU_COUNT``, ``CAND_COUNT``, ``CAND_CYCLES``, ``CAND_SUBBLOCKS``
+     - the same as with the bit at 0, so ``full_candidate_cycles`` is the same
+   * - ``CU_CYCLES``
+     - never less than with the bit at 0, and larger only where, with the bit
+       at 0, an abandon stopped a candidate's fetches or ended a round's drain
+       sooner, in this CU or in the CU before it
+
+A CU's header waits while both halves of the CU buffer are taken, so its count
+from the header beat holds the search of the CU before it.
+
+Early exit off
+^^^^^^^^^^^^^^
+
+Setting ``early_exit_off`` turns off the early exit of the search. With the
+bit at 1 no candidate is abandoned before its last row, so every candidate that
+is costed fetches and costs all its rows. The result beats are exactly the same
+at both values of the bit, and only the time of a search can differ.
+
+With the bit at 1 and no stall (every source holds valid high and the result
+sink holds ready high), the cycles from the first beat of a CU's window to its
+cost beat depend only on the CU's width and height and on the configuration,
+as long as no candidate is skipped at the window edge. A candidate that reaches
+outside the window is skipped and takes no fetch slot, so a CU with a skipped
+candidate finishes sooner than one of the same shape and configuration without
+one. A stall on any stream changes the time as well. ``CU_CYCLES`` counts from
+the header beat and so is no measure of this time.
+
+The bit is new in release 1.1. Release 1.0 reads 0 in bit 14 of ``SEARCH`` and
+ignores writes to it, and its ``ID`` reads 0x414D4501. With ``early_exit_off``
+at 0, release 1.1 behaves in mode ``func`` at every port exactly as release
+1.0, apart from ``ID``.
+
 Configuration commit
 ^^^^^^^^^^^^^^^^^^^^
 
-The search uses a snapshot of ``SEARCH`` and ``RATE0`` to ``RATE15`` that the
-core holds. Writes change only the register-side copy. Writing ``COMMIT``
-marks a commit as pending. When no transfer is in flight, a pending commit
-copies the registers into the committed copy and starts a transfer. The core
-takes the committed copy into its snapshot between CUs, never during a search.
+The search uses a snapshot of ``SEARCH`` (``early_exit_off`` included) and
+``RATE0`` to ``RATE15`` that the core holds. Writes change only the
+register-side copy. Writing ``COMMIT`` marks a commit as pending. When no
+transfer is in flight, a pending commit copies the registers into the
+committed copy and starts a transfer. The core takes the committed copy into
+its snapshot between CUs, never during a search.
 ``STATUS`` bit 0 is high from the ``COMMIT`` write until the transfer has
 completed.
 
@@ -387,6 +430,9 @@ Mode ``shift`` holds ``scan_mode`` and ``scan_en`` at 1 and runs both clocks at
 10 ns. Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6
 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops. The scan flops have
 only an inverted output, so a chain inverts the data at every stage and the
-pattern at ``scan_out[i]`` depends on the chain's length. ``scan_mode`` bypasses
+pattern at ``scan_out[i]`` depends on the chain's length. Release 1.1 has
+longer chains than 1.0, because chain 7 gains two stages and one of chains 0
+to 6 gains one for the flops of ``early_exit_off``. The integration notes,
+section "Test", give the length of every chain of 1.1. ``scan_mode`` bypasses
 both reset synchronisers, so the resets act directly while it is high, and
 ``rst_n`` and ``reg_rst_n`` must be held high while the chains shift.

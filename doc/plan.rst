@@ -152,6 +152,24 @@ first fetch issues in the cycle after that. Every row carries its candidate's
 tag, and the column store and the SAD stage drop the rows of an abandoned
 candidate.
 
+The early exit is turned off by ``early_exit_off``, bit 14 of ``SEARCH``
+(release 1.1), so that the encoder's scheduler can budget a fixed search time
+for each CU. The search uses the bit of the core's snapshot, which changes only
+between CUs. With it at 1, no candidate at any level is abandoned before its
+last row. After its last row, a candidate other than the level's first whose
+cost is at least the best cost is abandoned there and changes nothing, exactly
+as an abandon at that row does with the bit at 0. Its fetches have all issued
+by then, so the next candidate's first fetch follows in the same way as after
+such an abandon. With the bit at 0 the search is that of release 1.0.
+
+Both values give the same result. The running cost never falls, so a
+candidate that is abandoned early with the bit at 0 ends at or above the best
+cost and is abandoned after its last row with the bit at 1. The same
+candidates therefore complete, in the same order and with the same costs, and
+the best cost and CPMVs of every level, and so every result beat, are exactly
+those with the bit at 0. Only the time can differ, because an abandoned
+candidate now fetches and costs every row.
+
 Rounds
 ^^^^^^
 
@@ -397,6 +415,57 @@ before them, and only the drain at a round boundary is left out.
 ``CAND_SUBBLOCKS`` adds the same candidates' subblocks. At ``LANES = 8`` with
 no gap the figure ``full_candidate_cycles`` is 320.
 
+With ``early_exit_off`` at 1 the counters keep these definitions, and for the
+same CUs and configuration they read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - with ``early_exit_off`` at 1
+   * - ``CU_COUNT``
+     - the same as with the bit at 0
+   * - ``CU_CYCLES``
+     - never less than with the bit at 0, and larger only where, with the bit
+       at 0, an abandon stopped a candidate's fetches or ended a round's drain
+       sooner, in this CU or in the CU before it (whose search the header wait
+       holds)
+   * - ``CAND_COUNT``
+     - the same, because the same full-level candidates complete at both values
+   * - ``CAND_SUBBLOCKS``
+     - the same, since it counts the subblocks of the same candidates
+   * - ``CAND_CYCLES``
+     - the same
+
+A completed candidate is never cut at either value, and its span ends at the
+first fetch of the next candidate of its round. The extra fetches of a
+candidate that is abandoned after its last row fall in that candidate's own
+span, which is never added, so ``CAND_CYCLES`` and ``full_candidate_cycles``
+do not change. They show only in ``CU_CYCLES``.
+
+Search time with the early exit off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``early_exit_off`` at 1 and the streams never stalled (every source holds
+valid high and the result sink holds ready high), the time of a CU from the
+first beat of its window to its cost beat depends only on the CU's width and
+height and on the configuration, as long as no candidate is skipped at the
+window edge. Every costed candidate then takes the fetch time of all its
+subblocks, and the configuration fixes the rounds and their candidates. A
+skipped candidate takes no pipeline slot, so an invalid candidate changes the
+number of candidates costed and with it the time.
+
+The time from the header beat to the cost beat, which ``CU_CYCLES`` adds, is
+no measure of this. A CU's header waits for a free half of the CU buffer, so
+that time holds the search time of the CU before it.
+
+The testbench figure ``exit_off_cycle_spread`` is the largest minus the
+smallest number of cycles from the first beat of a CU's window to its cost
+beat, over CUs of one shape and configuration with different content, no
+stalls and no candidate skipped at the window edge. Its goal is 0. The figure
+``exit_on_cycle_spread`` is the same measure with the bit at 0, and is printed
+beside it for comparison.
+
 Units
 -----
 
@@ -480,7 +549,7 @@ Vectors between units are relative, 16-bit, in 1/16 sample of the level.
      - ``result_valid``/``result_ready``, absolute vectors, cost, ``cu_seq``, position, ``cu_half``
    * - ``ame_regs``
      - core units
-     - ``config_valid``, ``quarter_range``, ``half_range``, ``full_step``, ``quarter_rz``, ``half_rz``, ``rate[16][15:0]``
+     - ``config_valid``, ``quarter_range``, ``half_range``, ``full_step``, ``quarter_rz``, ``half_rz``, ``early_exit_off``, ``rate[16][15:0]``
    * - ``ame_level_seq``
      - ``ame_regs``
      - ``search_idle`` (the snapshot may load), ``search_running``
@@ -538,8 +607,14 @@ are linked in that order. Nearly every link then joins two flops of one clock
 driver, so that the common clock path cancels the on-chip variation on the
 link's hold check, and the scan pins follow the new chain ends. Clock gates
 are ICG cells behind ``ame_clock_gate`` with their test enable on ``scan_en``,
-one for each unit enable: filter lanes, loaders, window read registers and
-register writes.
+one for each unit enable: filter lanes, loaders, window read registers,
+register writes, the status capture and the configuration snapshot.
+
+Release 1.1 adds the three flops of ``early_exit_off`` to the chains of their
+own clocks. The register bit and its committed copy join chain 7, and the
+core's snapshot bit joins one of chains 0 to 6. Each new stage inverts, as
+every SDFH stage does. The chain lengths of 1.1 are given in the integration
+notes, section "Test".
 
 Floorplan and clocking
 ----------------------
@@ -679,9 +754,19 @@ To use spares in an ECO on the routed database:
 2. Clear dont_touch on each spare that you use and on its tie net. The
    database refuses to reconnect them otherwise.
 3. Move the inputs that you need from the tie net to the functional nets, and
-   connect the output. A flop's clock goes to the nearest leaf net of the
-   ``clk`` tree. It then has no scan path, so the fix is not covered by the
-   scan test.
+   connect the output. A flop's clock goes to a leaf of the tree that clocks
+   the register it extends, behind the same clock gate. For a register-side
+   bit this is the write gate's tree, for a bit of the committed copy the
+   plain ``reg_clk`` tree, and for a snapshot bit the snapshot gate's tree.
+   In release 1.1 the three flops of ``early_exit_off`` are on
+   ``clknet_leaf_14__010923_``, ``clknet_leaf_14_reg_clk_trunk_0_0_net`` and
+   ``clknet_leaf_8__010930_``, in that order. A flop on any other leaf must
+   take the register's enable as a hold multiplexer in D. The write and
+   snapshot gates are the only enables of their registers, so a snapshot bit
+   on a plain ``clk`` leaf would otherwise load in every cycle and follow a
+   ``COMMIT`` in the middle of a search. The flop has no scan path unless
+   spares beside it build a scan multiplexer on a link of a chain of that
+   clock, and a flop without one is not covered by the scan test.
 4. Route only the changed nets, with no cell moved, so that the base layers
    stay as they were.
 
