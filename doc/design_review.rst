@@ -112,3 +112,90 @@ Second review
      - medium
      - A completed candidate's count runs to the next candidate's first fetch in the same round. Only the drain at a round boundary is left out.
      - bench run ``workload`` (``full_candidate_cycles``)
+
+Release 1.1 review
+------------------
+
+Release 1.1 adds ``early_exit_off`` (bit 14 of ``SEARCH``) and reads 0x414D4502
+in ``ID``. It is made as a metal-only ECO of the 1.0 layout on the spare cells.
+The change was reviewed twice by reviewers who wrote none of it. The first
+review read the plan of the change before it was filed, and its four faults
+(rows 13 to 16) were fixed before any work. The second review read the
+requirements, the specification and the interface as written for 1.1 and the
+RTL patch, and worked the cases below through them (rows 17 to 20).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - The fixed search time was first measured from the header beat to the cost beat. A header waits for a free half of the CU buffer, which frees only after the cost beat of the CU before, so that time holds the previous search. In the workload a 32x32 CU after a 16x32 CU and one after a 32x32 CU differ by about 7,300 cycles with the early exit off. A candidate skipped at the window edge changes the time too.
+     - high
+     - The time runs from the first beat of the CU's window to its cost beat, over CUs of one shape and configuration with no stall and no candidate skipped at the window edge (specification, section "Search time with the early exit off").
+     - bench run with ``early_exit_off`` at 1, which prints ``FIGURE exit_off_cycle_spread``, and its goal of 0 in the sign-off configuration of the ECO
+   * - 14
+     - An AOI22 scan multiplexer into a DFFHQN gives a stage that does not invert, so every bit out of a chain with one such stage mismatches the scan shift simulation, which expects one inversion a stage and counts only SDFH cells. The nearest chain link can belong to the other clock, where shift hold between the clocks is not timed. The longer chains also change ``scan_out``, against a claim that 1.1 equals 1.0 at every port.
+     - medium
+     - Every new stage inverts (a spare inverter in the multiplexer), and the chain record and the scan check count the new stages. The register bit and its committed copy join chain 7 and the snapshot bit one of chains 0 to 6. The claim holds in mode ``func`` only, and the integrator is given the new chain lengths.
+     - scan shift simulation on the ECO layout; chain lengths in the integration notes, section "Test"
+   * - 15
+     - The router's incremental round moves neighbouring wires and clock trunks whatever their wire type, so a frozen layer changes, and clock arrivals shift on a layout with +4.0 ps of hold at FF where no delay cell is spare.
+     - medium
+     - The patch's nets are routed in a scratch session from the DEF with every other net held as special wiring, and their wires are spliced into the patched DEF. The patch's layers are chosen before routing and all others are frozen. The spliced layout is timed before any hold figure is claimed.
+     - ``frozen`` check of the ECO's sign-off (base layers and frozen metal layers); hold in both modes at FF on the ECO layout
+   * - 16
+     - ``cost_first`` selects ``base`` at the head of the 20-bit add and compare, so a term gated there lengthens the one-cycle cost loop.
+     - low
+     - The term joins the abandon decision on its early side, ``abandon = live & reach & !cost_cand_first & (cost_last | !early_exit_off)``. ``complete``, the add and compare and the best-register enable are not touched.
+     - setup slack of the cost loop before and after, in the ECO's run record
+   * - 17
+     - The specification, section "Spare cells", sends a new flop's clock to the nearest leaf of ``clk`` or ``reg_clk``. The snapshot flops have no enable of their own, because the snapshot clock gate is their enable and their D is only the reset term and the committed copy. A snapshot bit built from that logic on the nearest plain ``clk`` leaf (the register block's synchronisers sit on one) loads the committed copy in every cycle. A ``COMMIT`` of bit 14 during a search then changes the bit in the middle of the CU, and the flop samples the committed copy while it changes, outside the handshake. A metastable bit into ``abandon`` can set a tag's dead mark without retiring it, and the search then waits for that tag forever.
+     - medium
+     - Step 3 of "Spare cells" is to name the tree of the register that the flop extends, behind the same clock gate: the write gate's tree for the register bit, the plain ``reg_clk`` tree for the committed copy and the snapshot gate's tree for the snapshot bit. A flop on any other leaf must take the register's enable as a hold multiplexer in D.
+     - equivalence of the ECO netlist with the patched synthesis, which compares the clock gates at their pins; the ECO record gives each new flop's clock net beside that of the register it extends; bench run ``config`` with bit 14 changed by a ``COMMIT`` during a search
+   * - 18
+     - The specification, section "Performance counters", says that ``CU_CYCLES`` is larger whenever a candidate would have been abandoned before its last row at 0. Take 16x16 CUs of flat content one step from the reference (row SAD 4), ``quarter_range`` 1, ``half_range`` 0, ``half_rz`` 0, ``full_step`` 0, ``RATE6`` 4096 and every other rate 0. At 0 only the four quarter-level candidates one sample off the axes (class 6) are abandoned early, at their first prediction row, and every other candidate reaches the best at its last row. Each of them is one subblock of 9 fetch cycles, and its first prediction row needs row 5 through the bank read, alignment, both filters and the SAD stage, so the kill arrives after its last fetch and saves nothing. None of them ends its round and no tag waits, so ``CU_CYCLES`` is the same at both values.
+     - low
+     - The row is to read that ``CU_CYCLES`` is never less than at 0, and larger only where at 0 an abandon stopped a candidate's fetches or ended a round's drain sooner, in this CU or in the CU before it, whose search the header wait holds.
+     - bench run with ``early_exit_off`` at 1, which checks that ``CU_CYCLES`` is at least the figure of the same CUs at 0, on a case with the CUs above
+   * - 19
+     - The interface, section "Early exit off", says that the bit makes a CU's search time no longer depend on the picture, and it leaves the counters and the timing rule to the specification. A CU whose seed puts a quarter-level translation candidate outside its window has that candidate skipped, so its window-to-cost time is shorter than that of a CU of the same shape and configuration. A stall on any stream changes the time as well. Software that budgets from the interface alone has neither condition.
+     - low
+     - The interface is to state the rule itself. With the bit at 1 and no stall, the cycles from the first beat of a CU's window to its cost beat depend only on the CU's shape and the configuration while no candidate is skipped at the window edge, and a skipped candidate takes no fetch slot. Its counter table is to give what each counter reads with the bit at 1.
+     - bench run with ``early_exit_off`` at 1 (``exit_off_cycle_spread`` over CUs without a skip); run ``edges`` with the bit at 1, whose results must equal those at 0
+   * - 20
+     - Release 1.0 ignored writes to bit 14 of ``SEARCH``, and its interface did not say that unlisted bits of a listed register must be written 0. A 1.0 driver that writes ``SEARCH`` as 0x00007312 gets the 1.0 search on 1.0 and the early exit off on 1.1, with the same results but longer CUs, which the claim "with the bit at 0, 1.1 behaves as 1.0" does not cover.
+     - low
+     - The interface, section "Register port", is to say that bits not listed in a register read 0 and must be written 0. The integration notes for 1.1 say that software written for 1.0 must write bit 14 as 0.
+     - run ``regs`` (bit 14 written and read back, every other unlisted bit of ``SEARCH`` read as 0)
+
+The second review found the following consistent. The results are the same at
+both values, because the running cost never falls and ``reach`` compares the
+unsaturated sum at every row, so a candidate that reaches the best early also
+reaches it at its last row, and a cost equal to the best at the last row is
+dropped at both values. The level's first candidate is never abandoned at
+either value. An abandon at the last row hits no fetch, because its tag is
+still busy and so no candidate in fetch carries it, and the dead mark clears
+only at the first fetch of the tag's next candidate, which follows the
+retirement, so rows of later candidates in flight are never dropped. A
+``COMMIT`` during a search reaches the snapshot only in the idle, sending and
+settle states of the sequencer. A core reset alone clears the snapshot and
+``config_valid`` and the core takes the committed copy with bit 14 again
+before its next search. A register reset alone commits the defaults after any
+transfer in flight, and the CU in flight finishes with the bit at 1.
+``CAND_COUNT``, ``CAND_SUBBLOCKS`` and ``CAND_CYCLES`` do not change, because a
+full-level candidate lasts at least 80 cycles, so the tag that the next
+candidate needs has always retired at either value. The timing rule holds with
+its conditions: every costed candidate takes 5 or 9 cycles a subblock, tag
+reuse and round drains then take fixed times, the next CU is loaded during the
+previous window's load, so the CU buffer never delays the SAD read, and a
+window is 2048 beats. The read-back of bit 14, the unchanged reset value
+0x00003312, the new ``ID`` and the packing of the snapshot (bit 266) agree in
+the RTL patch. Hold on the new flops and their scan links with spare cells
+only has no figure before the ECO layout is timed, and is left to its hold
+figures in both modes at FF.
