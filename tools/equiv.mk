@@ -59,3 +59,20 @@ equiv-fails: $(AME_BUILD)/placed.v $(EQUIV_REF)/ref.v tools/equiv_job.py
 	$(PYTHON) tools/equiv_job.py --folder $(AME_BUILD)/equiv_fails --netlist $(AME_BUILD)/broken.v $(EQUIV_JOB)
 	$(call equiv_run,$(AME_BUILD)/equiv_fails,1)
 	@echo "equiv: the changed gate was found"
+
+# Prove any netlist equal to any RTL: EQUIV_NETLIST, EQUIV_RTL and EQUIV_DIR name them, as the
+# release 1.1 ECO does for its patched RTL and its spare-cell netlist
+EQUIV_DIR ?= $(AME_BUILD)/equiv_any
+EQUIV_RTL ?= $(AME_RTL)
+
+.PHONY: equiv-netlist
+equiv-netlist: tools/equiv_job.py
+	@test -f "$(EQUIV_NETLIST)" || { echo "equiv: FAIL, no netlist '$(EQUIV_NETLIST)'"; exit 1; }
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(SLOW_LIB_FILES)) --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || (tail -20 $(EQUIV_DIR)/ref.log; false)
+	$(PYTHON) tools/equiv_job.py --folder $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) $(EQUIV_JOB)
+	$(call equiv_run,$(EQUIV_DIR),$(or $(EQUIV_EXPECT),0))
+	@echo "equiv: $(EQUIV_NETLIST) equals the RTL"
