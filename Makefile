@@ -9,6 +9,7 @@ include flow/handoff.mk
 -include scripts/checks.mk
 -include flow/triage.mk
 -include flow/pictures.mk
+include eco/eco.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
 

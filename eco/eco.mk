@@ -1,0 +1,109 @@
+# Release 1.1: the metal-only ECO on the 1.0 layout
+
+ECO_BUILD ?= build/eco
+ECO_SRC = $(ECO_BUILD)/src
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/models/* model/*.py tests/cases/*.py tests/cases/*.tcl \
+                   tests/cases/*.v tests/cases/*/*.hex design.json))
+
+.PHONY: eco-src eco-cases eco-synth eco-bench
+
+eco-src: $(ECO_SRC)/applied
+eco-cases: $(ECO_SRC)/cases.done
+eco-synth: $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD):
+	mkdir -p $@
+
+# The patched copy is made again only when a released file or a patch changes in content
+$(ECO_BUILD)/src.inputs: FORCE $(ECO_BASE_FILES) $(ECO_PATCHES) | $(ECO_BUILD)
+	@sha256sum $(ECO_BASE_FILES) $(ECO_PATCHES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources changed"; fi
+
+# Copy the released RTL, model, testbench and cases, then apply the patches in order
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	@for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 -s -N -d $(ECO_SRC) < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(ECO_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "eco: FAIL, rejected hunks"; exit 1; fi
+	touch $@
+
+# Regenerate every case from the patched model, in the patched copy
+$(ECO_SRC)/cases.done: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(PYTHON) model/gen_cases.py > ../cases.log 2>&1 || { tail -20 ../cases.log; echo "eco: FAIL, case generator"; exit 1; }
+	@grep -E 'checks failed$$' $(ECO_BUILD)/cases.log
+	touch $@
+
+# Testbench runs of the patched design
+eco-bench: $(ECO_SRC)/cases.done
+	$(ECO_SRC)/tb/run.sh
+
+# Synthesis of the patched RTL, the reference for the equivalence of the ECO layout
+$(ECO_BUILD)/synth.v: $(ECO_SRC)/applied $(SYNTH_SCRIPT) $(SDC_SOURCES)
+	$(SYNTH_RUN) $(ECO_BUILD) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO_BUILD)/synth.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/synth.log; false)
+	@grep -E "FLOW-040|^cells|^area" $(ECO_BUILD)/synth.log
+
+# Layout stages of the ECO. Each reruns only when the content of its inputs changes.
+define eco_inputs
+$(ECO_BUILD)/$(1).inputs: FORCE $(2) | $(ECO_BUILD)
+	@(sha256sum $(2); $(foreach name,$(3),echo '$(name)=$($(name))';)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco: $(1) inputs changed"; fi
+endef
+
+.PHONY: eco-edit
+
+eco-edit: $(ECO_BUILD)/edit.def
+
+$(eval $(call eco_inputs,edit,$(AME_BUILD)/final.odb eco/edit.tcl flow/scan_common.tcl $(LOAD_FILES),$(LOAD_SETTINGS)))
+
+# The netlist change on the spare cells, on the released routed database
+$(ECO_BUILD)/edit.def: $(ECO_BUILD)/edit.inputs
+	LOAD_DB=$(AME_BUILD)/final.odb ECO_EDIT_OUTPUT=$(ECO_BUILD)/edit $(PNR_RUN) eco/edit.tcl > $(ECO_BUILD)/edit.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/edit.log; false)
+	@grep -E "^eco: " $(ECO_BUILD)/edit.log
+	@cat $(ECO_BUILD)/edit.spares.rpt
+
+# Layers that the patch may use. Every other metal and via layer stays as released.
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M4
+export ECO_BOTTOM_LAYER ECO_TOP_LAYER
+
+.PHONY: eco-route
+eco-route: $(ECO_BUILD)/route.def
+
+$(eval $(call eco_inputs,route,$(ECO_BUILD)/edit.def eco/route.tcl,TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES \
+    ECO_BOTTOM_LAYER ECO_TOP_LAYER))
+
+# Route the changed nets in a scratch session from the DEF, with every other net held
+$(ECO_BUILD)/route.def: $(ECO_BUILD)/route.inputs
+	ECO_ROUTE_INPUT=$(ECO_BUILD)/edit.def ECO_ROUTE_NETS=$(ECO_BUILD)/edit.nets ECO_ROUTE_OUTPUT=$(ECO_BUILD)/route \
+	    $(PNR_RUN) eco/route.tcl > $(ECO_BUILD)/route.log 2>&1 || (tail -20 $(ECO_BUILD)/route.log; false)
+	@grep -E "^eco(_net)?: |DRT-9903|\[INFO DRT-0199\]" $(ECO_BUILD)/route.log
+
+.PHONY: eco-layout
+eco-layout: $(ECO_BUILD)/final.gds
+
+$(eval $(call eco_inputs,finish,$(ECO_BUILD)/edit.def $(ECO_BUILD)/route.def eco/splice_def.py eco/finish.tcl,\
+    TECH_LEF SC_LEF ADDITIONAL_LEFS TAP_CELL_NAME FILL_CELLS))
+
+# Splice the routed patch into the edited DEF, and write the database and netlist
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/finish.inputs
+	$(PYTHON) eco/splice_def.py $(ECO_BUILD)/edit.def $(ECO_BUILD)/route.def $(ECO_BUILD)/edit.nets $@
+	ECO_FINISH_DEF=$@ ECO_FINISH_OUTPUT=$(ECO_BUILD)/final $(PNR_RUN) eco/finish.tcl > $(ECO_BUILD)/finish.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/finish.log; false)
+	@grep -E "^eco: " $(ECO_BUILD)/finish.log
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.def ;
+
+$(eval $(call eco_inputs,gds,$(ECO_BUILD)/final.def flow/merge_gds.py,\
+    TECH_LEF SC_LEF ADDITIONAL_LEFS GDS_FILES GDS_ALLOW_EMPTY KLAYOUT_TECH_FILE))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
+	$(PYTHON) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; false)
+	@tail -3 $(ECO_BUILD)/gds.log
