@@ -15,10 +15,19 @@ fi
 echo "check-scan: chain lengths in $record: $(awk '/^chain/ { printf "%s ", $4 }' "$record")"
 lengths=$(awk '/^chain/ { printf "+length%d=%d ", $2, $4 }' "$record")
 
-# Every scan flop of the netlist must be on a chain of the record
+# Every scan flop of the netlist must be on a chain of the record. A stage built from a plain
+# flop and spare gates counts when the record names it and the netlist has it.
 flops=$(grep -c -E '^ SDFH\w+ ' "$netlist")
+for name in $(awk '/^  / { print $1 }' "$record" | grep -v '\$_'); do
+  if ! grep -q -E "^ DFFHQN\w+ $name " "$netlist"; then
+    echo "check-scan: FAIL, the record names $name, which is no plain flop of $netlist"
+    exit 1
+  fi
+  echo "check-scan: $name is a stage of plain flop and spare gates"
+  flops=$((flops + 1))
+done
 recorded=$(awk '/^chain/ { total += $4 } END { print total }' "$record")
-echo "check-scan: $flops scan flops in $netlist, $recorded in the record"
+echo "check-scan: $flops scan stages in $netlist, $recorded in the record"
 if [ "$flops" != "$recorded" ]; then
   echo "check-scan: FAIL, the netlist and the chain record differ"
   exit 1
