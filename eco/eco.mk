@@ -6,6 +6,12 @@ ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/models/* model/*.py tests/cases/*.py tests/cases/*.tcl \
                    tests/cases/*.v tests/cases/*/*.hex design.json))
 
+
+# Layers that the patch may use. Every other metal and via layer stays as released.
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M5
+export ECO_BOTTOM_LAYER ECO_TOP_LAYER
+
 .PHONY: eco-src eco-cases eco-synth eco-bench
 
 eco-src: $(ECO_SRC)/applied
@@ -43,8 +49,15 @@ $(ECO_SRC)/cases.done: $(ECO_SRC)/applied
 eco-bench: $(ECO_SRC)/cases.done
 	$(ECO_SRC)/tb/run.sh
 
-# Synthesis of the patched RTL, the reference for the equivalence of the ECO layout
-$(ECO_BUILD)/synth.v: $(ECO_SRC)/applied $(SYNTH_SCRIPT) $(SDC_SOURCES)
+# Synthesis of the patched RTL, the reference for the equivalence of the ECO layout. It reruns
+# when the released RTL, its patch or the synthesis inputs change, not the bench or the model.
+$(ECO_BUILD)/synth.inputs: FORCE $(AME_RTL) eco/rtl.patch $(SYNTH_SCRIPT) $(SDC_SOURCES) | $(ECO_BUILD)
+	@(sha256sum $(AME_RTL) eco/rtl.patch $(SYNTH_SCRIPT) $(SDC_SOURCES); \
+	    $(foreach name,DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES DONT_USE_CELLS SDC_FILE,\
+	    echo '$(name)=$($(name))';)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: synth inputs changed"; fi
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.inputs | $(ECO_SRC)/applied
 	$(SYNTH_RUN) $(ECO_BUILD) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) > $(ECO_BUILD)/synth.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/synth.log; false)
 	@grep -E "FLOW-040|^cells|^area" $(ECO_BUILD)/synth.log
@@ -60,7 +73,7 @@ endef
 
 eco-edit: $(ECO_BUILD)/edit.def
 
-$(eval $(call eco_inputs,edit,$(AME_BUILD)/final.odb eco/edit.tcl flow/scan_common.tcl $(LOAD_FILES),$(LOAD_SETTINGS)))
+$(eval $(call eco_inputs,edit,$(AME_BUILD)/final.odb eco/edit.tcl flow/scan_common.tcl $(LOAD_FILES),$(LOAD_SETTINGS) ECO_TOP_LAYER))
 
 # The netlist change on the spare cells, on the released routed database
 $(ECO_BUILD)/edit.def: $(ECO_BUILD)/edit.inputs
@@ -68,11 +81,6 @@ $(ECO_BUILD)/edit.def: $(ECO_BUILD)/edit.inputs
 	    || (tail -20 $(ECO_BUILD)/edit.log; false)
 	@grep -E "^eco: " $(ECO_BUILD)/edit.log
 	@cat $(ECO_BUILD)/edit.spares.rpt
-
-# Layers that the patch may use. Every other metal and via layer stays as released.
-ECO_BOTTOM_LAYER ?= M2
-ECO_TOP_LAYER ?= M4
-export ECO_BOTTOM_LAYER ECO_TOP_LAYER
 
 .PHONY: eco-route
 eco-route: $(ECO_BUILD)/route.def
@@ -107,3 +115,49 @@ $(eval $(call eco_inputs,gds,$(ECO_BUILD)/final.def flow/merge_gds.py,\
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
 	$(PYTHON) flow/merge_gds.py $(ECO_BUILD)/final.def $@ > $(ECO_BUILD)/gds.log 2>&1 || (tail -20 $(ECO_BUILD)/gds.log; false)
 	@tail -3 $(ECO_BUILD)/gds.log
+
+# Chain record of the ECO layout, traced from each scan input through the routed netlist
+$(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def $(AME_BUILD)/scan_chains.txt eco/chain_record.py
+	$(PYTHON) eco/chain_record.py $(ECO_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $(ECO_BUILD)/edit.stages $@
+
+# The project's own checks on the ECO layout, as on the released one
+ECO_CHECKS = $(ECO_BUILD)/checks
+ECO_CHECK_VARS = AME_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" CHECK_BUILD=$(ECO_CHECKS) \
+                 SCAN_DB=$(ECO_BUILD)/final.odb SCAN_STAGE=final SCAN_RECORD=$(ECO_BUILD)/scan_chains.txt \
+                 RESET_X_NETLIST=$(ECO_BUILD)/final.v INSERTION_DEF=$(ECO_BUILD)/final.def \
+                 INSERTION_SPEF=$(ECO_BUILD)/handoff/ame_top.spef LATEST_DEF=$(ECO_BUILD)/final.def
+
+# Hand-off views of the ECO layout, built by the same rules as those of 1.0
+ECO_HANDOFF_VARS = HANDOFF_LAYOUT=$(ECO_BUILD) HANDOFF_DIR=$(ECO_BUILD)/handoff
+
+.PHONY: eco-checks eco-handoff eco-spef
+eco-handoff: $(ECO_BUILD)/final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco-spef: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory $(ECO_BUILD)/handoff/ame_top.spef $(ECO_HANDOFF_VARS)
+
+eco-checks: $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt eco-spef
+	$(MAKE) --no-print-directory check-scan check-reset-x check-insertion check-vt $(ECO_CHECK_VARS)
+
+# Timing of the touched paths, before and after, by corner and mode
+ECO_TIMING_RUNS = ss_func ss_shift ff_func ff_shift
+
+.PHONY: eco-timing
+eco-timing: $(ECO_BUILD)/timing.txt
+
+$(ECO_BUILD)/timing.txt: eco-spef $(AME_BUILD)/handoff/ame_top.spef eco/timing.tcl flow/handoff_load.tcl
+	@rm -f $(ECO_BUILD)/timing_*.txt
+	@for run in $(ECO_TIMING_RUNS); do \
+	    view=$${run%_*}; mode=$${run#*_}; \
+	    for release in 1.0 1.1; do \
+	        if [ $$release = 1.0 ]; then layout=$(AME_BUILD); else layout=$(ECO_BUILD); fi; \
+	        corner=$$( [ $$view = ss ] && echo slow || echo fast ); \
+	        HANDOFF_CORNER=$$corner HANDOFF_VIEW="$$release $$(echo $$view | tr a-z A-Z)" HANDOFF_MODE=$$mode \
+	        HANDOFF_SDC=constraints/ame_$$mode.sdc HANDOFF_NETLIST=$$layout/final.v HANDOFF_SPEF=$$layout/handoff/ame_top.spef \
+	        ECO_STAGES=$(ECO_BUILD)/edit.stages ECO_TIMING_REPORT=$(ECO_BUILD)/timing_$${release}_$$run.txt \
+	            $(PNR_RUN) eco/timing.tcl > $(ECO_BUILD)/timing_$${release}_$$run.log 2>&1 & \
+	    done; \
+	done; wait
+	@cat $(ECO_BUILD)/timing_1.0_*.txt $(ECO_BUILD)/timing_1.1_*.txt > $@
+	@cat $@

@@ -230,6 +230,7 @@ set live_next [driver [pin_net $live_bit0 D] AO32x1*]
 set search_write [pin_net $live_next A1]
 set search_write_n [pin_net $live_next B2]
 set register_run [pin_net $live_next A3]
+set register_reset [pin_net [driver $register_run INVx*] A]
 set write_select [driver $search_write AO32x1*]
 set search_address_n [pin_net [driver [pin_net $write_select A1] INVx*] A]
 
@@ -251,7 +252,7 @@ set commit_load_n [pin_net $committed_next B2]
 # Snapshot: the core's run term, from bit 256
 set snapshot_bit0 [instance {u_regs.snapshot[256]$_DFF_P_}]
 set snapshot_next [driver [pin_net $snapshot_bit0 D] AND2x*]
-set core_run [pin_net $snapshot_next B]
+set core_run [pin_net [driver [pin_net $snapshot_next B] BUFx*] A]
 
 # Cost stage: the candidate-first flag enters the abandon decision at one gate, beside the live
 # term and after the compare
@@ -275,6 +276,8 @@ set read14_rest [pin_net $read14_inverter A]
 set read14_terms [driver $read14_rest AND5x*]
 set id_none [pin_net $read14_terms E]
 set id_gate [driver $id_none OR3x*]
+set id_address_high [pin_net $id_gate A]
+set id_address_low [pin_net $id_gate B]
 set read_none [pin_net $id_gate C]
 set read0 [instance {u_regs.reg_rdata[0]$_SDFF_PP0_}]
 set read0_inverter [driver [pin_net $read0 D] INVx*]
@@ -283,10 +286,11 @@ set read1 [instance {u_regs.reg_rdata[1]$_SDFF_PP0_}]
 set read1_value [pin_net $read1 D]
 driver $read1_value INVx*
 
-foreach {name net} [list search_write $search_write search_write_n $search_write_n register_run $register_run \
+foreach {name net} [list search_write $search_write search_write_n $search_write_n register_reset $register_reset \
         search_address_n $search_address_n wdata14 $wdata14 commit_load $commit_load commit_user $commit_user \
         commit_load_n $commit_load_n core_run $core_run first_n $first_n cost_last $cost_last \
-        read14_rest $read14_rest id_none $id_none read_none $read_none read0_none $read0_none read1_value $read1_value] {
+        read14_rest $read14_rest id_address_high $id_address_high id_address_low $id_address_low \
+        read_none $read_none read0_none $read0_none read1_value $read1_value] {
     puts [format "eco: %-16s %s" $name [$net getName]]
 }
 
@@ -296,9 +300,11 @@ set live_bits [register_bits {^u_regs\.live_search\\?\[}]
 set live_next_stage [nearest $live_bits $live_bits]
 set live_clock [pin_net $live_next_stage CLK]
 set live_near [list $live_next_stage]
+set live_run [new_net eco_live_run]
 set live_data_n [new_net eco_live_data_n]
 set live_function [new_net eco_live_function]
-gate nand "live data_n" $live_near [list A $wdata14 B $register_run] [list Y $live_data_n]
+gate inv "live run" $live_near [list A $register_reset] [list Y $live_run]
+gate nand "live data_n" $live_near [list A $wdata14 B $live_run] [list Y $live_data_n]
 set live_flop [scanned_flop live $live_near $live_clock $live_function $live_next_stage]
 set live_n [pin_net $live_flop QN]
 gate aoi "live hold mux" [list $live_flop] [list A1 $search_write A2 $live_data_n B1 $search_write_n B2 $live_n] \
@@ -355,11 +361,16 @@ gate oai "read 14" [list $read14] [list A1 $read14_rest A2 $read14_rest B1 $sear
     [list Y $read14_value]
 connect $read14 D $read14_value
 
-# ID 0x414D4502: bit 0 drops the ID term and bit 1 takes it. The old final inverter of bit 0
-# now gives the ID read term.
+# ID 0x414D4502: bit 0 drops the ID term and bit 1 takes it. The ID read term is rebuilt from
+# the inputs of the released one, whose net reaches M6, and the old final inverter of bit 0 now
+# gives the address part of its complement.
 puts "eco: ID"
-connect $read0_inverter A $id_none
-set id_read [pin_net $read0_inverter Y]
+set id_address [new_net eco_id_address]
+set id_read [new_net eco_id_read]
+gate nor "ID address" [list $read0_inverter] [list A $id_address_high B $id_address_low] [list Y $id_address]
+connect $read0_inverter A $id_address
+set id_address_n [pin_net $read0_inverter Y]
+gate nor "ID read" [list $read0] [list A $id_address_n B $read_none] [list Y $id_read]
 set read0_value [new_net eco_read0]
 set read1_value_n [new_net eco_read1_n]
 set read1_new [new_net eco_read1]
@@ -400,12 +411,38 @@ foreach name [dict keys $changed_nets] {
     }
 }
 
-# Take the wires off every changed net: they are routed afresh from the DEF
+# Take the wires off every changed net: they are routed afresh from the DEF. None may have a
+# wire or via above the patch's top layer, which stays as released.
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+set frozen_nets 0
 foreach name [dict keys $changed_nets] {
     set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    if {$wire eq "NULL"} {
+        continue
     }
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set level [[$via getTopLayer] getRoutingLevel]
+        } else {
+            set level [[$shape getTechLayer] getRoutingLevel]
+        }
+        if {$level > $top_level} {
+            puts "eco: FAIL, changed net $name has wires above $::env(ECO_TOP_LAYER)"
+            incr frozen_nets
+            break
+        }
+    }
+    odb::dbWire_destroy $wire
+}
+if {$frozen_nets} {
+    error "eco: $frozen_nets changed nets reach the frozen layers"
 }
 
 write_db $output.odb

@@ -1,0 +1,139 @@
+# Awka-AME release 1.1 sign-off configuration: the metal-only ECO on the spare cells
+include = "signoff/ame.limits.toml"
+name = "ame_eco"
+design = "eco/design.json"
+
+[files]
+synth = "build/eco/synth.v"
+def = "build/eco/final.def"
+gds = "build/eco/final.gds"
+
+# the ECO changes only metal and via layers up to M4 on the released layout
+[frozen]
+start = "build/ame/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+except = ["spare_02_flop0", "spare_03_flop0", "spare_67_flop0"]
+reason = "the patch is routed on M2 to M5 with its vias from M1; the three spare flops of the change join existing leaves of the write gate, reg_clk and the snapshot gate as new sinks"
+
+# targets of the ECO
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "bench_exit_off_cycle_spread"
+max = 0
+
+# hand-off views of release 1.1, rebuilt by make handoff-eco
+[[rebuilt]]
+committed = "views/1.1/*.lef"
+built = "build/eco/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/1.1/*.lib"
+built = "build/eco/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/1.1/*.sdc"
+built = "build/eco/handoff/*.sdc"
+
+# sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ame_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ame_shift.sdc"]
+
+# macros with models written from their LEF and Liberty
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is sampled by a two-flop synchroniser of its own clock"
+
+# ports that the block ignores
+[[allow]]
+what = "unread_input"
+names = [
+    "ref_data[0]", "ref_data[1]", "ref_data[10]", "ref_data[16]", "ref_data[17]", "ref_data[26]",
+    "ref_data[27]", "ref_data[28]", "ref_data[29]", "ref_data[30]", "ref_data[31]", "ref_data[32]",
+    "ref_data[33]", "ref_data[42]", "ref_data[43]", "ref_data[44]", "ref_data[45]", "ref_data[46]",
+    "ref_data[47]", "ref_data[48]", "ref_data[49]", "ref_data[58]", "ref_data[59]", "ref_data[60]",
+    "ref_data[61]", "ref_data[62]", "ref_data[63]", "ref_data[64]", "ref_data[65]", "ref_data[74]",
+    "ref_data[75]", "ref_data[76]", "ref_data[77]", "ref_data[78]", "ref_data[79]", "ref_data[80]",
+    "ref_data[81]", "ref_data[90]", "ref_data[91]", "ref_data[92]", "ref_data[93]", "ref_data[94]",
+    "ref_data[95]", "ref_data[96]", "ref_data[97]", "ref_data[106]", "ref_data[107]", "ref_data[108]",
+    "ref_data[109]", "ref_data[110]", "ref_data[111]", "ref_data[112]", "ref_data[113]", "ref_data[122]",
+    "ref_data[123]", "ref_data[124]", "ref_data[125]", "ref_data[126]", "ref_data[127]", "cu_data[58]",
+    "cu_data[59]", "cu_data[60]", "cu_data[61]", "cu_data[62]", "cu_data[63]", "cu_data[64]",
+    "cu_data[65]", "cu_data[74]", "cu_data[75]", "cu_data[76]", "cu_data[77]", "cu_data[78]",
+    "cu_data[79]", "cu_data[112]", "cu_data[113]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+    "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+    "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+    "reg_wdata[31]",
+]
+reason = "the low two bits of each 10-bit sample, the spare bits of the stream lanes that the interface leaves unnamed, and the upper half of reg_wdata, which no register uses"
+
+# clock-domain crossings of the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs.config_ack", "u_regs.need", "u_regs.status_req", "u_regs.status_ack"]
+reason = "request, acknowledge and need of the four-phase configuration and status handshakes, each through ame_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed"]
+to = ["u_regs.snapshot"]
+reason = "the register side holds the committed copy while config_req is up; the core loads it behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["eco_committed_qn"]
+to = ["eco_snapshot_qn"]
+reason = "the committed and snapshot copies of early_exit_off, on spare flops named by their output nets, cross as the other configuration bits do: the snapshot flop is clocked behind the snapshot gate, which the synchronised request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+to = ["u_regs.status_copy"]
+reason = "the core holds the status and counters while status_req is up; the register side loads them behind the synchronised request"
+
+# registers that synthesis restructures
+[[retimed]]
+registers = ["u_datapath.u_interp_v.v1_sum", "u_datapath.u_interp_v.v1_carry", "u_datapath.u_interp_v.pred_data"]
+reason = "synthesis splits the vertical filter's carry-save total differently between the sum and carry registers, so their next states differ bit by bit while the total and pred_data do not; the equivalence target proves the whole netlist equal to the RTL"
