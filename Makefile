@@ -21,7 +21,8 @@ help:
 	@echo "make handoff      GDS, LEF, Liberty, netlist, SPEF, SDC and timing reports"
 	@echo "make triage       setup and hold endpoints of the routed layout by unit and class"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      full sign-off from a clean build"
+	@echo "make eco-all      the release 1.1 ECO on the released layout, its views and checks"
+	@echo "make signoff      full sign-off of releases 1.0 and 1.1 from a clean build"
 
 # Model and cases
 cases:
@@ -42,7 +43,7 @@ CI_OUT ?= build
 SIGNOFF_OUT ?= build/signoff
 CI_JOBS ?= 8
 CI_CASES = $(CI_OUT)/cases
-CI_STEPS = model-test-ci cases-check signoff-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
+CI_STEPS = model-test-ci cases-check signoff-ci eco-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
            check-floorplan check-floorplan-fails
 
 .PHONY: model-test-ci cases-check signoff-early
@@ -148,8 +149,11 @@ check-placed-fails: $(AME_BUILD)/placed.def
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks
 .PHONY: signoff
 signoff:
-	rm -rf $(AME_BUILD)
+	rm -rf $(AME_BUILD) $(ECO_BUILD)
 	$(MAKE) gds pictures
 	$(MAKE) handoff
 	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
-	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS)
+	$(MAKE) eco-all
+	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS); status=$$?; \
+	signoff run signoff/ame_eco.toml --out $(SIGNOFF_OUT)/ame_eco -j $(CI_JOBS) || status=1; \
+	exit $$status

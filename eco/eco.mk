@@ -2,9 +2,9 @@
 
 ECO_BUILD ?= build/eco
 ECO_SRC = $(ECO_BUILD)/src
-ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_PATCHES = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch)
 ECO_BASE_FILES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.sh tb/models/* model/*.py tests/cases/*.py tests/cases/*.tcl \
-                   tests/cases/*.v tests/cases/*/*.hex design.json))
+                   tests/cases/*.v tests/cases/*.rst tests/cases/*/*.hex design.json))
 
 
 # Layers that the patch may use. Every other metal and via layer stays as released.
@@ -73,11 +73,18 @@ endef
 
 eco-edit: $(ECO_BUILD)/edit.def
 
-$(eval $(call eco_inputs,edit,$(AME_BUILD)/final.odb eco/edit.tcl flow/scan_common.tcl $(LOAD_FILES),$(LOAD_SETTINGS) ECO_TOP_LAYER))
+# A new flop joins a leaf whose flops have this much hold at FF, so that its load costs no miss
+ECO_LEAF_HOLD_PS ?= 10
+export ECO_LEAF_HOLD_PS
+
+$(eval $(call eco_inputs,edit,$(AME_BUILD)/final.odb $(AME_BUILD)/final.spef eco/edit.tcl constraints/ame_func.sdc,\
+    TECH_LEF SC_LEF ADDITIONAL_LEFS FAST_LIB_FILES NUM_CORES TAP_CELL_NAME FILL_CELLS ECO_TOP_LAYER ECO_LEAF_HOLD_PS))
 
 # The netlist change on the spare cells, on the released routed database
 $(ECO_BUILD)/edit.def: $(ECO_BUILD)/edit.inputs
-	LOAD_DB=$(AME_BUILD)/final.odb ECO_EDIT_OUTPUT=$(ECO_BUILD)/edit $(PNR_RUN) eco/edit.tcl > $(ECO_BUILD)/edit.log 2>&1 \
+	LOAD_DB=$(AME_BUILD)/final.odb ECO_EDIT_SPEF=$(AME_BUILD)/final.spef ECO_EDIT_SDC=constraints/ame_func.sdc \
+	    ECO_EDIT_OUTPUT=$(ECO_BUILD)/edit \
+	    $(PNR_RUN) eco/edit.tcl > $(ECO_BUILD)/edit.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/edit.log; false)
 	@grep -E "^eco: " $(ECO_BUILD)/edit.log
 	@cat $(ECO_BUILD)/edit.spares.rpt
@@ -161,3 +168,31 @@ $(ECO_BUILD)/timing.txt: eco-spef $(AME_BUILD)/handoff/ame_top.spef eco/timing.t
 	done; wait
 	@cat $(ECO_BUILD)/timing_1.0_*.txt $(ECO_BUILD)/timing_1.1_*.txt > $@
 	@cat $@
+
+# Commit the views of release 1.1 beside those of 1.0
+.PHONY: eco-handoff-views eco-equiv eco-all
+eco-handoff-views: eco-handoff
+	$(MAKE) --no-print-directory handoff-views $(ECO_HANDOFF_VARS) VIEWS_DIR=views/1.1
+
+# Prove the routed ECO netlist equal to the patched RTL
+eco-equiv: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory equiv-netlist EQUIV_NETLIST=$(ECO_BUILD)/final.v EQUIV_DIR=$(ECO_BUILD)/equiv \
+	    EQUIV_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# Everything of the ECO that sign-off reads, from the released layout
+eco-all:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-cases eco-synth eco-layout
+	$(MAKE) --no-print-directory eco-handoff
+	$(MAKE) --no-print-directory eco-checks eco-equiv
+
+# CI: apply the patches, regenerate the patched cases, and run the ECO's bench under sign-off
+.PHONY: eco-ci
+eco-ci:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-cases
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/eco_ci.status
+	@{ signoff run signoff/ame_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_ci -j $(CI_JOBS); \
+	    echo $$? > $(SIGNOFF_OUT)/eco_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/eco_ci.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/eco_ci)

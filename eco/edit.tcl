@@ -1,7 +1,21 @@
 # Release 1.1 netlist change on the spare cells
 
-source flow/load.tcl
-source flow/scan_common.tcl
+# Read the kit, the fast corner and the released layout, timed in mode func on its extracted
+# wires, where its hold is tightest
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+define_corners fast
+foreach library $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $library
+}
+read_db $::env(LOAD_DB)
+read_spef $::env(ECO_EDIT_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_EDIT_SDC)
+set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set output $::env(ECO_EDIT_OUTPUT)
@@ -200,6 +214,43 @@ proc nearest {insts near} {
     return $best
 }
 
+# Worst hold slack at the fast corner of the flops on a leaf net, at their data and scan inputs
+proc leaf_hold {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach pin {D SI} {
+            if {[$inst findITerm $pin] ne "NULL"} {
+                lappend pins [get_pins -quiet "[$inst getName]/$pin"]
+            }
+        }
+    }
+    set paths [find_timing_paths -path_delay min -to [concat {*}$pins] -group_path_count 1 -endpoint_path_count 1 \
+        -corner fast]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+# The flop of a register nearest the logic whose leaf has hold to spare at the fast corner, since
+# the new flop's pin and wire delay that leaf a little
+proc quiet_nearest {insts near} {
+    set target [centroid $near]
+    set ranked [lsort -real -index 1 [lmap inst $insts { list $inst [distance [centre $inst] $target] }]]
+    foreach entry $ranked {
+        set inst [lindex $entry 0]
+        set leaf [pin_net $inst CLK]
+        set slack [leaf_hold $leaf]
+        if {$slack >= $::env(ECO_LEAF_HOLD_PS)} {
+            puts [format "eco: %s on leaf %s, worst hold there %.2f ps at FF" [$inst getName] [$leaf getName] $slack]
+            return $inst
+        }
+        puts [format "eco: leaf %s of %s has %.2f ps of hold at FF, too little" [$leaf getName] [$inst getName] $slack]
+    }
+    error "eco: no leaf with hold to spare"
+}
+
 proc register_bits {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
@@ -297,7 +348,7 @@ foreach {name net} [list search_write $search_write search_write_n $search_write
 # Register-side bit: live = search_write ? wdata[14] & run : live
 puts "eco: register-side bit"
 set live_bits [register_bits {^u_regs\.live_search\\?\[}]
-set live_next_stage [nearest $live_bits $live_bits]
+set live_next_stage [quiet_nearest $live_bits $live_bits]
 set live_clock [pin_net $live_next_stage CLK]
 set live_near [list $live_next_stage]
 set live_run [new_net eco_live_run]
@@ -313,7 +364,7 @@ gate aoi "live hold mux" [list $live_flop] [list A1 $search_write A2 $live_data_
 # Committed copy: committed = load ? user & live : committed
 puts "eco: committed copy"
 set committed_bits [register_bits {^u_regs\.committed\\?\[2(5[6-9]|6[0-5])\\?\]}]
-set committed_next_stage [nearest $committed_bits $committed_bits]
+set committed_next_stage [quiet_nearest $committed_bits $committed_bits]
 set committed_clock [pin_net $committed_next_stage CLK]
 set committed_near [list $committed_next_stage]
 set live_value [new_net eco_live]
@@ -329,7 +380,7 @@ gate aoi "committed hold mux" [list $committed_flop] \
 # Snapshot bit, beside the cost stage: snapshot = run & committed
 puts "eco: snapshot bit"
 set snapshot_bits [register_bits {^u_regs\.snapshot\\?\[}]
-set snapshot_next_stage [nearest $snapshot_bits $abandon_gate]
+set snapshot_next_stage [quiet_nearest $snapshot_bits $abandon_gate]
 set snapshot_clock [pin_net $snapshot_next_stage CLK]
 set snapshot_near [list $snapshot_next_stage]
 set core_stop [new_net eco_core_stop]
