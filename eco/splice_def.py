@@ -119,6 +119,24 @@ def main():
         output.append(line)
         index += 1
 
+    # List the supply pins last, where the released database holds them, so that the abstract
+    # written from the new database keeps the pin order of 1.0
+    pins_start, pins_end = sections(output, "PINS")
+    entries = []
+    index = pins_start + 1
+    while index < pins_end:
+        first = index
+        while not output[index].rstrip().endswith(";"):
+            index += 1
+        index += 1
+        while index < pins_end and not re.match(r"^\s*-\s", output[index]):
+            index += 1
+        entries.append(output[first:index])
+    supplies = [entry for entry in entries if re.search(r"\+ USE (POWER|GROUND)", entry[0])]
+    signals = [entry for entry in entries if entry not in supplies]
+    output[pins_start + 1:pins_end] = [line for entry in signals + supplies for line in entry]
+    print("splice: %d supply pins listed after %d signal pins" % (len(supplies), len(signals)))
+
     with open(args.output, "w") as file:
         file.write("\n".join(output))
     print("splice: wrote %s with %d nets routed by the patch" % (args.output, len(replacements)))
