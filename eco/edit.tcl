@@ -462,6 +462,26 @@ foreach name [dict keys $changed_nets] {
     }
 }
 
+# Wire of the released layout, and of the nets that the patch routes again
+proc wire_length {nets} {
+    set length 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            incr length [$wire getLength]
+        }
+    }
+    return [format %.1f [expr {$length / double([$::block getDbUnitsPerMicron])}]]
+}
+set signal_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        lappend signal_nets $net
+    }
+}
+set touched_nets [lmap name [dict keys $changed_nets] { $block findNet $name }]
+puts "eco: wire of the released layout [wire_length $signal_nets] um, of the changed nets [wire_length $touched_nets] um"
+
 # Take the wires off every changed net: they are routed afresh from the DEF. None may have a
 # wire or via above the patch's top layer, which stays as released.
 set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_LAYER)] getRoutingLevel]

@@ -25,5 +25,14 @@ if {$unrouted} {
 }
 puts "eco: every net with two or more pins has wires"
 
+# Wire of the new layout
+set length 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr length [[$net getWire] getLength]
+    }
+}
+puts [format "eco: wire of the new layout %.1f um" [expr {$length / double([$block getDbUnitsPerMicron])}]]
+
 write_db $::env(ECO_FINISH_OUTPUT).odb
 write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $::env(ECO_FINISH_OUTPUT).v
