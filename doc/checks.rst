@@ -202,6 +202,28 @@ Until a clock tree exists, ``make check-insertion-fails`` shows only the first
 of its two failures and then fails itself, because it has no tree to hold to
 the tight limit.
 
+Release 1.1
+-----------
+
+``make eco-checks`` runs the same four checks on the ECO layout in
+``build/eco``, with ``CHECK_BUILD`` at ``build/eco/checks``. The scan check
+takes the ECO's chain record, the reset check the patched RTL and the ECO's
+routed netlist, and the insertion and Vt checks the ECO's DEF, timed on the
+parasitics that ``make eco-handoff`` extracts.
+
+The three new flops of 1.1 are plain DFFHQN cells with a scan multiplexer of
+spare gates. The scan check counts such a stage when the chain record names
+it and the netlist holds it as a DFFHQN on a clock, not on a spare tie net.
+``eco/chain_record.py`` writes the 1.1 record by tracing each chain from its
+scan input through the routed netlist, across buffers and inverters and into
+a spare stage through the gate that takes the previous stage, and it fails
+unless each new stage stands just before the flop whose scan input it took.
+
+``make eco-checks-fails`` shows these failing: the scan check on a record
+that names an unused spare flop (``whose clock is .CLK(spare_05_tie)``), the
+tracing on the 1.0 netlist, which holds none of the new stages, and
+``check-scan-fails`` on the ECO's netlist.
+
 What the checks leave out
 -------------------------
 

@@ -8,6 +8,55 @@ that cover the block. What it does at its ports and registers is in the
 interface specification, and the search, clocking and floorplan are in the
 specification.
 
+Releases
+--------
+
+Two releases of the block are built from this repository. Release 1.0 is the
+layout that ``make gds`` builds in ``build/ame`` from the RTL in ``rtl/``.
+Release 1.1 is a metal-only ECO of that layout, which ``make eco-all`` builds
+in ``build/eco``. It adds bit 14 of ``SEARCH``, ``early_exit_off``. With the bit at 1 no
+candidate is abandoned before its last row, so that a CU's time from its first
+window beat to its cost beat depends only on its shape and the configuration
+while no stream stalls and no candidate is skipped at the window edge. ``ID``
+reads 0x414D4502 in place of 0x414D4501. Both are described in the interface
+specification.
+
+The ECO changes only metal and via layers from M1 to M5, on spare cells that
+1.0 already holds, so the two releases have the same cells in the same places,
+the same pins and the same abstract. With ``early_exit_off`` at 0, 1.1 behaves
+in mode ``func`` exactly as 1.0 at every port apart from ``ID``. Software
+written for 1.0 must write bit 14 of ``SEARCH`` as 0, as every bit that the
+interface does not list.
+
+What changes for you:
+
+- The scan chains of 1.1 are longer, chain 0 by one stage and chain 7 by
+  two (section "Test").
+- The 1.1 timing models differ from those of 1.0 by more than 1 ps only on
+  the register port, as in the table below. The clock arrivals in the block
+  SDCs move by 0.4 ps at most.
+- ``views/ame_top.lef`` and ``views/1.1/ame_top.lef`` are byte-equal.
+
+Largest change of a timing table from 1.0 to 1.1, by port, from
+``eco/compare_liberty.py`` on the committed views:
+
+==================================  ==========  =========================
+port                                SS (ps)     FF (ps)
+==================================  ==========  =========================
+``reg_wdata[14]``, setup            +59.7       +31.5
+``reg_req``, ``reg_we``, setup      +58.9       +26.2
+``reg_addr[7:4]``, setup            +52.1       +24.8
+``reg_addr[3:0]``, setup            +36.3       +18.4
+``reg_clk``, minimum period         +42.7       +21.0
+``reg_wdata[0]``, hold              +2.2        under 1
+``reg_wdata[15]``, ``[5]``          under 1.8   under 1
+every other pin                     under 1     under 1
+==================================  ==========  =========================
+
+The register port keeps its budget of 2.25 ns at each end, which the 1.1
+layout meets with 1.86 ns of setup slack at SS at the worst register port
+(``reg_addr[0]``, 1.87 ns in 1.0).
+
 Views
 -----
 
@@ -17,7 +66,9 @@ Views
 ``make handoff-views`` copies the LEF, the Liberty files and the block SDCs
 into ``views/``, which is committed, and sign-off checks that the committed
 copies match a rebuild. The GDS, netlist and SPEF are not committed, so you
-build them with ``make handoff``.
+build them with ``make handoff``. For release 1.1, ``make eco-handoff``
+builds the same views from ``build/eco`` into ``build/eco/handoff``, and
+``make eco-handoff-views`` copies them into ``views/1.1/``.
 
 ======================================  =====
 file                                    content
@@ -205,22 +256,30 @@ Test
 
 The block is full scan with eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, whose lengths the chain record of the routed layout gives
-(``build/ame/scan_chains.txt``).
+(``build/ame/scan_chains.txt`` for 1.0, ``build/eco/scan_chains.txt`` for
+1.1). Release 1.1 adds the snapshot bit of ``early_exit_off`` to chain 0 and
+its register-side bit and committed copy to chain 7, each as a stage that
+inverts like every other.
 
-======  ===========  =====
-chain   clock        flops
-======  ===========  =====
-0       ``clk``      1,325
-1 to 6  ``clk``      1,326
-7       ``reg_clk``  741
-======  ===========  =====
+======  ===========  ==============  ==============
+chain   clock        stages in 1.0   stages in 1.1
+======  ===========  ==============  ==============
+0       ``clk``      1,325           1,326
+1 to 6  ``clk``      1,326           1,326
+7       ``reg_clk``  741             743
+======  ===========  ==============  ==============
+
+The 1.1 record is traced from each scan input through the routed netlist. The
+1.0 record gives the right length for each chain, but lists some flops of the
+``clk`` chains under another chain's number, so use it for lengths only.
 
 ``scan_mode`` at 1 bypasses both reset synchronisers, so that each reset acts
 directly on its flops, and opens ``scan_out``. ``scan_en`` at 1 makes every
 scan flop load its scan input and opens the clock gates through their test
 enable. To shift, hold both at 1 and both resets released (high), and run
 both clocks at 10 ns (100 MHz). The scan flops have only an inverted output,
-so chains of odd length (0 and 7) deliver the pattern inverted. In function,
+so chains of odd length deliver the pattern inverted: chains 0 and 7 in
+1.0, and chain 7 alone in 1.1. In function,
 tie ``scan_en`` and ``scan_mode`` to 0, and ``scan_out`` is then 0. The block
 SDC also holds ``scan_in`` at 0 in function.
 
@@ -247,9 +306,10 @@ database:
 1. Take the group nearest the logic to be changed, by its name.
 2. Clear dont_touch on each spare that you use and on its tie net.
 3. Move the inputs that you need from the tie net to the functional nets, and
-   connect the output. A flop's clock goes to the nearest leaf net of the
-   ``clk`` tree. The flop then has no scan path, so the fix is not covered by
-   the scan test.
+   connect the output. A flop's clock goes to a leaf of the tree that clocks
+   the register it extends, behind the same clock gate. Build its scan
+   multiplexer from the spare gates so that the stage inverts, and link it
+   into a chain of its own clock, or it has no scan path.
 4. Route only the changed nets, with no cell moved, so that the base layers
    stay as they were.
 

@@ -196,3 +196,20 @@ eco-ci:
 	@{ signoff run signoff/ame_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/eco_ci -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/eco_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/eco_ci.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/eco_ci)
+
+# Show the checks of the new stages failing: a record that names a spare stage the netlist
+# lacks, and the stages traced through the 1.0 netlist, which has none of them
+.PHONY: eco-checks-fails
+eco-checks-fails: $(ECO_BUILD)/scan_chains.txt
+	@mkdir -p $(ECO_CHECKS)
+	sed 's/spare_03_flop0/spare_05_flop0/' $(ECO_BUILD)/scan_chains.txt > $(ECO_CHECKS)/bad_chains.txt
+	! scripts/scan_check.sh $(ECO_CHECKS)/final.v $(ECO_CHECKS)/bad_chains.txt $(ECO_CHECKS) $(ECO_CHECKS)/bad_scan.log \
+	    > $(ECO_CHECKS)/bad_scan.out
+	@grep "FAIL, the record names spare_05_flop0, whose clock is .CLK(spare_05_tie)" $(ECO_CHECKS)/bad_scan.out \
+	    || { echo "eco-checks-fails: FAIL, the missing stage was not reported"; exit 1; }
+	! $(PYTHON) eco/chain_record.py $(AME_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $(ECO_BUILD)/edit.stages \
+	    $(ECO_CHECKS)/released_chains.txt > $(ECO_CHECKS)/released_chains.log 2>&1
+	@grep "FAIL" $(ECO_CHECKS)/released_chains.log \
+	    || { echo "eco-checks-fails: FAIL, the 1.0 netlist passed for one with the new stages"; exit 1; }
+	$(MAKE) --no-print-directory check-scan-fails $(ECO_CHECK_VARS)
+	@echo "eco-checks-fails: PASS, every check failed on its bad input"

@@ -23,6 +23,11 @@ for name in $(awk '/^  / { print $1 }' "$record" | grep -v '\$_'); do
     echo "check-scan: FAIL, the record names $name, which is no plain flop of $netlist"
     exit 1
   fi
+  clock=$(grep -A1 -E "^ DFFHQN\w+ $name " "$netlist" | grep -o -E '\.CLK\([^)]*\)')
+  if [ -z "$clock" ] || echo "$clock" | grep -q '_tie)'; then
+    echo "check-scan: FAIL, the record names $name, whose clock is ${clock:-missing}"
+    exit 1
+  fi
   echo "check-scan: $name is a stage of plain flop and spare gates"
   flops=$((flops + 1))
 done
