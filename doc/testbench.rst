@@ -358,3 +358,129 @@ What is not covered
   are asserted together only at power-up).
 - Whether X or Z reaches a control output after reset in four-state
   simulation. That is a separate short run.
+
+Release 1.1
+-----------
+
+The 1.1 testbench is not kept in ``tb/``, which stays as released in 1.0 so
+that make rebuilds the 1.0 database. It is the patch ``eco/tb.patch`` against
+the released ``tb/``. Make copies ``rtl/``, ``tb/``, ``model/`` and the cases
+into ``build/eco/src``, applies the RTL, model and testbench patches to the
+copy, regenerates every case there from the patched model, and runs the
+copy's ``tb/run.sh`` from the copy's root::
+
+    make eco-src eco-cases eco-bench
+
+The bench finds its cases under the folder that the macro ``AME_CASES`` names,
+``tests/cases/`` by default, relative to where the bench runs. Sign-off runs the
+bench from the project root, so the ECO's design description defines
+``AME_CASES`` as ``build/eco/src/tests/cases/``. To change the 1.1 bench, edit a
+patched copy of ``tb/`` and write the patch again against the released files,
+with the headers ``a/tb/FILE`` and ``b/tb/FILE``.
+
+The run list is the same twelve entries. ``ID`` must read 0x414D4502, bit 14
+(``early_exit_off``) joins the ``SEARCH`` fields, and two runs gain checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - added in 1.1
+   * - ``+test=regs``
+     - ``early_exit_off`` reads 0 after reset and is set and cleared beside the
+       other ``SEARCH`` fields. All ones are written to ``SEARCH`` and to each
+       ``RATE`` register and all 32 bits are compared, so every bit outside
+       the fields must read 0 (0x00007377 and 0x0000FFFF). ``STATUS`` must
+       read exactly 0x2 when idle. Unlisted addresses already read back 0 in
+       all 32 bits after a write of all ones in 1.0.
+   * - ``+test=config``
+     - After the 1.0 part, the cases ``exit_off`` and ``exit_on``: the same
+       ten 32x32 CUs under ``SEARCH`` 0x7212 and 0x3212. The bench checks that
+       the cases differ only in bit 14, searches each with no stall, holds
+       every result beat to the model and prints each CU's cycles from the
+       first beat of its window to its cost beat. With the bit at 1 no CU may
+       take fewer cycles than whole candidates need (the 2048 window beats, 9
+       cycles a subblock at the coarse levels and 5 at full resolution, 14148
+       cycles here). The counter changes over the two passes must agree with
+       the interface document, section "Register port": ``CU_COUNT``,
+       ``CAND_COUNT`` and ``CAND_SUBBLOCKS`` equal the model's, ``CAND_CYCLES``
+       is the same at both values and ``CU_CYCLES`` is not lower at 1.
+   * - ``+test=config``, commit between CUs
+     - Under the ``exit_on`` snapshot, the shortest ``exit_on`` CU whose time
+       the bit changes (CU 6) is searched with another (CU 0) queued behind
+       it. During its search the bench writes ``SEARCH`` with bit 14 set and
+       ``COMMIT``, then clears bit 14 again without a commit. The ``COMMIT``
+       must be acknowledged before the first CU's cost beat. The first CU must
+       take exactly its ``exit_on`` time and the second exactly its
+       ``exit_off`` time, so the core takes the committed bit between CUs and
+       never during a search, and takes the committed value, not the
+       register's later one.
+
+The config run prints two figures, which the ECO's sign-off reads as
+``bench_exit_off_cycle_spread`` (goal 0) and ``bench_exit_on_cycle_spread``.
+Each is the largest minus the smallest number of cycles from the first beat of
+a CU's window to its cost beat over the ten CUs of its case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - cycles per CU
+   * - ``exit_off_cycle_spread``
+     - 0
+     - 14383 for every CU
+   * - ``exit_on_cycle_spread``
+     - 10484
+     - 3899 to 14383
+   * - commit between CUs
+     -
+     - CU 6 took 3899 (as in ``exit_on``), CU 0 took 14383 (11986 in
+       ``exit_on``)
+
+The twelve runs took 10.8 s together in Verilator and 11.4 s in the sign-off
+bench check (``design,bench`` passed on the patched RTL).
+
+Each new check was seen to fail on a bad input. The RTL faults were made in a
+copy of the patched RTL. None of them fails a run of the bench before these
+checks were added, apart from the forced load of the whole snapshot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - caught by
+   * - ``SEARCH`` bit 15 reads back bit 14
+     - ``regs``, ``SEARCH`` reads 0000F377
+   * - a ``RATE`` read returns the next ``RATE`` in bits 31:16
+     - ``regs``, ``RATE0`` reads AAAAFFFF
+   * - ``STATUS`` bit 3 repeats bit 1
+     - ``regs``, ``STATUS`` reads 0000000A
+   * - the snapshot bit of ``early_exit_off`` loads in every cycle
+     - ``config``, CU 6 took 14326 cycles instead of 3899
+   * - the snapshot bit of ``early_exit_off`` loads from the register instead
+       of the committed copy
+     - ``config``, CU 0 took 11986 cycles instead of 14383
+   * - the whole snapshot loads in every cycle
+     - the 1.0 checks first, a result mismatch in ``regs`` and ``config``
+   * - the bench writes the ``COMMIT`` 2500 cycles later, after the first
+       CU's cost beat
+     - ``config``, the acknowledge check
+   * - the bench takes the ``exit_off`` times as the ``exit_on`` ones
+     - ``config``, no CU whose time depends on the bit
+
+The 1.1 bench does not check:
+
+- The exact search time. A CU with the bit at 1 is held only to the lower
+  bound of whole candidates, and the spread to 0, because the specification
+  gives no latency for the pipeline or the drain between rounds.
+- The time with stalls, with a candidate skipped at the window edge, or for
+  another shape or configuration. Only ``exit_off`` is timed, with one shape
+  and one configuration.
+- Which row each candidate is dropped at with the bit at 1. The model checks
+  that no candidate is dropped before its last row, and the bench sees only
+  results, counters and time.
+- The exact increase of ``CU_CYCLES`` with the bit at 1, only that it is not
+  lower.
+- A commit of bit 14 while a window loads before its search, and either reset
+  with bit 14 at 1 in the snapshot. The reset runs use the bit at 0.

@@ -93,7 +93,7 @@
      reg_expect(ADDR_CU_COUNT, 0, '1, "reset value");
      reg_expect(ADDR_CU_CYCLES, 0, '1, "reset value");
      reg_expect(ADDR_CAND_COUNT, 0, '1, "reset value");
-@@ -979,6 +1001,15 @@
+@@ -979,6 +1001,26 @@
          reg_expect(address, pattern, fields, "read back");
        end
      end
@@ -106,10 +106,21 @@
 +    reg_write(ADDR_SEARCH, SEARCH_FIELDS & ~SEARCH_EXIT_OFF);
 +    reg_expect(ADDR_SEARCH, SEARCH_FIELDS & ~SEARCH_EXIT_OFF, SEARCH_FIELDS, "early_exit_off cleared");
 +
++    // Write all ones and compare all 32 bits, so that a bit outside the
++    // fields fails here. The reads above mask it.
++    for (int k = 0; k < 17; k++) begin
++      logic [7:0] address;
++      address = k == 0 ? ADDR_SEARCH : ADDR_RATE0 + 8'(k - 1);
++      reg_write(address, 32'hFFFF_FFFF);
++      reg_expect(address, register_fields(address), '1, "unlisted bits after all ones");
++    end
++    reg_expect(ADDR_STATUS, 32'h2, '1, "unlisted bits of STATUS");
++    $display("[%0.3f ns] unlisted bits of SEARCH, RATE0 to RATE15 and STATUS read 0", $realtime);
++
      for (int k = 0; k < 17; k++) begin
        logic [7:0] address;
        address = k == 0 ? ADDR_SEARCH : ADDR_RATE0 + 8'(k - 1);
-@@ -1086,6 +1117,180 @@
+@@ -1086,6 +1128,253 @@
      check_counters();
    endtask
  
@@ -212,6 +223,76 @@
 +                         case_name[slot], cu, window_spans[cu], fetch_bound(search, cu_header(slot, cu))));
 +  endtask
 +
++  // Commit early_exit_off 1 during the search of an exit_on CU, with the next
++  // CU queued behind it, then clear the bit again without a commit. Each time
++  // is held to that of the same CU in the passes above: the CU in flight must
++  // keep the bit at 0 and the next must take the committed 1.
++  longint exit_off_spans [$];
++  longint exit_on_spans [$];
++
++  task automatic commit_between_cus();
++    int held;
++    int next;
++    int ticket;
++    longint commit_cycle;
++    longint held_start;
++
++    // pick the shortest CU at 0 among those that the bit slows, and another one
++    held = -1;
++    next = -1;
++    foreach (exit_on_spans[cu])
++      if (exit_on_spans[cu] != exit_off_spans[cu] && (held < 0 || exit_on_spans[cu] < exit_on_spans[held]))
++        held = cu;
++    foreach (exit_on_spans[cu])
++      if (next < 0 && cu != held && exit_on_spans[cu] != exit_off_spans[cu])
++        next = cu;
++    if (next < 0) begin
++      fail($sformatf("case %s has fewer than two CUs whose time depends on early_exit_off", case_name[1]));
++      return;
++    end
++
++    $display("[%0.3f ns] %s CU %0d searched with early_exit_off 0, CU %0d queued behind it", $realtime, case_name[1],
++             held, next);
++    $display("   CU  shape   cycles");
++    window_spans.delete();
++    window_cycles.delete();
++    window_timing = 1;
++
++    // commit the bit during the first search
++    void'(queue_search(1, held));
++    ticket = ref_items_queued;
++    void'(queue_search(1, next));
++    wait_ref(ticket);
++    wait_cycles(100);
++    expect_status(STATUS_RUNNING, 1, "search before the COMMIT of early_exit_off");
++    reg_write(ADDR_SEARCH, shadow[ADDR_SEARCH] | SEARCH_EXIT_OFF);
++    reg_write(ADDR_COMMIT, 32'h1);
++    commit_cycle = cycle;
++    held_start = window_cycles.size() > 0 ? window_cycles[0] : -1;
++    if (expect_queue.size() != 2 || result_half != 0 || held_start < 0)
++      fail($sformatf("CU %0d gave a result before the COMMIT of early_exit_off was acknowledged", held));
++    expect_status(STATUS_COMMIT, 1, "COMMIT of early_exit_off during a search");
++
++    // clear the register bit again without a commit
++    reg_write(ADDR_SEARCH, shadow[ADDR_SEARCH] & ~SEARCH_EXIT_OFF);
++    wait_results();
++    window_timing = 0;
++    check_registers("early_exit_off cleared without a commit");
++
++    // compare with the same CUs in the passes above
++    $display("[%0.3f ns] CU %0d, in flight at the COMMIT %0d cycles before its cost beat: %0d cycles (%0d in %s, %0d in %s)",
++             $realtime, held, held_start + window_spans[0] - commit_cycle, window_spans[0], exit_on_spans[held],
++             case_name[1], exit_off_spans[held], case_name[0]);
++    if (window_spans[0] != exit_on_spans[held])
++      fail($sformatf("CU %0d took %0d cycles, not the %0d of early_exit_off 0, so the COMMIT reached its search",
++                     held, window_spans[0], exit_on_spans[held]));
++    $display("[%0.3f ns] CU %0d, the next CU: %0d cycles (%0d in %s, %0d in %s)", $realtime, next, window_spans[1],
++             exit_on_spans[next], case_name[1], exit_off_spans[next], case_name[0]);
++    if (window_spans[1] != exit_off_spans[next])
++      fail($sformatf("CU %0d took %0d cycles, not the %0d of early_exit_off 1, so it did not take the committed bit",
++                     next, window_spans[1], exit_off_spans[next]));
++  endtask
++
 +  task automatic test_fixed_time();
 +    longint exit_off_spread;
 +    longint exit_on_spread;
@@ -255,7 +336,9 @@
 +    end
 +
 +    fixed_time_pass(0, exit_off_spread, exit_off_counts);
++    exit_off_spans = window_spans;
 +    fixed_time_pass(1, exit_on_spread, exit_on_counts);
++    exit_on_spans = window_spans;
 +
 +    // hold the counters with the bit at 1 to those of the same CUs at 0
 +    candidates = 0;
@@ -281,6 +364,7 @@
 +    if (exit_off_counts[1] < exit_on_counts[1])
 +      fail($sformatf("CU_CYCLES rose by %0d with early_exit_off at 1, less than the %0d at 0", exit_off_counts[1],
 +                     exit_on_counts[1]));
++    commit_between_cus();
 +    check_counters();
 +
 +    $display("FIGURE exit_off_cycle_spread %0d", exit_off_spread);
@@ -290,7 +374,7 @@
    task automatic test_core_reset();
      int cus;
      int next;
-@@ -1435,6 +1640,7 @@
+@@ -1435,6 +1724,7 @@
    initial begin
      wait (run == RUN_CONFIG);
      test_config();
