@@ -213,3 +213,13 @@ eco-checks-fails: $(ECO_BUILD)/scan_chains.txt
 	    || { echo "eco-checks-fails: FAIL, the 1.0 netlist passed for one with the new stages"; exit 1; }
 	$(MAKE) --no-print-directory check-scan-fails $(ECO_CHECK_VARS)
 	@echo "eco-checks-fails: PASS, every check failed on its bad input"
+
+# Pictures: the patch on the layout, for the record, and the whole 1.1 layout for the README
+.PHONY: eco-picture eco-readme-picture
+eco-picture: $(ECO_BUILD)/final.def eco/patch_picture.py
+	$(PYTHON) eco/patch_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/edit.nets $(ECO_BUILD)/edit.spares.rpt \
+	    runs/eco_1_1.png --lef $(SC_LEF) $(ADDITIONAL_LEFS)
+
+eco-readme-picture: $(ECO_BUILD)/final.def flow/picture.tcl
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -exit flow/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1 || (tail -20 $(ECO_BUILD)/readme_picture.log; false)
