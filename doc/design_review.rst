@@ -157,22 +157,22 @@ RTL patch, and worked the cases below through them (rows 17 to 20).
      - The specification, section "Spare cells", sends a new flop's clock to the nearest leaf of ``clk`` or ``reg_clk``. The snapshot flops have no enable of their own, because the snapshot clock gate is their enable and their D is only the reset term and the committed copy. A snapshot bit built from that logic on the nearest plain ``clk`` leaf (the register block's synchronisers sit on one) loads the committed copy in every cycle. A ``COMMIT`` of bit 14 during a search then changes the bit in the middle of the CU, and the flop samples the committed copy while it changes, outside the handshake. A metastable bit into ``abandon`` can set a tag's dead mark without retiring it, and the search then waits for that tag forever.
      - medium
      - Step 3 of "Spare cells" is to name the tree of the register that the flop extends, behind the same clock gate: the write gate's tree for the register bit, the plain ``reg_clk`` tree for the committed copy and the snapshot gate's tree for the snapshot bit. A flop on any other leaf must take the register's enable as a hold multiplexer in D.
-     - equivalence of the ECO netlist with the patched synthesis, which compares the clock gates at their pins; the ECO record gives each new flop's clock net beside that of the register it extends; bench run ``config`` with bit 14 changed by a ``COMMIT`` during a search
+     - equivalence of the ECO netlist with the patched RTL, which compares the clock gates at their pins; the ECO record gives each new flop's clock leaf beside the flop it extends; bench run ``config``, which commits bit 14 during a search and holds that CU to its time with the bit at 0 and the next CU to its time at 1
    * - 18
      - The specification, section "Performance counters", says that ``CU_CYCLES`` is larger whenever a candidate would have been abandoned before its last row at 0. Take 16x16 CUs of flat content one step from the reference (row SAD 4), ``quarter_range`` 1, ``half_range`` 0, ``half_rz`` 0, ``full_step`` 0, ``RATE6`` 4096 and every other rate 0. At 0 only the four quarter-level candidates one sample off the axes (class 6) are abandoned early, at their first prediction row, and every other candidate reaches the best at its last row. Each of them is one subblock of 9 fetch cycles, and its first prediction row needs row 5 through the bank read, alignment, both filters and the SAD stage, so the kill arrives after its last fetch and saves nothing. None of them ends its round and no tag waits, so ``CU_CYCLES`` is the same at both values.
      - low
      - The row is to read that ``CU_CYCLES`` is never less than at 0, and larger only where at 0 an abandon stopped a candidate's fetches or ended a round's drain sooner, in this CU or in the CU before it, whose search the header wait holds.
-     - bench run with ``early_exit_off`` at 1, which checks that ``CU_CYCLES`` is at least the figure of the same CUs at 0, on a case with the CUs above
+     - bench run ``config``, which checks that ``CU_CYCLES`` with the bit at 1 is at least its figure for the same CUs at 0 (cases ``exit_off`` and ``exit_on``). The case above, where the two are equal, is not run.
    * - 19
      - The interface, section "Early exit off", says that the bit makes a CU's search time no longer depend on the picture, and it leaves the counters and the timing rule to the specification. A CU whose seed puts a quarter-level translation candidate outside its window has that candidate skipped, so its window-to-cost time is shorter than that of a CU of the same shape and configuration. A stall on any stream changes the time as well. Software that budgets from the interface alone has neither condition.
      - low
      - The interface is to state the rule itself. With the bit at 1 and no stall, the cycles from the first beat of a CU's window to its cost beat depend only on the CU's shape and the configuration while no candidate is skipped at the window edge, and a skipped candidate takes no fetch slot. Its counter table is to give what each counter reads with the bit at 1.
-     - bench run with ``early_exit_off`` at 1 (``exit_off_cycle_spread`` over CUs without a skip); run ``edges`` with the bit at 1, whose results must equal those at 0
+     - bench run ``config`` (``exit_off_cycle_spread`` over CUs without a skip); the model's unit test of equal results at both values over random CUs with skipped and replaced candidates. No bench run times or checks the RTL with the bit at 1 on CUs with edge skips.
    * - 20
      - Release 1.0 ignored writes to bit 14 of ``SEARCH``, and its interface did not say that unlisted bits of a listed register must be written 0. A 1.0 driver that writes ``SEARCH`` as 0x00007312 gets the 1.0 search on 1.0 and the early exit off on 1.1, with the same results but longer CUs, which the claim "with the bit at 0, 1.1 behaves as 1.0" does not cover.
      - low
      - The interface, section "Register port", is to say that bits not listed in a register read 0 and must be written 0. The integration notes for 1.1 say that software written for 1.0 must write bit 14 as 0.
-     - run ``regs`` (bit 14 written and read back, every other unlisted bit of ``SEARCH`` read as 0)
+     - run ``regs`` (bit 14 written and read back, and all ones written to ``SEARCH`` and every ``RATE`` register read back with the unlisted bits 0)
 
 The second review found the following consistent. The results are the same at
 both values, because the running cost never falls and ``reach`` compares the
