@@ -759,7 +759,7 @@ To use spares in an ECO on the routed database:
    bit this is the write gate's tree, for a bit of the committed copy the
    plain ``reg_clk`` tree, and for a snapshot bit the snapshot gate's tree.
    In release 1.1 the three flops of ``early_exit_off`` are on
-   ``clknet_leaf_14__010923_``, ``clknet_leaf_14_reg_clk_trunk_0_0_net`` and
+   ``clknet_leaf_14__010923_``, ``clknet_leaf_10_reg_clk_trunk_0_0_net`` and
    ``clknet_leaf_8__010930_``, in that order. A flop on any other leaf must
    take the register's enable as a hold multiplexer in D. The write and
    snapshot gates are the only enables of their registers, so a snapshot bit
@@ -769,6 +769,41 @@ To use spares in an ECO on the routed database:
    clock, and a flop without one is not covered by the scan test.
 4. Route only the changed nets, with no cell moved, so that the base layers
    stay as they were.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 is made on the 1.0 layout that ``make gds`` rebuilds, and
+``rtl/``, ``tb/``, ``model/`` and ``tests/cases`` stay as released. The RTL,
+model, testbench and case changes are patches in ``eco/``, which ``make
+eco-src`` applies to a copy in ``build/eco/src``. The patched RTL is
+synthesised as the reference, and the patched cases are generated there.
+
+``eco/edit.tcl`` writes the netlist change on the spares. It finds the released
+logic by query, starting from named registers and checking the kind of every
+gate that it passes, and takes the nearest free spare of each kind. A new flop
+joins the nearest flop of its register whose leaf has at least 10 ps of hold
+at FF in mode ``func`` (``ECO_LEAF_HOLD_PS``), because the flop's pin and wire
+slow that leaf by about 1.5 ps. Each new flop is a scan stage
+``D = scan_en ? previous : function`` built from three NAND2 and an inverter,
+inserted before the flop whose scan input it takes.
+
+The patch may use M2 to M5 for its wires (``ECO_TOP_LAYER``), and reaches the
+cell pins through V1 on M1. Every net that the change touches is routed
+again, so the edit fails if any of them has wires above M5, and V5 to M9 stay
+as released. ``eco/route.tcl`` routes the changed nets in a scratch session
+read from the edited DEF, in which every other routed net is turned into
+special wiring shape by shape, because the router's incremental round moves
+neighbouring wires and clock trunks of any wire type. ``eco/splice_def.py``
+copies the new wires into the edited DEF. The spliced layout is extracted and
+timed in both modes at SS and FF before any figure is taken from it. The
+post-route repair of 1.0 adds and resizes cells, so it takes no part.
+
+``signoff/ame_eco.toml`` signs off the ECO with the limits of ``ame``. Its
+``[frozen]`` table compares the ECO layout with the rebuilt 1.0 layout and
+keeps ports, pins, pin order, outline, placement, base layers and the clock
+tree, where the three new flops are the only new sinks. Its goals hold cells
+added, moved, removed and resized at 0 and ``exit_off_cycle_spread`` at 0.
 
 RTL freeze
 ----------
