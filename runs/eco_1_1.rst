@@ -15,8 +15,9 @@ database that ``make`` rebuilds, with ``make eco-all``:
   ``eco/finish.tcl`` writes the database and netlist of ``build/eco``.
 
 The edit, route, splice and finish take about two minutes at eight threads.
-The figures below are from the layout of this commit's parent, with timing on
-the parasitics that ``make eco-handoff`` extracts as sign-off does.
+The figures below are from the layout of commit 139485a, with timing on the
+parasitics that ``make eco-handoff`` extracts as sign-off does (``make
+eco-timing``), and from the sign-off run at the end.
 
 The change
 ----------
@@ -127,6 +128,32 @@ register-side     ``clknet_leaf_14__010923_``  157.1       156.7 (155.2 in 1.0)
 committed copy    ``clknet_leaf_10_reg_clk_``  163.4       162.4 (157.7 in 1.0)
 snapshot          ``clknet_leaf_8__010930_``   274.5       274.1 (272.5 in 1.0)
 ================  ===========================  ==========  =====================
+
+Sign-off
+--------
+
+The whole run of ``signoff/ame_eco.toml`` with ``--record`` on this layout
+(commit 139485a, 43 minutes at eight threads) passed every check and wrote
+the ``ame_eco`` rows of ``runs/signoff.csv``:
+
+::
+
+   PASS  frozen       18 of 18 items passed, 397 s
+   PASS  equiv        6 of 6 items passed, 429 s
+   PASS  drc          3 of 3 items passed, 2028 s
+   PASS  goals        8 of 8 items passed, 0 s
+   slack | hold/func/FF | 0.004032 ns (at least 0), u_datapath.u_row_align.align_index[1]$_DFF_P_/QN to u_datapath.u_interp_h.hor_index[1]$_DFF_P_/D
+   slack | setup/func/SS | 0.058727 ns (at least 0), u_level_seq.log2_width_q[1]$_DFFE_PP_/QN to u_level_seq.a_v1y[15]$_DFFE_PP_/D
+   clocks | slew/func/TT | 28.129 ps (at most 60), spare_03_flop0/CLK; 0 of 10029 pins over
+   figures: bench_full_candidate_cycles=320 bench_cu_cycles=20207 bench_exit_off_cycle_spread=0 bench_exit_on_cycle_spread=10484 synth_cells=45074 die_area_um2=34169 core_area_um2=32559 cell_area_um2=8065.1 wire_length_um=3.5842e+05 power_mw=87.329 period_ns=0.943 setup_slack_ns=0.058727 hold_slack_ns=0.004032 timed_endpoints=42314 exceptions=18 excepted_endpoints=1742 max_delays_ns=5.943
+   SIGNOFF PASS ame_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Sign-off reads hold at FF +4.03 ps in both modes, as for 1.0, on the same
+register-to-register path. The project's report above reads +3.22 ps at FF on
+the input path from ``reg_we`` (+3.30 ps in 1.0), which sign-off holds to its
+own port budget and does not list as its worst. The committed copy's flop,
+21.8 um from its leaf's other sinks, has the worst clock slew of the layout
+at TT, 28.1 ps against the limit of 60 ps.
 
 What failed on the way
 ----------------------

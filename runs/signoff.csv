@@ -14,3 +14,20 @@ ame,setup_slack_ns,0.058745
 ame,synth_cells,44939
 ame,timed_endpoints,42308
 ame,wire_length_um,357470
+ame_eco,bench_cu_cycles,20207
+ame_eco,bench_exit_off_cycle_spread,0
+ame_eco,bench_exit_on_cycle_spread,10484
+ame_eco,bench_full_candidate_cycles,320
+ame_eco,cell_area_um2,8065.1
+ame_eco,core_area_um2,32559.2
+ame_eco,die_area_um2,34168.8
+ame_eco,excepted_endpoints,1742
+ame_eco,exceptions,18
+ame_eco,hold_slack_ns,0.004032
+ame_eco,max_delays_ns,5.943
+ame_eco,period_ns,0.943
+ame_eco,power_mw,87.3288
+ame_eco,setup_slack_ns,0.058727
+ame_eco,synth_cells,45074
+ame_eco,timed_endpoints,42314
+ame_eco,wire_length_um,358423
