@@ -431,8 +431,8 @@ Mode ``shift`` holds ``scan_mode`` and ``scan_en`` at 1 and runs both clocks at
 hold the ``clk`` flops and chain 7 the ``reg_clk`` flops. The scan flops have
 only an inverted output, so a chain inverts the data at every stage and the
 pattern at ``scan_out[i]`` depends on the chain's length. Release 1.1 has
-longer chains than 1.0, because chain 7 gains two stages and one of chains 0
-to 6 gains one for the flops of ``early_exit_off``. The integration notes,
+longer chains than 1.0, because chain 7 gains two stages and chain 0 one for
+the flops of ``early_exit_off``. The integration notes,
 section "Test", give the length of every chain of 1.1. ``scan_mode`` bypasses
 both reset synchronisers, so the resets act directly while it is high, and
 ``rst_n`` and ``reg_rst_n`` must be held high while the chains shift.

@@ -612,9 +612,9 @@ register writes, the status capture and the configuration snapshot.
 
 Release 1.1 adds the three flops of ``early_exit_off`` to the chains of their
 own clocks. The register bit and its committed copy join chain 7, and the
-core's snapshot bit joins one of chains 0 to 6. Each new stage inverts, as
-every SDFH stage does. The chain lengths of 1.1 are given in the integration
-notes, section "Test".
+core's snapshot bit joins chain 0, which holds the snapshot flop nearest the
+cost stage. Each new stage inverts, as every SDFH stage does. The chain
+lengths of 1.1 are given in the integration notes, section "Test".
 
 Floorplan and clocking
 ----------------------
