@@ -19,3 +19,4 @@ route spare cells,0.026,0.000,0.003,0,0,17130
 route 4.4 ps hold margin,0.027,0.000,0.004,0,0,17076
 eco trial without global-route hold repair,0.028,0.000,-0.003,0,0,17076
 eco 1.1 on the spare cells (sign-off),0.059,0.000,0.004,0,0,17076
+release 1.1 (e70a02a), fresh clone,0.059,0.000,0.004,0,0,17076

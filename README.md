@@ -13,10 +13,12 @@ release 1.0.
 
 ![Routed layout of release 1.1](doc/layout.png)
 
-**Status: release 1.1, SIGNOFF PASS for `ame` and `ame_eco`.** Release 1.1
-is the ECO layout that `make eco-all` builds in `build/eco/` from the 1.0
-layout; the record "Release 1.1" in `runs/` names its commit and gives the
-sign-off lines of the fresh-clone runs. Release 1.0 (commit 2142a21) stays
+**Status: SIGNOFF PASS, release 1.1 (commit e70a02a).** Release 1.1 is the
+ECO layout that `make eco-all` builds in `build/eco/` from the 1.0 layout.
+From a fresh clone of e70a02a, `make signoff` gave SIGNOFF PASS for `ame`
+(31 passed) and `ame_eco` (31 passed), and `signoff run
+signoff/ame_eco.toml --release` gave SIGNOFF PASS (31 passed) (record "Release 1.1" in
+`runs/`). Later commits change only documents and records. Release 1.0 (commit 2142a21) stays
 buildable from the same tree: `rtl/`, `tb/`, `model/` and `tests/cases` are
 as released, and `make gds` rebuilds its layout in `build/ame/` exactly. The
 1.1 changes to RTL, model, testbench and cases are patches in `eco/`, applied
@@ -37,7 +39,7 @@ so the timing, power and IR figures that rest on them are estimates.
 | hold slack, func, SS / TT / FF | at least 0 | +19.5 / +10.5 / +4.0 ps | +19.5 / +10.7 / +4.0 ps |
 | setup and hold, mode shift (100 MHz) | at least 0 | +762.3 ps setup at SS, +4.0 ps hold at FF | +762.1 ps, +4.0 ps |
 | cost loop | one cycle | one cycle, +109.3 ps setup at SS (`make eco-timing`) | one cycle, +109.5 ps |
-| clock insertion at SS, every flop and SRAM clock pin | at most 350 ps | latest 285.6 ps, new flops 157.1 to 274.5 ps (`make eco-checks`) | 288.1 ps |
+| clock insertion at SS, every flop and SRAM clock pin | at most 350 ps | latest 285.6 ps (`make eco-checks`), new flops 157.1 to 274.5 ps (`make eco-timing`) | 288.1 ps |
 | clock skew, port registers from the mean | sign-off limits | 8.7 ps at most | 8.7 ps |
 | full-level candidate (`bench_full_candidate_cycles`) | 320 cycles | 320 | 320 |
 | search time spread with `early_exit_off` (`bench_exit_off_cycle_spread`) | 0 cycles | 0 (10,484 with the bit at 0) | none |
