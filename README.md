@@ -16,14 +16,14 @@ release 1.0.
 **Status: SIGNOFF PASS, release 1.1 (commit e70a02a).** Release 1.1 is the
 ECO layout that `make eco-all` builds in `build/eco/` from the 1.0 layout.
 From a fresh clone of e70a02a, `make signoff` gave SIGNOFF PASS for `ame`
-(31 passed) and `ame_eco` (31 passed), and `signoff run
-signoff/ame_eco.toml --release` gave SIGNOFF PASS (31 passed) (record "Release 1.1" in
-`runs/`). Later commits change only documents and records. Release 1.0 (commit 2142a21) stays
-buildable from the same tree: `rtl/`, `tb/`, `model/` and `tests/cases` are
-as released, and `make gds` rebuilds its layout in `build/ame/` exactly. The
-1.1 changes to RTL, model, testbench and cases are patches in `eco/`, applied
-to a copy. The RTL and the outline are frozen (see the specification's "RTL
-freeze").
+and for `ame_eco`, with 31 checks passed each, and `signoff run
+signoff/ame_eco.toml --release` gave SIGNOFF PASS with 31 passed (record
+"Release 1.1" in `runs/`). Later commits change only documents and records.
+Release 1.0 (commit 2142a21) stays buildable from the same tree: `rtl/`,
+`tb/`, `model/` and `tests/cases` are as released, and `make gds` rebuilds
+its layout in `build/ame/` exactly. The 1.1 changes to RTL, model, testbench
+and cases are patches in `eco/`, applied to a copy. The RTL and the outline
+are frozen (see the specification's "RTL freeze").
 
 ## Targets and measured results
 
