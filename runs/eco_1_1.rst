@@ -64,9 +64,9 @@ OAI22   2      03, 67
 ======  =====  ============================================================
 
 ``build/eco/edit.spares.rpt`` names each spare with its place and its
-distance from the logic it joins (0.5 to 36 um). 68 nets changed: 33 new ones
-and 35 that gained or lost pins, including the three clock leaves that take
-the new flops and seven spare tie nets.
+distance from the logic it joins (0.5 to 36 um). 68 nets changed: 32 new ones
+and 36 that gained or lost pins, including the three clock leaves that take
+the new flops and eight spare tie nets.
 
 The patch's layers were chosen before routing as M2 to M5. Pins are reached
 through V1 from M1, so M1 changes only in the via landings. Every other layer
