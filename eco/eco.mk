@@ -124,8 +124,8 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.inputs
 	@tail -3 $(ECO_BUILD)/gds.log
 
 # Chain record of the ECO layout, traced from each scan input through the routed netlist
-$(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def $(AME_BUILD)/scan_chains.txt eco/chain_record.py
-	$(PYTHON) eco/chain_record.py $(ECO_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $(ECO_BUILD)/edit.stages $@
+$(ECO_BUILD)/scan_chains.txt: $(ECO_BUILD)/final.def $(AME_BUILD)/scan_chains.txt scripts/chain_record.py
+	$(PYTHON) scripts/chain_record.py $(ECO_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $@ --stages $(ECO_BUILD)/edit.stages
 
 # The project's own checks on the ECO layout, as on the released one
 ECO_CHECKS = $(ECO_BUILD)/checks
@@ -207,8 +207,8 @@ eco-checks-fails: $(ECO_BUILD)/scan_chains.txt
 	    > $(ECO_CHECKS)/bad_scan.out
 	@grep "FAIL, the record names spare_05_flop0, whose clock is .CLK(spare_05_tie)" $(ECO_CHECKS)/bad_scan.out \
 	    || { echo "eco-checks-fails: FAIL, the missing stage was not reported"; exit 1; }
-	! $(PYTHON) eco/chain_record.py $(AME_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $(ECO_BUILD)/edit.stages \
-	    $(ECO_CHECKS)/released_chains.txt > $(ECO_CHECKS)/released_chains.log 2>&1
+	! $(PYTHON) scripts/chain_record.py $(AME_BUILD)/final.v $(AME_BUILD)/scan_chains.txt \
+	    $(ECO_CHECKS)/released_chains.txt --stages $(ECO_BUILD)/edit.stages > $(ECO_CHECKS)/released_chains.log 2>&1
 	@grep "FAIL" $(ECO_CHECKS)/released_chains.log \
 	    || { echo "eco-checks-fails: FAIL, the 1.0 netlist passed for one with the new stages"; exit 1; }
 	$(MAKE) --no-print-directory check-scan-fails $(ECO_CHECK_VARS)
@@ -221,5 +221,5 @@ eco-picture: $(ECO_BUILD)/final.def eco/patch_picture.py
 	    runs/eco_1_1.png --lef $(SC_LEF) $(ADDITIONAL_LEFS)
 
 eco-readme-picture: $(ECO_BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(ECO_BUILD)/final.def PICTURE_PNG=$(abspath runs/layout_1_1.png) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(ECO_BUILD)/readme_picture.log 2>&1 || (tail -20 $(ECO_BUILD)/readme_picture.log; false)

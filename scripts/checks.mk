@@ -6,6 +6,7 @@ export CHECK_THREADS OPENROAD
 
 # Limits of the specification
 INSERTION_LIMIT_PS ?= 350
+export INSERTION_SDC = $(CONSTRAINTS_DIR)/ame_func.sdc
 SLVT_LIMIT_PCT ?= 35
 
 # The newest layout, by stage
@@ -22,7 +23,11 @@ $(CHECK_BUILD):
 SCAN_STAGE ?= $(if $(wildcard $(AME_BUILD)/final.odb),final,placed)
 SCAN_DB ?= $(AME_BUILD)/$(SCAN_STAGE).odb
 SCAN_NETLIST = $(CHECK_BUILD)/$(SCAN_STAGE).v
-SCAN_RECORD ?= $(AME_BUILD)/scan_chains.txt
+SCAN_RECORD ?= $(if $(filter final,$(SCAN_STAGE)),$(AME_BUILD)/chains.txt,$(AME_BUILD)/scan_chains.txt)
+
+# Trace the chain record of the routed layout from each scan input through its netlist
+$(AME_BUILD)/chains.txt: $(AME_BUILD)/final.v $(AME_BUILD)/scan_chains.txt scripts/chain_record.py
+	$(PYTHON) scripts/chain_record.py $(AME_BUILD)/final.v $(AME_BUILD)/scan_chains.txt $@
 CELL_MODEL_LIBS = $(filter $(LIB_NLDM)/asap7sc7p5t_%,$(filter-out %_RVT_TT_nldm_220123.lib,$(TYPICAL_LIB_FILES)))
 
 $(CHECK_BUILD)/cells.v: scripts/cell_models.py flow/config.mk | $(CHECK_BUILD)
@@ -35,12 +40,12 @@ scan-netlist: | $(CHECK_BUILD)
 	@NETLIST_DB=$(SCAN_DB) NETLIST_FILE=$(SCAN_NETLIST) $(PNR_RUN) flow/netlist.tcl > $(CHECK_BUILD)/netlist.log 2>&1 \
 	    || { tail -5 $(CHECK_BUILD)/netlist.log; echo "check-scan: FAIL, the netlist could not be written"; exit 1; }
 
-check-scan: scan-netlist $(CHECK_BUILD)/cells.v
+check-scan: scan-netlist $(CHECK_BUILD)/cells.v $(SCAN_RECORD)
 	@scripts/scan_check.sh $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan.log
 
 # Cut one chain and cross the ends of two others in a copy of the netlist, and fail unless
 # the check reports both
-check-scan-fails: scan-netlist $(CHECK_BUILD)/cells.v
+check-scan-fails: scan-netlist $(CHECK_BUILD)/cells.v $(SCAN_RECORD)
 	$(PYTHON) tests/cases/break_scan.py $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD)/scan_broken.v
 	! scripts/scan_check.sh $(CHECK_BUILD)/scan_broken.v $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan_broken.log
 	@grep "scan_out\[2\] carries no scan input's pattern" $(CHECK_BUILD)/scan_broken.log \

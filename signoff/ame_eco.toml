@@ -8,7 +8,7 @@ synth = "build/eco/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
-# the ECO changes only metal and via layers up to M4 on the released layout
+# the ECO routes on M2 to M5 with vias down to M1 pins, so only M1 to M5 and V1 to V4 change
 [frozen]
 start = "build/ame/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]

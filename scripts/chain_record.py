@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release 1.1: the chain record, traced through the routed netlist
+# Awka-AME chain record, traced through the routed netlist
 
 import argparse
 import re
@@ -49,14 +49,18 @@ def next_stage(cells, loads, net, shift_terms):
 def main():
     parser = argparse.ArgumentParser(description="write the chain record of a netlist by tracing each chain")
     parser.add_argument("netlist")
-    parser.add_argument("record", help="the released record, for the clocks and lengths")
-    parser.add_argument("stages", help="lines of 'new_flop next_stage'")
+    parser.add_argument("record", help="the flow's record of the 1.0 layout, for the clocks and lengths")
     parser.add_argument("output")
+    parser.add_argument("--stages", help="lines of 'new_flop next_stage' of the 1.1 ECO")
     args = parser.parse_args()
 
     released = [re.match(r"^chain (\d+) (\S+) (\d+)$", line.rstrip()) for line in open(args.record)]
     released = [(int(m.group(1)), m.group(2), int(m.group(3))) for m in released if m]
-    new_stages = dict(line.split() for line in open(args.stages) if line.strip())
+    if not released:
+        sys.exit("chains: FAIL, %s names no chain" % args.record)
+    new_stages = {}
+    if args.stages:
+        new_stages = dict(line.split() for line in open(args.stages) if line.strip())
     new_stages = {flop: following.replace("\\", "") for flop, following in new_stages.items()}
     cells, loads = read_netlist(args.netlist)
 
@@ -92,6 +96,9 @@ def main():
                     sys.exit("chains: FAIL, %s is not just before %s" % (flop, new_stages[flop]))
             print("chains: chain %d (%s) has %d stages, %d in 1.0%s" % (
                 number, clock, len(members), length, "".join(", with %s" % flop for flop in added)))
+            if len(members) != length + len(added):
+                sys.exit("chains: FAIL, chain %d has %d stages where %d are expected" % (
+                    number, len(members), length + len(added)))
             file.write("chain %d %s %d\n" % (number, clock, len(members)))
             for member in members:
                 file.write("  %s\n" % member.replace("[", "\\[").replace("]", "\\]"))
