@@ -12,7 +12,7 @@ proc report_clock_trees {stage} {
         }
     }
     foreach clock {clk reg_clk} {
-        foreach scene {slow fast} {
+        foreach scene [loaded_scenes] {
             set registers {}
             set latest 0
             set memories {}

@@ -72,7 +72,11 @@ set_io_pin_constraint -pin_names [port_names {ref_*}] -region top:*
 set_io_pin_constraint -pin_names [port_names {cu_*}] -region left:$west_y0-$west_y1
 set_io_pin_constraint -pin_names [port_names {res_*}] -region right:$east_y0-$east_y1
 set_io_pin_constraint -pin_names [port_names {reg_* scan_* rst_n}] -region bottom:*
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+if {[info exists ::env(FLOORPLAN_PINS_LEF)]} {
+    source flow/floorplan_pins.tcl
+} else {
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 2
+}
 
 write_db $::env(RESULTS_DIR)/floorplan.odb
 write_def $::env(RESULTS_DIR)/floorplan.def

@@ -5,6 +5,11 @@ PYTHON ?= python3
 include flow/config.mk
 include tools/tools.mk
 
+# Settings of another grade of the design, over those of release 1.0
+ifneq ($(FLOW_SETTINGS),)
+include $(FLOW_SETTINGS)
+endif
+
 AME_RTL ?= $(sort $(wildcard rtl/*.sv))
 AME_BUILD ?= build/ame
 export RESULTS_DIR = $(AME_BUILD)
@@ -35,7 +40,8 @@ $(AME_BUILD)/$(1).inputs: FORCE $(2) | $(AME_BUILD)
 endef
 
 # The layout constraints read the functional ones
-SDC_SOURCES = $(SDC_FILE) constraints/ame_func.sdc
+CONSTRAINTS_DIR ?= constraints
+SDC_SOURCES ?= $(SDC_FILE) $(CONSTRAINTS_DIR)/ame_func.sdc
 
 LOAD_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
                 LAYOUT_DONT_USE LAYOUT_DELAY_CELLS NUM_CORES SDC_FILE
@@ -54,17 +60,18 @@ REPORT_FILES = flow/stage_report.tcl flow/clock_report.tcl flow/supply.tcl flow/
 $(eval $(call stage_inputs,synth,$(AME_RTL) $(SYNTH_SCRIPT) $(SDC_SOURCES),\
     DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES DONT_USE_CELLS SDC_FILE \
     SYNTH_HIERARCHICAL VERILOG_TOP_PARAMS))
-$(eval $(call stage_inputs,floorplan,$(AME_BUILD)/synth.v flow/plan_floorplan.py flow/floorplan.tcl $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS)))
+$(eval $(call stage_inputs,floorplan,$(AME_BUILD)/synth.v flow/plan_floorplan.py flow/floorplan.tcl $(LOAD_FILES) \
+    $(if $(FLOORPLAN_PINS_LEF),$(FLOORPLAN_PINS_LEF) flow/floorplan_pins.tcl),\
+    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS) $(if $(CORE_SIZE),CORE_SIZE) $(if $(FLOORPLAN_PINS_LEF),FLOORPLAN_PINS_LEF)))
 $(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_regions.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/trace.tcl \
-    flow/spares.tcl flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS)))
+    flow/spares.tcl flow/supply.tcl $(LOAD_FILES),$(LOAD_SETTINGS) $(PLACE_SETTINGS) $(if $(SCAN_PINS_FIXED),SCAN_PINS_FIXED)))
 $(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl flow/scan_restitch.tcl \
     flow/scan_common.tcl flow/trace.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS)))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(if $(SCAN_PINS_FIXED),SCAN_PINS_FIXED)))
 $(eval $(call stage_inputs,groute,$(AME_BUILD)/cts.def flow/groute.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) \
     $(REPORT_FILES) $(LOAD_FILES),$(LOAD_SETTINGS) $(REPAIR_SETTINGS) SHIFT_SDC_FILE SHIFT_HOLD_SLACK_MARGIN))
 $(eval $(call stage_inputs,route,$(AME_BUILD)/groute.def flow/route.tcl $(REPORT_FILES) $(LOAD_FILES),\
@@ -139,10 +146,11 @@ $(AME_BUILD)/%.png: $(AME_BUILD)/%.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(AME_BUILD)/$*_picture.log 2>&1 || (tail -20 $(AME_BUILD)/$*_picture.log; false)
 
-# The README's small picture of the routed layout, at about 0.47 um a pixel
+# The small picture of the routed layout, at about 0.47 um a pixel; the README shows the newest release's
+README_PICTURE ?= runs/layout_1_0.png
 .PHONY: readme-picture
 readme-picture: $(AME_BUILD)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$(abspath doc/layout.png) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$< PICTURE_PNG=$(abspath $(README_PICTURE)) PICTURE_RESOLUTION=0.47 QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -exit flow/picture.tcl > $(AME_BUILD)/readme_picture.log 2>&1 || (tail -20 $(AME_BUILD)/readme_picture.log; false)
 
 # Floorplan and scan rules on the placed design

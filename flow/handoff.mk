@@ -34,7 +34,7 @@ endef
 
 HANDOFF_NETLIST = $(HANDOFF_LAYOUT)/final.v
 HANDOFF_SPEF = $(HANDOFF_DIR)/ame_top.spef
-HANDOFF_TIMING_FILES = $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff_load.tcl constraints/ame_func.sdc
+HANDOFF_TIMING_FILES = $(HANDOFF_NETLIST) $(HANDOFF_SPEF) flow/handoff_load.tcl $(CONSTRAINTS_DIR)/ame_func.sdc
 HANDOFF_ENV = HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_SPEF=$(HANDOFF_SPEF)
 
 $(eval $(call handoff_inputs,extract,$(HANDOFF_LAYOUT)/final.def flow/handoff_extract.tcl,\
@@ -42,10 +42,10 @@ $(eval $(call handoff_inputs,extract,$(HANDOFF_LAYOUT)/final.def flow/handoff_ex
 $(eval $(call handoff_inputs,lef,$(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow/handoff_lef_check.tcl,\
     TECH_LEF SC_LEF ADDITIONAL_LEFS MAX_ROUTING_LAYER))
 $(foreach view,$(HANDOFF_VIEWS),\
-    $(eval $(call handoff_inputs,model_$(view),$(HANDOFF_TIMING_FILES) flow/handoff_model.tcl constraints/ame_model.sdc,\
+    $(eval $(call handoff_inputs,model_$(view),$(HANDOFF_TIMING_FILES) flow/handoff_model.tcl $(CONSTRAINTS_DIR)/ame_model.sdc,\
         DESIGN_NAME $(libraries_$(view))))\
     $(foreach mode,func shift,\
-        $(eval $(call handoff_inputs,report_$(view)_$(mode),$(HANDOFF_TIMING_FILES) constraints/ame_$(mode).sdc \
+        $(eval $(call handoff_inputs,report_$(view)_$(mode),$(HANDOFF_TIMING_FILES) $(CONSTRAINTS_DIR)/ame_$(mode).sdc \
             flow/handoff_report.tcl flow/handoff_ports.tcl,DESIGN_NAME $(libraries_$(view))))))
 
 # Parasitics of the routed layout, extracted by the open tools as sign-off extracts them
@@ -63,7 +63,7 @@ $(HANDOFF_DIR)/ame_top.lef: $(HANDOFF_DIR)/lef.inputs
 
 # Timing view of one corner, written with that corner alone and without drivers on the clock ports
 $(HANDOFF_DIR)/ame_top_%.lib $(HANDOFF_DIR)/arrival_undriven_%.txt: $(HANDOFF_DIR)/model_%.inputs
-	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$* HANDOFF_SDC=constraints/ame_model.sdc $(HANDOFF_ENV) \
+	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$* HANDOFF_SDC=$(CONSTRAINTS_DIR)/ame_model.sdc $(HANDOFF_ENV) \
 	    HANDOFF_LIB=$(HANDOFF_DIR)/ame_top_$*.lib HANDOFF_ARRIVAL=$(HANDOFF_DIR)/arrival_undriven_$*.txt \
 	    $(PNR_RUN) flow/handoff_model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 	    || { rm -f $(HANDOFF_DIR)/ame_top_$*.lib; tail -20 $(HANDOFF_DIR)/model_$*.log; false; }
@@ -71,14 +71,14 @@ $(HANDOFF_DIR)/ame_top_%.lib $(HANDOFF_DIR)/arrival_undriven_%.txt: $(HANDOFF_DI
 
 # Block constraints for the integrator, with the measured clock arrival in place of the procedures of sign-off
 $(HANDOFF_DIR)/ame_top_%.sdc: $(HANDOFF_DIR)/arrival_%.txt $(HANDOFF_DIR)/arrival_undriven_%.txt scripts/block_sdc.py \
-                              constraints/ame_func.sdc
-	$(PYTHON) scripts/block_sdc.py constraints/ame_func.sdc $(HANDOFF_DIR)/arrival_$*.txt $@ --corner $(title_$*) \
+                              $(CONSTRAINTS_DIR)/ame_func.sdc
+	$(PYTHON) scripts/block_sdc.py $(CONSTRAINTS_DIR)/ame_func.sdc $(HANDOFF_DIR)/arrival_$*.txt $@ --corner $(title_$*) \
 	    --undriven $(HANDOFF_DIR)/arrival_undriven_$*.txt
 
 # Timing reports by corner and mode; the functional ones keep the flat port slacks
 $(HANDOFF_DIR)/reports/%_func.rpt $(HANDOFF_DIR)/ports_flat_%.txt $(HANDOFF_DIR)/arrival_%.txt: \
         $(HANDOFF_DIR)/report_%_func.inputs | $(HANDOFF_DIR)/reports
-	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$(title_$*) HANDOFF_MODE=func HANDOFF_SDC=constraints/ame_func.sdc $(HANDOFF_ENV) \
+	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$(title_$*) HANDOFF_MODE=func HANDOFF_SDC=$(CONSTRAINTS_DIR)/ame_func.sdc $(HANDOFF_ENV) \
 	    HANDOFF_REPORT=$(HANDOFF_DIR)/reports/$*_func.rpt HANDOFF_PORTS=$(HANDOFF_DIR)/ports_flat_$*.txt \
 	    HANDOFF_ARRIVAL=$(HANDOFF_DIR)/arrival_$*.txt \
 	    $(PNR_RUN) flow/handoff_report.tcl > $(HANDOFF_DIR)/report_$*_func.log 2>&1 \
@@ -86,7 +86,7 @@ $(HANDOFF_DIR)/reports/%_func.rpt $(HANDOFF_DIR)/ports_flat_%.txt $(HANDOFF_DIR)
 	@grep -E "^handoff: .*(slack|arrival)" $(HANDOFF_DIR)/report_$*_func.log
 
 $(HANDOFF_DIR)/reports/%_shift.rpt: $(HANDOFF_DIR)/report_%_shift.inputs | $(HANDOFF_DIR)/reports
-	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$(title_$*) HANDOFF_MODE=shift HANDOFF_SDC=constraints/ame_shift.sdc $(HANDOFF_ENV) \
+	HANDOFF_CORNER=$(corner_$*) HANDOFF_VIEW=$(title_$*) HANDOFF_MODE=shift HANDOFF_SDC=$(CONSTRAINTS_DIR)/ame_shift.sdc $(HANDOFF_ENV) \
 	    HANDOFF_REPORT=$@ $(PNR_RUN) flow/handoff_report.tcl > $(HANDOFF_DIR)/report_$*_shift.log 2>&1 \
 	    || { rm -f $@; tail -20 $(HANDOFF_DIR)/report_$*_shift.log; false; }
 	@grep "^handoff: .*slack" $(HANDOFF_DIR)/report_$*_shift.log
@@ -103,6 +103,7 @@ HANDOFF_PORT_FILES = $(foreach view,$(HANDOFF_VIEWS),$(foreach kind,flat view,$(
 
 $(HANDOFF_DIR)/model_check.txt: scripts/compare_port_timing.py $(HANDOFF_PORT_FILES)
 	$(PYTHON) scripts/compare_port_timing.py --limit $(MODEL_TIMING_LIMIT_PS) \
+	    $(if $(MODEL_PESSIMISM_LIMIT_PS),--pessimism-limit $(MODEL_PESSIMISM_LIMIT_PS)) \
 	    $(foreach view,$(HANDOFF_VIEWS),--corner $(title_$(view)) $(foreach kind,flat view,$(HANDOFF_DIR)/ports_$(kind)_$(view).txt)) \
 	    > $@.new || { cat $@.new; rm -f $@.new; false; }
 	@mv $@.new $@
@@ -134,7 +135,7 @@ handoff-fails: $(HANDOFF_DIR)/ame_top.lef $(HANDOFF_DIR)/ame_top_ss.sdc $(HANDOF
 	@grep "^lef_check: FAIL, pin clk has" $(BAD_HANDOFF)/lef.log \
 	    || { echo "handoff-fails: FAIL, the clk pin on M6 was not reported"; exit 1; }
 	@echo "handoff-fails: an SS view written at the fast corner"
-	HANDOFF_CORNER=fast HANDOFF_VIEW=ss HANDOFF_SDC=constraints/ame_model.sdc $(HANDOFF_ENV) \
+	HANDOFF_CORNER=fast HANDOFF_VIEW=ss HANDOFF_SDC=$(CONSTRAINTS_DIR)/ame_model.sdc $(HANDOFF_ENV) \
 	    HANDOFF_LIB=$(BAD_HANDOFF)/ame_top_ss.lib HANDOFF_ARRIVAL=$(BAD_HANDOFF)/arrival_ss.txt \
 	    $(PNR_RUN) flow/handoff_model.tcl > $(BAD_HANDOFF)/model_ss.log 2>&1
 	HANDOFF_CORNER=slow HANDOFF_LIB=$(BAD_HANDOFF)/ame_top_ss.lib HANDOFF_BLOCK_SDC=$(HANDOFF_DIR)/ame_top_ss.sdc \
@@ -144,7 +145,7 @@ handoff-fails: $(HANDOFF_DIR)/ame_top.lef $(HANDOFF_DIR)/ame_top_ss.sdc $(HANDOF
 	@grep -E "^compare: (ref_data|reg_\*|FAIL, [0-9]+)" $(BAD_HANDOFF)/compare.log \
 	    || { echo "handoff-fails: FAIL, the view of the wrong corner passed"; exit 1; }
 	@echo "handoff-fails: port budgets on the core clock without its measured arrival"
-	grep -v "at_mean_arrival clk" constraints/ame_func.sdc > $(BAD_HANDOFF)/ame_func.sdc
+	grep -v "at_mean_arrival clk" $(CONSTRAINTS_DIR)/ame_func.sdc > $(BAD_HANDOFF)/ame_func.sdc
 	! $(PYTHON) scripts/block_sdc.py $(BAD_HANDOFF)/ame_func.sdc $(HANDOFF_DIR)/arrival_ss.txt $(BAD_HANDOFF)/ame_top_ss.sdc \
 	    --corner SS --undriven $(HANDOFF_DIR)/arrival_undriven_ss.txt > $(BAD_HANDOFF)/block_sdc.log
 	@grep "is set by no at_mean_arrival line" $(BAD_HANDOFF)/block_sdc.log \

@@ -113,6 +113,13 @@ def main():
     print(f"plan: taps about {tap_area:.1f} um2, growth allowance {growth:.0%}")
     print(f"plan: core {core_width:.3f} x {core_height:.3f} um for {utilisation:.0%}")
 
+    # Take the core of a released outline where one is given, since a later grade keeps its place
+    fixed_core = os.environ.get("CORE_SIZE")
+    if fixed_core:
+        core_width, core_height = (float(value) for value in fixed_core.split())
+        print(f"plan: core fixed at {core_width:.3f} x {core_height:.3f} um, "
+              f"{(cell_area * (1 + growth) + tap_area + macro_area) / (core_width * core_height):.1%} by the estimate")
+
     # Lay the memories along the north edge, west to east, pins facing the channels
     halo_x, halo_y = (float(x) for x in setting("MACRO_PLACE_HALO").split())
     channel_min = float(setting("MACRO_PLACE_CHANNEL").split()[0])

@@ -19,6 +19,40 @@ proc clock_driver {net} {
     return ""
 }
 
+# Find the gate that ends a chain and its input from the chain. Repair can remap the gate under a
+# new name, and then it is the first cell behind the buffers of scan_out, and the chain enters it
+# from a scan flop.
+proc output_gate {chain} {
+    set block [ord::get_db_block]
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate ne "NULL"} {
+        return [list $gate [$gate findITerm B]]
+    }
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set gate [clock_driver $net]
+        if {$gate eq ""} {
+            break
+        }
+        if {[regexp {^(BUF|HB)} [[$gate getMaster] getName]]} {
+            set net [[$gate findITerm A] getNet]
+            continue
+        }
+        foreach iterm [$gate getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [clock_driver [$iterm getNet]]
+            if {$driver ne "" && [string match SDF* [[$driver getMaster] getName]]} {
+                puts "scan: chain $chain ends on [$gate getName], which repair made of scan_out_gate_$chain"
+                return [list $gate $iterm]
+            }
+        }
+        break
+    }
+    error "scan: no gate from a scan flop behind scan_out\[$chain\]"
+}
+
 proc clock_input {inst} {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         return [$inst findITerm CLK]
@@ -198,19 +232,23 @@ dict for {chain flops} $order {
     }
 
     # Move the chain's output gate to its last flop, and its pins under its ends
-    set gate [$block findInst "scan_out_gate_$chain"]
-    set gate_input [$gate findITerm B]
+    lassign [output_gate $chain] gate gate_input
     lappend cut_nets [$gate_input getNet]
     $gate_input disconnect
     $gate_input connect $previous
     $gate setLocation {*}$here
     set entry_x [lindex [[lindex $flops 0] getLocation] 0]
-    set in_x [free_south_x $entry_x "scan_in\[$chain\]"]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns $in_x] $die_y0]
-    set pin_x [free_south_x [lindex $here 0] "scan_out\[$chain\]"]
-    place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns $pin_x] $die_y0]
+    if {[info exists ::env(SCAN_PINS_FIXED)]} {
+        set in_x [[[$block findBTerm "scan_in\[$chain\]"] getBBox] xCenter]
+        set pin_x [[[$block findBTerm "scan_out\[$chain\]"] getBBox] xCenter]
+    } else {
+        set in_x [free_south_x $entry_x "scan_in\[$chain\]"]
+        place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+            -location [list [ord::dbu_to_microns $in_x] $die_y0]
+        set pin_x [free_south_x [lindex $here 0] "scan_out\[$chain\]"]
+        place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+            -location [list [ord::dbu_to_microns $pin_x] $die_y0]
+    }
 
     # Move the port buffers along with their pins
     set entry_driver [clock_driver [dict get $entries $chain]]

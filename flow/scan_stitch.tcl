@@ -81,13 +81,16 @@ dict for {chain flops} $order {
     $gate setLocation {*}$here
     $gate setPlacementStatus PLACED
 
-    # Put the chain's pins under its ends, on the nearest track that no other pin holds
-    set start [free_south_x [lindex [[lindex $flops 0] getLocation] 0] "scan_in\[$chain\]"]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns $start] $die_y0]
-    set end [free_south_x [lindex $here 0] "scan_out\[$chain\]"]
-    place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
-        -location [list [ord::dbu_to_microns $end] $die_y0]
+    # Put the chain's pins under its ends, on the nearest track that no other pin holds, unless a
+    # released layout fixes them
+    if {![info exists ::env(SCAN_PINS_FIXED)]} {
+        set start [free_south_x [lindex [[lindex $flops 0] getLocation] 0] "scan_in\[$chain\]"]
+        place_pin -pin_name "scan_in\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+            -location [list [ord::dbu_to_microns $start] $die_y0]
+        set end [free_south_x [lindex $here 0] "scan_out\[$chain\]"]
+        place_pin -pin_name "scan_out\[$chain\]" -layer $::env(IO_PLACER_V) -force_to_die_boundary \
+            -location [list [ord::dbu_to_microns $end] $die_y0]
+    }
 
     set clock [clock_root [lindex $flops 0]]
     puts [format "scan: chain %d on %s, %d flops, %.0f um, from %s to %s" $chain $clock [llength $flops] \

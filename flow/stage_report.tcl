@@ -30,10 +30,11 @@ proc cell_counts {} {
     return [list $cells [expr {100.0 * $slvt / $cells}] [expr {100.0 * $area / $core}]]
 }
 
-# Print the slacks at both corners and the cell counts, and write the worst paths
+# Print the slacks at the loaded corners and the cell counts, and write the worst paths. A session
+# with one corner reports setup and hold at that corner.
 proc report_stage {stage} {
     set figures {}
-    foreach scene {slow fast} {
+    foreach scene [loaded_scenes] {
         set corner [sta::find_scene $scene]
         lappend figures "$scene setup [ps [sta::worst_slack_scene $corner max]] tns [ps [sta::total_negative_slack_scene_cmd $corner max]]"
         lappend figures "hold [ps [sta::worst_slack_scene $corner min]] tns [ps [sta::total_negative_slack_scene_cmd $corner min]]"
@@ -44,10 +45,12 @@ proc report_stage {stage} {
     report_design_area
 
     set results $::env(RESULTS_DIR)
-    report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -scene slow \
+    set slow [lindex [loaded_scenes] 0]
+    set fast [lindex [loaded_scenes] end]
+    report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -scene $slow \
         -fields {slew cap input_pins fanout} > $results/${stage}_paths.rpt
-    report_checks -path_delay max -sort_by_slack -group_path_count 50 -format end -scene slow > $results/${stage}_endpoints.rpt
-    report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -scene fast \
+    report_checks -path_delay max -sort_by_slack -group_path_count 50 -format end -scene $slow > $results/${stage}_endpoints.rpt
+    report_checks -path_delay min -sort_by_slack -group_path_count 5 -format full_clock_expanded -scene $fast \
         -fields {slew cap input_pins fanout} > $results/${stage}_hold_paths.rpt
     report_checks -path_delay min -sort_by_slack -group_path_count 50 -format end > $results/${stage}_hold_endpoints.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/${stage}_limits.rpt

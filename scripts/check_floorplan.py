@@ -263,6 +263,10 @@ def main():
     report.check(low <= utilisation <= target + 2,
                  f"utilisation {utilisation:.1f}% before the clock tree, within {low:.1f}% to {target + 2:.1f}% "
                  f"for {target:.0f}% with {growth:.0%} growth to come")
+    # Hold a grade in a fixed outline to the limit of utilisation at every stage
+    limit = os.environ.get("UTILISATION_LIMIT")
+    if limit:
+        report.check(utilisation <= float(limit), f"utilisation {utilisation:.2f}% at most {float(limit):g}%")
 
     # Memories along the north edge
     macros = {name: c for name, c in components.items() if cells[c["master"]]["class"] == "BLOCK"}

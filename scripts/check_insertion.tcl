@@ -19,7 +19,7 @@ foreach library $::env(SLOW_LIB_FILES) {
     read_liberty $library
 }
 read_def $layout
-read_sdc constraints/ame_func.sdc
+read_sdc $::env(INSERTION_SDC)
 set_propagated_clock [all_clocks]
 
 # Annotate the routed parasitics where there are some, else estimate them from placement

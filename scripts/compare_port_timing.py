@@ -41,7 +41,7 @@ def read_slacks(path):
     return slacks
 
 
-def compare(flat, view, name, limit, faults):
+def compare(flat, view, name, limit, pessimism, faults):
     """Compare port by port, and give each group's worst differences and the worst held one."""
     for port in sorted(set(flat) ^ set(view)):
         faults.append(f"{name}: {port} is timed {'flat only' if port in flat else 'through the view only'}")
@@ -68,7 +68,8 @@ def compare(flat, view, name, limit, faults):
                 continue
             if abs(difference) > abs(worst[0]):
                 worst = (difference, f"{port} {check}")
-            if abs(difference) > limit:
+            # A view that reads less slack than the flat timing may lie further off than one that reads more
+            if difference > limit or -difference > pessimism:
                 faults.append(f"{name}: {port} {check} slack {view[port][check]:.2f} through the view, "
                               f"{flat[port][check]:.2f} flat with {credit:.2f} of common clock path")
     return table, worst
@@ -82,11 +83,14 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--corner", nargs=3, action="append", required=True, metavar=("NAME", "FLAT", "VIEW"),
                     help="a corner's name and its port slacks, flat and through the view")
 parser.add_argument("--limit", type=float, required=True, help="largest difference allowed, in ps")
+parser.add_argument("--pessimism-limit", type=float,
+                    help="largest difference allowed where the view reads less slack, in ps; default the limit")
 arguments = parser.parse_args()
+pessimism_limit = arguments.limit if arguments.pessimism_limit is None else arguments.pessimism_limit
 
 faults = []
 for name, flat_file, view_file in arguments.corner:
-    table, worst = compare(read_slacks(flat_file), read_slacks(view_file), name, arguments.limit, faults)
+    table, worst = compare(read_slacks(flat_file), read_slacks(view_file), name, arguments.limit, pessimism_limit, faults)
     print(f"compare: {name}, slack through the view minus flat slack, in ps ({view_file} against {flat_file})")
     print("compare: an output's flat slack is taken less the clock path that its worst path shares with the")
     print("compare: reference register of its budget (crpr), which flat timing credits and a view can't")
@@ -105,6 +109,8 @@ for name, flat_file, view_file in arguments.corner:
 for fault in faults[:20]:
     print(f"compare: FAIL, {fault}")
 if faults:
-    print(f"compare: FAIL, {len(faults)} port checks over {arguments.limit:g} ps or timed on one side only")
+    print(f"compare: FAIL, {len(faults)} port checks over {arguments.limit:g} ps, or {pessimism_limit:g} ps "
+          f"where the view reads less slack, or timed on one side only")
     sys.exit(1)
-print(f"compare: PASS, every held port within {arguments.limit:g} ps of the flat timing")
+print(f"compare: PASS, every held port within {arguments.limit:g} ps of the flat timing, "
+      f"or {pessimism_limit:g} ps where the view reads less slack")

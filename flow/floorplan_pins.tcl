@@ -1,0 +1,45 @@
+# Awka-AME pins of a released abstract
+
+# Read the pins of the released abstract, one layer and shape each
+set channel [open $::env(FLOORPLAN_PINS_LEF)]
+set text [read $channel]
+close $channel
+set units [$block getDefUnits]
+set released [dict create]
+foreach {entry name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
+    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+        continue
+    }
+    if {![regexp {^\s*PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END\s*$} \
+            [string range $body [string first PORT $body] end] -> layer x0 y0 x1 y1]} {
+        error "floorplan: cannot read the shape of pin $name in $::env(FLOORPLAN_PINS_LEF)"
+    }
+    dict set released $name [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+}
+
+# Give each port the released layer and shape in place of any pin it has, keeping a pin that
+# the floorplan fixed as fixed
+set tech [ord::get_db_tech]
+set taken 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $released $name]} {
+        error "floorplan: port $name has no pin in $::env(FLOORPLAN_PINS_LEF)"
+    }
+    set status PLACED
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] eq "FIRM"} {
+            set status FIRM
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    lassign [dict get $released $name] layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus $status
+    incr taken
+}
+if {$taken != [dict size $released]} {
+    error "floorplan: [dict size $released] pins in $::env(FLOORPLAN_PINS_LEF), $taken ports in the design"
+}
+puts "floorplan: $taken pins taken from $::env(FLOORPLAN_PINS_LEF)"
