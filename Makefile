@@ -10,6 +10,7 @@ include flow/handoff.mk
 -include flow/triage.mk
 -include flow/pictures.mk
 include eco/eco.mk
+include bench/bench.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
 

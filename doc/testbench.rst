@@ -484,3 +484,300 @@ The 1.1 bench does not check:
   lower.
 - A commit of bit 14 while a window loads before its search, and either reset
   with bit 14 at 1 in the snapshot. The reset runs use the bit at 0.
+
+The early exit off bench below covers the first, second and last items: the
+fixed time held exactly to the specification's rule on every shape and three
+configurations, edge skips, stalls, each reset alone and commits around a
+window load. The row at which a candidate is dropped and the exact increase
+of ``CU_CYCLES`` stay unchecked.
+
+Early exit off bench
+--------------------
+
+A second testbench, ``ame_exit_off_tb`` in ``bench/``, holds ``early_exit_off``
+at 1 wherever the 1.1 bench left it untested: on every CU shape, with
+candidates skipped at the window edge, with stalls, across each reset alone and
+across a ``COMMIT`` in a window load, and it checks the fixed search time
+exactly. It was written from the specification, the interface document and the
+1.1 model, and it reads no signal inside ``dut``. It uses the package and the
+port monitor of the 1.1 testbench from the patched copy, so every port rule of
+section "Checks in every run" applies to it unchanged. It runs as an extra
+bench of the sign-off configurations of release 1.1 and of the 1.2 GHz grade,
+beside the released testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bench/ame_exit_off_tb.sv``
+     - top module: clocks, resets, case loading, stream sources, result and
+       time checks, register port and the runs
+   * - ``bench/gen_cases.py``
+     - writes the cases from the 1.1 model and checks that each does what it
+       is meant to
+   * - ``bench/cases/``
+     - the generated cases
+   * - ``bench/run.sh``
+     - builds the bench once and runs every run
+
+Running the bench
+^^^^^^^^^^^^^^^^^
+
+Run it on the 1.1 source or on the grade's copy from the project root::
+
+    make exit-off-bench           # 1.1 at 0.943 ns; bench/run.sh reset commit keeps some runs
+    make exit-off-bench-grade     # the grade's copy at 0.833 ns
+
+The script builds once in Verilator into ``build/exit_off`` (about 20 s), runs
+each entry of the run list and judges it by its last line, ``BENCH PASS``. It
+prints one line per run with its time and the fixed time of every group, and
+ends with ``N passed, N failed``. The ten runs take about 10 s together. These
+variables change what it runs on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``RTL``
+     - ``build/eco/src/rtl/*.sv``
+     - design sources, for example the grade's copy in ``build/ame_1200/src/rtl``
+   * - ``TB_SRC``
+     - ``build/eco/src/tb``
+     - where the package, the port monitor and the macro models are taken from
+   * - ``EXIT_OFF_BUILD``
+     - ``build/exit_off``
+     - build folder, which also holds the log of each run
+   * - ``PERIOD_NS``
+     - 0.943
+     - period of ``clk``; use 0.833 for the grade
+
+The cases are generated, so change ``bench/gen_cases.py`` and run it again
+instead of editing them::
+
+    make exit-off-cases
+
+It takes about 5 s and ends with ``0 checks failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``SEARCH``
+     - CUs
+     - contents
+   * - ``mixed_a``
+     - 0x7111, steep rates
+     - 20
+     - The four shapes in the order 16x32, 32x16, 16x16, 32x32, three times,
+       with texture, noise, flat, checkerboard, inverted, exact-seed, rotated
+       and low-contrast content, placed so that every shape is searched in
+       both halves of the CU buffer. Eight steep zooms among them have
+       candidates skipped at the window edge under some configurations.
+   * - ``mixed_b``
+     - 0x6000
+     - 20
+     - The same CUs with no rotation-zoom round at quarter resolution and
+       empty translation rounds at both coarse levels. One 16x16 CU has its
+       full-level round 0 replaced by the zero pair and no skip.
+   * - ``mixed_c``
+     - 0x5323
+     - 20
+     - The same CUs with wider ranges, no rotation-zoom round at half
+       resolution and four refinement rounds.
+   * - ``plain``
+     - 0x7312, default rates
+     - 4
+     - 16x16 CUs whose configuration differs from the defaults in
+       ``early_exit_off`` alone, for the reset and commit runs.
+
+The three ``mixed`` cases share their windows and CUs, which
+``bench/cases/mixed/`` holds. Each case folder names that folder in
+``stimulus.txt``. ``meta.hex`` gives, for every CU, its beats, the completed
+full-level candidates and their subblocks, and the candidates costed and
+skipped at each level. The generator checks that the model gives the same
+result beats and candidate counts at both values of the bit, that no
+candidate is dropped before its last row at 1, that most CUs are abandoned
+early at 0, and that every shape has three or more CUs without a skip and one
+with a skip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - the run, from the table below
+   * - ``+case=NAME``
+     - the case
+   * - ``+seed=N``
+     - seed of the stall pattern, or of the commit offsets in ``commit_load``
+   * - ``+from=N``, ``+count=M``
+     - in ``timed`` and ``stalls``, send only CUs ``N`` to ``N+M-1``
+   * - ``+cases=DIR/``
+     - cases folder, ``bench/cases/`` by default
+   * - ``+period_ns=P``
+     - period of ``clk``, 0.943 by default
+
+Fixed search time
+^^^^^^^^^^^^^^^^^
+
+Every CU searched with the bit at 1 and no stall is held to the rule of the
+interface document, section "Early exit off". The bench measures the cycles
+from the first beat of the CU's window to its cost beat and groups the CUs by
+the committed ``SEARCH`` value and the shape. Within a group every CU without
+a skipped candidate must take exactly as long as the first one, and every CU
+with a skipped candidate must take fewer cycles. Every CU must also take at
+least the window's 2048 beats plus 9 cycles a subblock at the coarse levels
+and 5 at full resolution for the candidates it costs. A run fails on any
+miss, after printing all of them.
+
+The specification gives no exact formula for this time. It fixes the window's
+beats and the fetch cycles of the candidates, but gives the drain at a round
+boundary only as about 20 cycles and gives no latency from the window's last
+beat to the first fetch, between levels, or from the last cost to the cost
+beat. The bench prints the part of each time that the fetches do not explain
+as ``rest``.
+
+Measured on release 1.1 at both 0.943 and 0.833 ns, in cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEARCH``
+     - 16x16
+     - 16x32
+     - 32x16
+     - 32x32
+   * - 0x7111
+     - 4405 (rest 188)
+     - 6742 (212)
+     - 6742 (212)
+     - 11224 (212)
+   * - 0x6000
+     - 3344 (127)
+     - 4513 (127)
+     - 4513 (127)
+     - 6851 (127)
+   * - 0x5323
+     - 6355 (210)
+     - 10620 (234)
+     - 10620 (234)
+     - 18958 (234)
+   * - 0x7312
+     - 5875 (234)
+     -
+     -
+     -
+
+Every CU with a skip finished sooner than its group, by the fetch cycles of
+its skipped candidates or by up to five cycles less.
+
+Runs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does
+   * - ``+test=timed +case=mixed_a``, ``mixed_b``, ``mixed_c``
+     - Every CU of the case at full rate with the bit at 1, each time held to
+       its group, then the same CUs with the bit at 0. Every result beat is
+       held to the model. Over each pass ``CU_COUNT``, ``CAND_COUNT`` and
+       ``CAND_SUBBLOCKS`` must equal the model's, ``CAND_CYCLES`` must be the
+       same at both values, and ``CU_CYCLES`` must not be lower at 1. For each
+       CU, neither the time from the window nor the time from the header may
+       be longer at 0.
+   * - ``+test=stalls +case=mixed_a +seed=1 +from=0 +count=8``, and seeds 2
+       (``mixed_b``, CUs 8 to 15) and 3 (``mixed_a``, CUs 12 to 19)
+     - The bit at 1 with random gaps on both sources, long ones among them,
+       every other result beat held for up to 1500 cycles, random values in
+       the spare bits and in idle beats, and register reads at random times.
+       Results and counters must match, and each stream must have stalled.
+   * - ``+test=core_reset +case=mixed_a``
+     - Core reset alone during a search, with 1 committed and in the snapshot
+       after two commits, then inside a window load after three commits with
+       0 written to the register but not committed. The streams restart in
+       the first cycle after release, the registers must keep their values,
+       the counters must read 0, and the next CU must take the fixed time of
+       1, so the core reloads the committed copy. A commit of the register's
+       0 then gives the CU's time at 0 exactly.
+   * - ``+test=reg_reset +case=plain``
+     - Register reset alone during a search with 1 in the snapshot, after two
+       commits and after one, with a read of ``SEARCH`` posted at the reset
+       (taken before it) and three cycles into it (taken after it). The read
+       in the first cycle after release must return 0x00003312, the CU in
+       flight must take the fixed time of 1, and the next CU the time of the
+       same CU under the defaults. Then a reset with a ``COMMIT`` of 1 in
+       flight during a search at 0: the CU keeps 0 and the next one takes the
+       defaults. The counters must not change.
+   * - ``+test=commit_load +case=plain +seed=1``, and seed 2
+     - A ``COMMIT`` of 1 and then of 0 early in a window load: the transfer
+       completes during the load and the CU takes the new value. A
+       ``COMMIT`` after the last beats of a window: the CU takes one value or
+       the other exactly, and the next CU takes the new one. Twenty
+       ``COMMIT`` writes swept from 36 cycles before the last window beat to
+       22 after it, flipping the bit each time, with the same rule. A
+       ``COMMIT`` 1000 cycles into a search stays pending, and the CU keeps
+       its value.
+
+In the sweeps of both seeds on release 1.1, a ``COMMIT`` written 14 or more
+cycles before the last window beat reached that CU at 0.943 ns, and one
+written 13 or fewer did not. At 0.833 ns the limit lay between 14 and 16
+cycles, because the transfer is timed by ``reg_clk``.
+
+Faults that the checks were seen to catch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+While the bench was written, every check was seen to fail on a bad input in a
+scratch harness that is not part of the repository: 41 perturbed expected or
+measured values in a copy of the bench, 26 changed case files, 7 plusargs that
+give a case or a run that the bench must refuse, and four RTL faults in copies
+of the patched RTL. ``make exit-off-bench-fails`` repeats the first RTL fault
+from the repository and requires the ``timed`` run to report a time miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL fault
+     - caught by
+   * - ``early_exit_off`` obeyed at full resolution only
+     - ``timed``, ``core_reset``, ``reg_reset``, ``commit_load``: times
+       below the whole-candidate bound and unequal within a group
+   * - snapshot bit loaded from the register instead of the committed copy
+     - ``core_reset``: the CU after the reset took its time at 0
+   * - register reset leaves ``early_exit_off`` set
+     - ``reg_reset``: the first read after release returns 0x00007312
+   * - snapshot bit follows the committed copy during a search
+     - ``reg_reset`` and ``commit_load``: the CU in flight changes its time
+
+What it does not check
+^^^^^^^^^^^^^^^^^^^^^^
+
+- An exact cycle formula, for the reason given above. Two configurations of
+  the same candidates and rounds are not compared with each other.
+- The time of a CU with a stall, which the rule leaves free, and whether the
+  time depends on the rates, since every group holds one configuration.
+- ``STATUS`` bit 0 just after a register reset, whose value the interface
+  leaves open while the defaults wait for the end of a search.
+- That a core reset clears the snapshot before it loads the committed copy
+  again. When the two are equal, as they are whenever no transfer is
+  pending, a snapshot that survived the reset gives the same results and
+  times.
+- Which row each candidate is dropped at, and a core reset between the two
+  result beats with the bit at 1, which the 1.1 bench tests at 0.
+- The rates of 9 and 5 cycles a subblock in the lower bound are those of
+  ``LANES = 8``.
+
+Sign-off entry
+^^^^^^^^^^^^^^
+
+The sign-off configuration of release 1.1, and that of the grade, run the
+bench as an ``[[extra_bench]]`` entry with the run list of ``bench/run.sh``.
+Sign-off adds the first clock's period last, 0.943 ns for ``ame_eco`` and
+0.833 ns for ``ame_1200``. Its ``bench`` check runs the released testbench
+alone, and the extra bench counts in ``coverage`` and ``mutants``. In the
+coverage check of ``ame_eco`` all ten runs passed on the 1.1 RTL.

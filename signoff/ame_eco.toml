@@ -50,6 +50,25 @@ built = "build/eco/handoff/*.lib"
 committed = "views/1.1/*.sdc"
 built = "build/eco/handoff/*.sdc"
 
+# early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
+# commits around a window load
+[[extra_bench]]
+top = "ame_exit_off_tb"
+files = ["build/eco/src/tb/ame_tb_pkg.sv", "build/eco/src/tb/ame_tb_monitor.sv", "bench/ame_exit_off_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=timed +case=mixed_a",
+    "+test=timed +case=mixed_b",
+    "+test=timed +case=mixed_c",
+    "+test=stalls +case=mixed_a +seed=1 +from=0 +count=8",
+    "+test=stalls +case=mixed_b +seed=2 +from=8 +count=8",
+    "+test=stalls +case=mixed_a +seed=3 +from=12 +count=8",
+    "+test=core_reset +case=mixed_a",
+    "+test=reg_reset +case=plain",
+    "+test=commit_load +case=plain +seed=1",
+    "+test=commit_load +case=plain +seed=2",
+]
+
 # sign-off modes
 [[mode]]
 name = "func"
