@@ -65,10 +65,12 @@ chain's length in every cycle after the pattern arrives. The SDFH scan flops
 have only an inverted output, so a chain with an odd number of flops delivers
 the pattern inverted, and the comparison allows for that. Because every flop
 starts unknown, a chain that is cut or left unclocked shows unknown or constant
-values. The lengths come from the chain record that placement writes and the
-clock tree step writes again when it stitches the chains along the tree
-(``build/ame/scan_chains.txt``), and the netlist must hold exactly as many
-scan flops as the record lists. On a mismatch the testbench looks for the
+values. On the placed layout the lengths come from the chain record that
+placement writes (``build/ame/scan_chains.txt``). On the routed layout they
+come from the record that ``scripts/chain_record.py`` traces from each scan
+input through the routed netlist (``build/ame/chains.txt``), which must give
+every chain the length of the flow's record. The netlist must hold exactly as
+many scan flops as the record lists. On a mismatch the testbench looks for the
 input and the delay that the output does follow, and prints them. Finally it
 lowers ``scan_mode`` and requires all of ``scan_out`` to be 0.
 
@@ -214,7 +216,7 @@ parasitics that ``make eco-handoff`` extracts.
 The three new flops of 1.1 are plain DFFHQN cells with a scan multiplexer of
 spare gates. The scan check counts such a stage when the chain record names
 it and the netlist holds it as a DFFHQN on a clock, not on a spare tie net.
-``eco/chain_record.py`` writes the 1.1 record by tracing each chain from its
+``scripts/chain_record.py`` writes the 1.1 record by tracing each chain from its
 scan input through the routed netlist, across buffers and inverters and into
 a spare stage through the gate that takes the previous stage, and it fails
 unless each new stage stands just before the flop whose scan input it took.
@@ -223,6 +225,43 @@ unless each new stage stands just before the flop whose scan input it took.
 that names an unused spare flop (``whose clock is .CLK(spare_05_tie)``), the
 tracing on the 1.0 netlist, which holds none of the new stages, and
 ``check-scan-fails`` on the ECO's netlist.
+
+Release 2.0
+-----------
+
+``make grade-checks`` runs the checks of 1.0 on the grade's layouts in
+``build/ame_1200``, with two more. ``check-pins`` (``grade/compare_pins.py``)
+requires every signal pin of the placed and the routed DEF to have the layer
+and shape of the committed 1.0 abstract, and ``check-pins-fails`` moves
+``scan_in[0]`` by one track in a copy of the abstract and requires the check
+to name it. The floorplan check takes the grade's limit of utilisation
+(``UTILISATION_LIMIT``, 53%) and runs on the routed DEF as well
+(``check-floorplan-final``). ``check-scan-fails`` is left out for the grade,
+because its fault script finds the chain ends by the names of their output
+gates, and placement repair renamed the gate of chain 5.
+
+``make grade-ir-memories`` reads the project's IR run of the first placed
+layout, with the memory power scaled to 1.2 GHz, and requires the drop at
+each memory's supply pins to stay within 2%. ``grade-ir-memories-fails``
+requires it to fail under a limit of 0.2%.
+
+Rebuilt releases
+----------------
+
+Release 1.1 is made on the rebuilt 1.0 layout, and later grades of the design
+share the flow scripts with 1.0, so every rebuild of 1.0 and 1.1 must give
+exactly the released files. ``views/release_digests.sha256`` holds the SHA-256
+digest of each of them: the final DEF, netlist and GDS of both releases, the
+flow's SPEF of 1.0, the traced chain records, and every hand-off view and
+timing report of both. ``scripts/release_digests.py`` wrote it from the build
+of the 1.1 release commit (``make release-digests``). It digests a GDS with
+the time stamps of its library and structure records set to zero, and a SPEF
+without its ``*DATE`` line, because these carry the time of the run.
+
+``make release-digests-check`` compares a build with the file and fails on
+any difference, and ``make signoff`` runs it after rebuilding both releases.
+``make release-digests-fails`` changes one line of the 1.0 DEF in a copy of
+the build and requires the comparison to name that file.
 
 What the checks leave out
 -------------------------

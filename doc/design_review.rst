@@ -199,3 +199,87 @@ window is 2048 beats. The read-back of bit 14, the unchanged reset value
 the RTL patch. Hold on the new flops and their scan links with spare cells
 only has no figure before the ECO layout is timed, and is left to its hold
 figures in both modes at FF.
+
+Review of release 2.0
+---------------------
+
+The plan of the 1.2 GHz grade was reviewed before its layout (rows 21 to 25),
+and the grade's specification, constraints, settings and first routed layout
+were reviewed again from the requirements and the plan by a reviewer who
+wrote none of them (rows 26 to 31).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - At 1.0 the core is 52.4% full, so 53% leaves about 190 um2, some 1,200 cells of mean size, which sizing and hold repair after SLVT swaps would use up. A plan that calls utilisation a result and raises the cell ceiling drops the limit.
+     - medium
+     - Utilisation stays at most 53% in the 1.0 outline and the ceiling stays 96,000. Setup is taken first from Vt swaps, which cost no area.
+     - the floorplan check with the grade's limit on the placed and the routed layout (``check-floorplan``, ``check-floorplan-final``); ``cells`` in the grade's sign-off
+   * - 22
+     - DEFs, netlists and GDS of 1.0 and 1.1 are not committed, so "the rebuild is unchanged" has nothing to compare with, and a flow change for the grade can move the database that the 1.1 ECO starts from.
+     - medium
+     - The grade reads its settings through variables of the flow. SHA-256 digests of 33 files of the 1.0 and 1.1 builds were recorded from the 1.1 release build before the flow was touched, and ``make signoff`` compares every rebuild with them.
+     - ``release-digests-check`` in ``make signoff``, ``release-digests-fails``; ``rebuilt`` and ``frozen`` in the sign-off of ``ame`` and ``ame_eco``
+   * - 23
+     - A saturation term inside a three-operand cost comparison never changes its result, because the best is at most 2^20 - 1, so its mutants survive every test, and the locked testbench cannot take a new test.
+     - medium
+     - Tests of new RTL go into new files, run as extra bench runs. Any change to the cost loop compares the unsaturated 21-bit sum. The grade needed no RTL change, so its RTL is that of 1.1.
+     - ``mutants`` and ``coverage`` on the grade's RTL in its sign-off, with the early exit off bench as an extra bench
+   * - 24
+     - A workload run at 943 ps gives toggle rates 11.7% low, and each macro's own power rises with the clock, so a 64x64 register file draws about 8.3 mW against 7.3 mW at 943 ps.
+     - low
+     - The grade's design description gives 0.833 ns first. IR is run at the grade's first placement with the scaled memory power, and each memory's supply pins are checked.
+     - ``grade-ir-memories`` (at most 0.311% at a memory, 1.49% in the logic) and ``grade-ir-memories-fails``; ``ir`` in the grade's sign-off
+   * - 25
+     - The only outline goal is the die area and the floorplan check holds pin sides only, so a ``res_`` pin moved along the east edge passes.
+     - low
+     - ``signoff/ame_1200.toml`` has a ``[frozen]`` table from the rebuilt 1.0 final DEF keeping ports, pins, pin order and outline.
+     - ``frozen`` in the grade's sign-off; ``check-pins`` on the placed and routed layouts
+   * - 26
+     - The grade took its pins from the 1.0 floorplan, where the scan pins stand before the chains are stitched, and the stitch after placement and the restitch after the clock tree moved all 16 scan pins under the grade's own chain ends (``scan_in[0]`` at x 12.108 um against 43.404 um in 1.0). 81 of the 97 south-edge pins changed place in the edge order.
+     - high
+     - The grade takes every pin from the 1.0 final layout, and the stitch and restitch leave the scan pins in place (``SCAN_PINS_FIXED``). The restitch finds a chain's output gate behind the ``scan_out`` buffers where repair has remapped it under a new name.
+     - ``check-pins``, which failed on that layout with 16 pins moved and passes on the present one; ``frozen`` (pins, pin order) in the grade's sign-off
+   * - 27
+     - Nothing holds the grade's mean clock arrival to that of 1.0. At the first routed layout the ``clk`` registers were clocked 26.5 ps later at SS and 20.2 ps later at FF than in 1.0, so a core that keeps its 1.0 trunk sees every input change earlier against the grade's registers.
+     - high
+     - Not fixed in 2.0. The integration notes give the grade's clock arrivals beside 1.0's and its block constraints and timing models carry them, so the core is timed again with the 2.0 views. A tree aimed at the 1.0 arrivals is left open.
+     - the integration notes, section "Release 2.0"; the hand-off arrival figures of both releases
+   * - 28
+     - The integration notes pointed to a section "Release 2.0" that they did not have, and still gave ``clk`` at 943 ps, the arrivals and power of 1.0 and the chains of 1.0 and 1.1. The scan chains of the grade keep the 1.1 lengths but are stitched anew, so test patterns must be generated again.
+     - medium
+     - The integration notes gain the section with every figure that differs, and the grade's views are built into ``views/2.0`` with ``[[rebuilt]]`` entries.
+     - ``rebuilt`` in the grade's sign-off; the integration notes
+   * - 29
+     - The reason given for the ``scan_en`` bound of the grade's layout constraints called 5 ns the shift-mode budget, but sign-off times these paths in neither mode.
+     - low
+     - The constraint now gives the reason as it is: ``scan_en`` is a static test control that both sign-off modes hold constant, and the tester changes it at least 5 ns before the next edge. The ``clk`` side keeps the half period of 1.x.
+     - the run record "Release 2.0 trial at 833 ps"
+   * - 30
+     - The specification cited two run records that did not exist, and the memory IR check was run by no make target.
+     - low
+     - The records "Release 2.0 trial at 833 ps" and "Release 2.0 layout" give the figures, the table of runs has the grade's rows, and ``make grade-ir-memories`` runs the memory check.
+     - the run records; ``record`` in the grade's sign-off
+   * - 31
+     - The SRAM clock pins are tapped about 60 ps ahead of the flops at SS, but only 24.5 to 31.8 ps ahead at FF, where hold is checked, so the tap does not cover the macros' 50 ps of hold at FF.
+     - low
+     - The specification gives the advance at both corners, and says that hold into the memories at FF rests on the clock to output and wire of the registers beside them (+11.0 ps at ``wdata_in[26]`` at the first routed layout).
+     - hold at FF into the memory pins in the grade's sign-off, in both modes
+
+The second review found consistent: the stage budget of about 620 ps, the
+inside port budgets of 335 and 425 ps, every port budget counted from the mean
+clock arrival as in 1.x, the crossing bounds (the configuration held for at
+least two core periods, the status for three register-clock edges), the age of
+a counter read (at most 29.2 ns against 33.3 ns at 833 ps, in a simulation of
+the 1.1 register block), the status hold-off after a core reset, the insertion
+under 350 ps, the SRAM read budget of 625 ps, the cost loop in one cycle, the
+scaled memory power, the size, the outline and macro places, and the chain
+lengths. It did not check the synchronisers' failure rate at the shorter
+period, for want of a resolution figure of the flops.

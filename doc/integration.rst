@@ -21,6 +21,14 @@ while no stream stalls and no candidate is skipped at the window edge. ``ID``
 reads 0x414D4502 in place of 0x414D4501. Both are described in the interface
 specification.
 
+Release 2.0 is the function of 1.1 hardened again for ``clk`` at 833 ps
+(1.2 GHz), which ``make grade-gds`` builds in ``build/ame_1200`` from the 1.1
+source. It is a new layout with new cells, but it drops into the place of 1.x:
+the outline, pins, pin order and pin layers, ``reg_clk``, the eight scan
+chains and the supply pins are those of 1.0, and every port, register and
+result behaves as in 1.1, in the same number of ``clk`` cycles. Section
+"Release 2.0" below gives what you see differ.
+
 The ECO changes only metal and via layers from M1 to M5, on spare cells that
 1.0 already holds, so the two releases have the same cells in the same places,
 the same pins and the same abstract. With ``early_exit_off`` at 0, 1.1 behaves
@@ -57,6 +65,57 @@ The register port keeps its budget of 2.25 ns at each end, which the 1.1
 layout meets with 1.86 ns of setup slack at SS at the worst register port
 (``reg_addr[0]``, 1.87 ns in 1.0).
 
+Release 2.0
+-----------
+
+Release 2.0 runs ``clk`` at 833 ps (1.2 GHz) with the same uncertainties, and
+takes the place of 1.x unchanged. Its abstract ``views/2.0/ame_top.lef`` is
+byte-equal to ``views/ame_top.lef``: the same outline, pins, pin order, pin
+layers, supply pins and obstructions, the scan pins included. ``reg_clk``, the
+register port, the port budgets in picoseconds (section "Port timing"), the
+resets, the register map, ``ID`` (0x414D4502) and every result and counter
+are those of 1.1, and a CU takes the same number of ``clk`` cycles. ``make
+grade-all`` builds the layout in ``build/ame_1200`` and its views into
+``build/ame_1200/handoff``, and ``make grade-handoff-views`` copies the LEF,
+Liberty and block SDCs into ``views/2.0``.
+
+What you see differ:
+
+- Every cell and wire is new, so the timing models, block SDCs, GDS, netlist
+  and SPEF are new, and so are the scan chains. They keep the 1.1 lengths
+  (seven of 1,326 stages on ``clk`` and one of 743 on ``reg_clk``) but hold
+  other flops in another order, so test patterns must be generated again from
+  the 2.0 netlist and chain record (``build/ame_1200/chains.txt``).
+- The clock arrives later at the port registers, because the grade's tree is
+  balanced to a later branch. Time the core again with the 2.0 views, or
+  keep the neighbours' port registers on a trunk that follows the block's
+  arrival.
+
+======  ===========  ======================  ======================  ========================
+corner  clock        2.0 mean (ps)           1.x mean (ps)           mean, undriven, 2.0, 1.x
+======  ===========  ======================  ======================  ========================
+SS      ``clk``      288.1 (267.4 / 308.8)   256.9 (237.7 / 276.1)   280.2, 248.9
+SS      ``reg_clk``  163.8 (147.5 / 176.7)   144.7 (131.5 / 157.8)   135.1, 120.9
+FF      ``clk``      181.0 (167.9 / 194.1)   160.7 (149.2 / 172.1)   177.1, 156.7
+FF      ``reg_clk``  90.7 (81.5 / 96.3)      80.6 (74.0 / 87.2)      78.6, 70.2
+======  ===========  ======================  ======================  ========================
+
+The figures in brackets are the early and late arrival.
+
+Power rises with the clock: the whole sign-off run gave 99.2 mW at TT for the
+testbench's workload at 833 ps, 75.3 mW of it in the SRAMs with their
+estimates scaled to 1.2 GHz (5.66, 3.40 and 1.70 mW for each 256x128,
+256x64 and 64x64 macro), against 87.3 and 66.7 mW in 1.x. The static IR drop
+was 0.38% (2.7 mV) against 0.34%.
+
+The 2.0 timing models read less slack than the flat timing at two ports: the
+hold of ``reg_addr[0]`` by 10.3 ps at SS and 7.3 ps at FF, and the setup of
+``res_ready`` by 5.3 ps at SS. The block SDCs refer the budgets to the port
+register nearest the mean arrival at the port registers, while sign-off
+refers them to the register nearest the mean of all registers of the clock,
+and in 2.0 these lie further apart than in 1.x. The models therefore err on
+the safe side there, and every other port lies within 5 ps.
+
 Views
 -----
 
@@ -90,7 +149,8 @@ Pins and routing over the block
 Each signal pin is a 0.024 x 0.084 um shape on the die edge. The positions
 below are those of the abstract from the hand-off build of the routed layout
 (``views/ame_top.lef``), measured from the south-west corner. The scan pins
-stand at the chain ends, so they can move when the layout is rebuilt.
+stood at the chain ends of 1.0, and release 2.0 keeps them there, so they are
+the same in every release.
 
 ======  =====  =====  ==================  =====
 edge    layer  count  position (um)       pins
@@ -183,12 +243,12 @@ cannot follow.
 Clocks and resets
 -----------------
 
-===========  ======  =================  ================  ===============
-clock        period  setup uncertainty  hold uncertainty  pin, south edge
-===========  ======  =================  ================  ===============
-``clk``      943 ps  28 ps              8 ps              x 112.56 um
-``reg_clk``  5 ns    150 ps             8 ps              x 62.21 um
-===========  ======  =================  ================  ===============
+===========  ======================  =================  ================  ===============
+clock        period                  setup uncertainty  hold uncertainty  pin, south edge
+===========  ======================  =================  ================  ===============
+``clk``      943 ps, 833 ps in 2.0   28 ps              8 ps              x 112.56 um
+``reg_clk``  5 ns                    150 ps             8 ps              x 62.21 um
+===========  ======================  =================  ================  ===============
 
 The two clocks are asynchronous, and neither is divided or multiplexed. Each
 reset is active low and sampled by a two-flop synchroniser of its clock, for
@@ -256,7 +316,7 @@ Test
 
 The block is full scan with eight chains, from ``scan_in[i]`` to
 ``scan_out[i]``, whose lengths the chain record of the routed layout gives
-(``build/ame/scan_chains.txt`` for 1.0, ``build/eco/scan_chains.txt`` for
+(``build/ame/chains.txt`` for 1.0, ``build/eco/scan_chains.txt`` for
 1.1). Release 1.1 adds the snapshot bit of ``early_exit_off`` to chain 0 and
 its register-side bit and committed copy to chain 7, each as a stage that
 inverts like every other.
@@ -269,9 +329,10 @@ chain   clock        stages in 1.0   stages in 1.1
 7       ``reg_clk``  741             743
 ======  ===========  ==============  ==============
 
-The 1.1 record is traced from each scan input through the routed netlist. The
-1.0 record gives the right length for each chain, but lists some flops of the
-``clk`` chains under another chain's number, so use it for lengths only.
+Each record is traced from each scan input through the routed netlist. The
+chains of 2.0 (``build/ame_1200/chains.txt``) have the lengths of 1.1 but
+hold other flops in another order, so generate the patterns of each release
+from its own netlist and record.
 
 ``scan_mode`` at 1 bypasses both reset synchronisers, so that each reset acts
 directly on its flops, and opens ``scan_out``. ``scan_en`` at 1 makes every

@@ -363,6 +363,17 @@ ignores writes to it, and its ``ID`` reads 0x414D4501. With ``early_exit_off``
 at 0, release 1.1 behaves in mode ``func`` at every port exactly as release
 1.0, apart from ``ID``.
 
+Release 2.0
+^^^^^^^^^^^
+
+Release 2.0 runs ``clk`` at 833 ps (1.2 GHz) and is otherwise the same block
+as release 1.1 at its ports. The pins, their order and layers, the register
+map, ``ID`` (0x414D4502), every result beat and every counter are those of
+1.1, and so is the number of ``clk`` cycles that a CU takes. The external
+delays of the streams stay in picoseconds (section "Port timing" of the
+integration notes), so they take a larger share of the period. ``reg_clk``,
+the register port and scan shift are unchanged.
+
 Configuration commit
 ^^^^^^^^^^^^^^^^^^^^
 

@@ -646,8 +646,9 @@ pins on M9, and each memory has straps of its own over its M4 supply pins.
 ``clk`` enters at the middle of the south edge and feeds a trunk with leaves
 by region. Every flop and SRAM clock pin must see at most 350 ps of
 insertion at SS, planned at 300. The SRAM clock pins are tapped about 60 ps
-ahead of the flops, which covers the macros' 50 ps of hold and gives their
-read paths the same time back. ``reg_clk`` has its own small tree for the
+ahead of the flops at SS, which gives their read paths that time back. At FF
+the taps lead by 21 to 32 ps, so hold into the macros at FF rests on the clock
+to output and wire of the registers beside them as well as on the tap. ``reg_clk`` has its own small tree for the
 register side of ``ame_regs``.
 
 The block is flat, so its sign-off timing is its flat timing, and no timing
@@ -804,6 +805,140 @@ post-route repair of 1.0 adds and resizes cells, so it takes no part.
 keeps ports, pins, pin order, outline, placement, base layers and the clock
 tree, where the three new flops are the only new sinks. Its goals hold cells
 added, moved, removed and resized at 0 and ``exit_off_cycle_spread`` at 0.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the function of release 1.1 hardened again for a core clock of
+1.2 GHz (833 ps) at the same corner, derate and uncertainties. It drops into
+the place of 1.x in the encoder core: the outline (die 225.18 x 151.74 um),
+pins, pin order and pin layers, ``reg_clk``, the eight scan chains and the
+supply pins are those of 1.0. ``rtl/``, ``tb/``, ``model/`` and the 1.1
+patches in ``eco/`` do not change, and the grade passes the 1.1 testbench and
+model unchanged. Every result beat, register read (``ID`` 0x414D4502 included)
+and counter is as in 1.1.
+
+Budgets at 833 ps
+^^^^^^^^^^^^^^^^^
+
+The external delays of the streams are the neighbours' clock to output and
+the wire across the core, so they stay in picoseconds and take a larger share
+of the period. Each figure below is derived from the period and the 1.x
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - 1.x at 943 ps
+     - 2.0 at 833 ps
+     - derivation
+   * - core clock, setup and hold uncertainty
+     - 943, 28, 8 ps
+     - 833, 28, 8 ps
+     - the grade's clock, uncertainties unchanged
+   * - logic and wire of one stage at SS
+     - about 730 ps
+     - about 620 ps
+     - the period less 28 ps of uncertainty and about 185 ps of clock to
+       output, setup, skew and derate, as at 943 ps
+   * - inside a ``ref_`` input or output, after uncertainty
+     - 445 ps
+     - 335 ps
+     - 833 - 470 - 28
+   * - inside a ``cu_`` or ``res_`` port, after uncertainty
+     - 535 ps
+     - 425 ps
+     - 833 - 380 - 28
+   * - register port, scan shift
+     - 2.25 ns each way at 200 MHz, shift at 100 MHz
+     - unchanged
+     - other clocks
+   * - configuration and status crossings, ``rst_n``
+     - one core period, 943 ps
+     - one core period, 833 ps
+     - the handshake loads the held data one core period after the
+       synchronised request
+   * - clock insertion, every flop and SRAM clock pin at SS
+     - at most 350 ps, 37% of the period
+     - at most 350 ps, 42% of the period
+     - the neighbours' trunk latency is unchanged
+   * - SRAM read into the register beside the read pins
+     - 943 + 60 - 28 - 240 ps, about 735 ps for setup and wire
+     - 833 + 60 - 28 - 240 ps, about 625 ps for setup and wire
+     - the macros' clock pins are tapped about 60 ps early, and their
+       218 ps access takes 240 ps with the memories' 10% derate
+   * - cost loop (running cost, exit and best compare, update)
+     - one cycle
+     - one cycle, 833 ps
+     - a candidate streams a row a cycle
+   * - SRAM power for IR, each accessed every cycle
+     - 5.0, 3.0, 1.5 mW
+     - 5.66, 3.40, 1.70 mW
+     - scaled by 1.2 / 1.06 (``fakeram_256x128``, ``fakeram_256x64``,
+       ``fakeregfile_64x64``)
+   * - SLVT share, IR drop
+     - at most 35% of cells, 2% per rail
+     - the same
+     -
+   * - placed cells
+     - 50,813 at 1.0
+     - about 51,000, under the ceiling of 96,000
+     -
+   * - utilisation of the core
+     - 52.4% at 1.0
+     - at most 53% in the same outline
+     - about 190 um2 of cell area over 1.0
+
+A full-level candidate still takes 320 cycles (``full_candidate_cycles``) and
+the early exit and ``early_exit_off`` work as in 1.1. The search time of a CU
+in cycles is that of 1.1 unless a change below adds latency.
+
+How it is made
+^^^^^^^^^^^^^^
+
+``make grade-src`` copies the patched 1.1 source of ``build/eco/src`` into
+``build/ame_1200/src`` and applies the grade's own RTL patches from
+``grade/rtl/``, if any, in order. The layout runs through the scripts of 1.0
+with ``grade/settings.mk`` over ``flow/config.mk``, which sets the build
+folder, the source, the constraints in ``constraints/ame_1200/`` and the
+settings that differ, stage by stage. The floorplan takes the core size
+(``CORE_SIZE``) and every pin (``FLOORPLAN_PINS_DEF``) of the rebuilt 1.0
+layout, so the memories stand where they stand in 1.0. The 1.0 and 1.1
+results stay byte-equal to their recorded digests.
+
+The levers are taken in this order, each judged at placement or global route
+on the worst groups: the Vt mix (an SLVT cell has the footprint of its LVT
+twin), sizing and buffering within the area left under 53%, placement of the
+critical units along the data flow, and then the RTL. An RTL change is a
+patch on the 1.1 source with a path report as its reason, keeps the cost loop
+in one cycle and a full-level candidate at 320 cycles, and is listed below
+with any latency that it adds in CU cycles.
+
+Synthesis at 833 ps estimated a miss of 16 ps, but after placement and the
+flow's own repair, which picks SLVT cells where speed is needed, every
+register-to-register group met the period at global route of the first run,
+with at least 16.6 ps of setup at SS. The only misses were the paths from ``scan_en`` into
+the ``reg_clk`` flops of the register block, which the layout constraints
+bounded by the configuration crossing: ``scan_en`` arrives half a core period
+after the mean clock arrival, and the crossing bound ignores the clock
+latency at the far end. Sign-off never times these paths, because the
+functional mode holds ``scan_en`` at 0 and shift mode at 1, so the grade's
+layout constraints give them the shift-mode budget of a scan port. The run
+records "Release 2.0 trial at 833 ps" and "Release 2.0 layout" give the
+figures.
+
+Two layout changes followed from the grade's reports. The grade takes every
+pin from the 1.0 final layout and leaves the scan pins where they are while
+its own chains are stitched, because the stitch of 1.0 places the scan pins
+under the chain ends. Hold is repaired once more after detailed routing at FF
+alone, in shift mode and then in the functional mode, under the sign-off
+constraints. With both corners loaded, a port's budget counts from a
+reference register that suits both corners, and at FF that register was
+clocked 4.6 ps later than the one that sign-off takes at FF alone, so the
+flow saw 5.0 ps of hold where sign-off saw -1.8 ps on ``scan_in[4]``.
+
+RTL changes of the grade: none. The CU cycles of 2.0 are those of 1.1.
 
 RTL freeze
 ----------
