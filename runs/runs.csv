@@ -20,3 +20,9 @@ route 4.4 ps hold margin,0.027,0.000,0.004,0,0,17076
 eco trial without global-route hold repair,0.028,0.000,-0.003,0,0,17076
 eco 1.1 on the spare cells (sign-off),0.059,0.000,0.004,0,0,17076
 release 1.1 (e70a02a), fresh clone,0.059,0.000,0.004,0,0,17076
+grade 833 ps trial groute,-0.039,-21.084,0.005,0,,
+grade 833 ps groute scan_en bound,0.011,0.000,0.005,0,,
+grade 833 ps route,0.015,0.000,0.004,0,0,
+grade 833 ps signoff slack first route,0.021,0.000,-0.002,0,0,
+grade 833 ps signoff slack hold at FF alone,0.024,0.000,0.004,0,0,
+grade 833 ps route scan pins fixed,0.023,0.000,0.005,0,0,

@@ -14,6 +14,23 @@ ame,setup_slack_ns,0.058745
 ame,synth_cells,44939
 ame,timed_endpoints,42308
 ame,wire_length_um,357470
+ame_1200,bench_cu_cycles,20207
+ame_1200,bench_exit_off_cycle_spread,0
+ame_1200,bench_exit_on_cycle_spread,10484
+ame_1200,bench_full_candidate_cycles,320
+ame_1200,cell_area_um2,8128.92
+ame_1200,core_area_um2,32559.2
+ame_1200,die_area_um2,34168.8
+ame_1200,excepted_endpoints,1744
+ame_1200,exceptions,18
+ame_1200,hold_slack_ns,0.003792
+ame_1200,max_delays_ns,5.833
+ame_1200,period_ns,0.833
+ame_1200,power_mw,99.1759
+ame_1200,setup_slack_ns,0.023913
+ame_1200,synth_cells,45847
+ame_1200,timed_endpoints,42320
+ame_1200,wire_length_um,366650
 ame_eco,bench_cu_cycles,20207
 ame_eco,bench_exit_off_cycle_spread,0
 ame_eco,bench_exit_on_cycle_spread,10484
