@@ -236,9 +236,12 @@ and shape of the committed 1.0 abstract, and ``check-pins-fails`` moves
 ``scan_in[0]`` by one track in a copy of the abstract and requires the check
 to name it. The floorplan check takes the grade's limit of utilisation
 (``UTILISATION_LIMIT``, 53%) and runs on the routed DEF as well
-(``check-floorplan-final``). ``check-scan-fails`` is left out for the grade,
-because its fault script finds the chain ends by the names of their output
-gates, and placement repair renamed the gate of chain 5.
+(``check-floorplan-final``). ``check-scan-fails`` runs on the grade's routed
+netlist as well. Its fault script, as released in 1.0, finds the chain ends by
+the names of their output gates, and placement repair remapped the gate of
+chain 5 under a new name, so ``grade/scan_gate_names.py`` first writes a copy
+of the netlist in which the gate that it finds behind the buffers of each
+``scan_out`` port has its stitched name (``SCAN_FAULT_NAMES``).
 
 ``make grade-ir-memories`` reads the project's IR run of the first placed
 layout, with the memory power scaled to 1.2 GHz, and requires the drop at

@@ -99,9 +99,9 @@ check-pins-fails: $(AME_BUILD)/placed.def
 
 # The project's own checks on the grade's placed and routed layouts, as on 1.0
 GRADE_CHECKS = check-pins check-pins-fails check-floorplan check-floorplan-fails check-floorplan-final check-scan \
-               check-reset-x check-reset-x-fails check-insertion check-insertion-fails check-vt check-vt-fails
+               check-scan-fails check-reset-x check-reset-x-fails check-insertion check-insertion-fails check-vt check-vt-fails
 grade-checks: grade-src
-	$(GRADE_MAKE) $(GRADE_CHECKS) CHECK_BUILD=$(GRADE_BUILD)/checks
+	$(GRADE_MAKE) $(GRADE_CHECKS) CHECK_BUILD=$(GRADE_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
 
 # Everything of the grade that sign-off reads
 grade-all:

@@ -44,9 +44,14 @@ check-scan: scan-netlist $(CHECK_BUILD)/cells.v $(SCAN_RECORD)
 	@scripts/scan_check.sh $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan.log
 
 # Cut one chain and cross the ends of two others in a copy of the netlist, and fail unless
-# the check reports both
+# the check reports both. SCAN_FAULT_NAMES, where set, names a script that first writes a copy of
+# the netlist in which the fault script finds the chain ends by their stitched names.
+SCAN_FAULT_NAMES ?=
+SCAN_FAULT_NETLIST = $(if $(SCAN_FAULT_NAMES),$(CHECK_BUILD)/scan_named.v,$(SCAN_NETLIST))
+
 check-scan-fails: scan-netlist $(CHECK_BUILD)/cells.v $(SCAN_RECORD)
-	$(PYTHON) tests/cases/break_scan.py $(SCAN_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD)/scan_broken.v
+	$(if $(SCAN_FAULT_NAMES),$(PYTHON) $(SCAN_FAULT_NAMES) $(SCAN_NETLIST) $(SCAN_FAULT_NETLIST))
+	$(PYTHON) tests/cases/break_scan.py $(SCAN_FAULT_NETLIST) $(SCAN_RECORD) $(CHECK_BUILD)/scan_broken.v
 	! scripts/scan_check.sh $(CHECK_BUILD)/scan_broken.v $(SCAN_RECORD) $(CHECK_BUILD) $(CHECK_BUILD)/scan_broken.log
 	@grep "scan_out\[2\] carries no scan input's pattern" $(CHECK_BUILD)/scan_broken.log \
 	    || { echo "check-scan-fails: FAIL, the cut in chain 2 was missed"; exit 1; }
