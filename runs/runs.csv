@@ -26,3 +26,4 @@ grade 833 ps route,0.015,0.000,0.004,0,0,
 grade 833 ps signoff slack first route,0.021,0.000,-0.002,0,0,
 grade 833 ps signoff slack hold at FF alone,0.024,0.000,0.004,0,0,
 grade 833 ps route scan pins fixed,0.023,0.000,0.005,0,0,
+release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
