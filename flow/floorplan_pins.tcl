@@ -6,15 +6,33 @@ set text [read $channel]
 close $channel
 set units [$block getDefUnits]
 set released [dict create]
-foreach {entry name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1} $text] {
-    if {[regexp {USE (POWER|GROUND) ;} $body]} {
+
+# Walk the abstract line by line: a PIN entry runs to its END line, and its PORT holds one LAYER
+# and one RECT. A regular expression with a back reference over the whole text took minutes.
+set name ""
+foreach line [split $text "\n"] {
+    if {$name eq ""} {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set body {}
+        }
         continue
     }
-    if {![regexp {^\s*PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END\s*$} \
-            [string range $body [string first PORT $body] end] -> layer x0 y0 x1 y1]} {
-        error "floorplan: cannot read the shape of pin $name in $::env(FLOORPLAN_PINS_LEF)"
+    if {$line eq "  END $name"} {
+        set body [join $body "\n"]
+        if {![regexp {USE (POWER|GROUND) ;} $body]} {
+            if {![regexp {^\s*PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END\s*$} \
+                    [string range $body [string first PORT $body] end] -> layer x0 y0 x1 y1]} {
+                error "floorplan: cannot read the shape of pin $name in $::env(FLOORPLAN_PINS_LEF)"
+            }
+            dict set released $name [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+        }
+        set name ""
+        continue
     }
-    dict set released $name [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+    lappend body $line
+}
+if {$name ne ""} {
+    error "floorplan: pin $name has no END in $::env(FLOORPLAN_PINS_LEF)"
 }
 
 # Give each port the released layer and shape in place of any pin it has, keeping a pin that
