@@ -6,8 +6,10 @@ function of release 1.1 (commit e70a02a) hardened again at 833 ps in the
 outline and on the pins of 1.0 (commit 2142a21), with no RTL change (records
 "Release 2.0 trial at 833 ps" and "Release 2.0 layout"). Of the later
 commits, 00b9f46 runs the scan check's failure demonstration on the grade's
-netlist as well and changes no layout, view or sign-off input; the others
-change only documents and records.
+netlist as well, and 23e0bfa reads the released pins in the grade's
+floorplan line by line, in 4 s in place of 5.5 minutes. On the release build
+its floorplan DEF came out byte-equal, so no later stage ran again and the
+GDS stayed byte-equal. The others change only documents and records.
 
 A fresh clone of that commit, beside the locked limits, was built and signed
 off with two commands at eight and six threads. The second ran beside the

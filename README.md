@@ -20,8 +20,11 @@ the 1.0 and 1.1 files equal to their recorded digests, and gave SIGNOFF PASS
 for `ame`, `ame_eco` and `ame_1200` with 31 checks passed each, and `signoff
 run signoff/ame_1200.toml --release` gave SIGNOFF PASS with 31 passed (record
 "Release 2.0" in `runs/`). Of the later commits, 00b9f46 runs the scan
-check's failure demonstration on the grade's netlist too, which changes no
-layout, view or sign-off input; the rest change only documents and records.
+check's failure demonstration on the grade's netlist too, and 23e0bfa reads
+the released pins in the grade's floorplan line by line (4 s in place of 5.5
+minutes). Its floorplan DEF is byte-equal to that of the release build, so
+no later stage of the grade runs again and the layout, views and sign-off
+inputs do not change. The rest change only documents and records.
 Release 2.0 is the layout that `make grade-all` builds in `build/ame_1200/`
 from the 1.1 source, through the scripts of 1.0 with `grade/settings.mk`. It
 needed no RTL change.
@@ -168,7 +171,7 @@ GNU patch and Python 3 with NumPy do the rest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1 and 2.0, and for 1.0 and 2.0 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 13 steps in 1,522 s from a fresh clone of 23ccbaf, beside the builds of `make signoff` |
+| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1 and 2.0, and for 1.0 and 2.0 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 13 steps in 1,163 s (19 minutes) from a fresh clone of 23e0bfa, alone on the machine |
 | `make bench` | every testbench run in Verilator (1.0) |
 | `make place`, `make route`, `make gds` | the 1.0 flow into `build/ame/`, each stage rerun only when its inputs change; `make gds` includes the post-route ECO stage |
 | `make handoff` | the hand-off views of 1.0 |
