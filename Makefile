@@ -149,19 +149,20 @@ check-placed-fails: $(AME_BUILD)/placed.def
 	grep -q "PSM-" $(BAD)/supply.log
 	@echo "check-placed-fails: all four faults caught"
 
-# Digests of the 1.0 and 1.1 layouts and views. The committed file was written from the release
-# build of 1.1, and every rebuild must match it.
+# Digests of the 1.0, 1.1 and 2.0 layouts and views. The committed file was written from the
+# release builds of 1.1 and 2.0, and every rebuild must match it.
 RELEASE_DIGESTS = views/release_digests.sha256
 DIGEST_BAD = build/digests_bad
 DIGEST_INPUTS = $(AME_BUILD)/final.gds $(AME_BUILD)/chains.txt $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt
+DIGEST_FOLDERS = --ame $(AME_BUILD) --eco $(ECO_BUILD) --grade $(GRADE_BUILD)
 
 .PHONY: release-digests release-digests-check release-digests-fails
 
 release-digests: $(DIGEST_INPUTS)
-	$(PYTHON) scripts/release_digests.py --ame $(AME_BUILD) --eco $(ECO_BUILD) --write $(RELEASE_DIGESTS)
+	$(PYTHON) scripts/release_digests.py $(DIGEST_FOLDERS) --write $(RELEASE_DIGESTS)
 
 release-digests-check: $(DIGEST_INPUTS)
-	$(PYTHON) scripts/release_digests.py --ame $(AME_BUILD) --eco $(ECO_BUILD) --check $(RELEASE_DIGESTS)
+	$(PYTHON) scripts/release_digests.py $(DIGEST_FOLDERS) --check $(RELEASE_DIGESTS)
 
 # Compare a copy of the builds in which one line of the 1.0 DEF is changed, and fail unless the
 # comparison names that file
@@ -170,9 +171,10 @@ release-digests-fails: $(DIGEST_INPUTS)
 	mkdir -p $(DIGEST_BAD)
 	cp -rs $(abspath $(AME_BUILD)) $(DIGEST_BAD)/ame
 	cp -rs $(abspath $(ECO_BUILD)) $(DIGEST_BAD)/eco
+	cp -rs $(abspath $(GRADE_BUILD)) $(DIGEST_BAD)/ame_1200
 	rm $(DIGEST_BAD)/ame/final.def
 	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ame_top_changed ;/' $(AME_BUILD)/final.def > $(DIGEST_BAD)/ame/final.def
-	! $(PYTHON) scripts/release_digests.py --ame $(DIGEST_BAD)/ame --eco $(DIGEST_BAD)/eco --check $(RELEASE_DIGESTS) \
+	! $(PYTHON) scripts/release_digests.py --ame $(DIGEST_BAD)/ame --eco $(DIGEST_BAD)/eco --grade $(DIGEST_BAD)/ame_1200 --check $(RELEASE_DIGESTS) \
 	    > $(DIGEST_BAD)/check.log
 	@grep "digests: FAIL, 1.0 ame/final.def differs" $(DIGEST_BAD)/check.log \
 	    || { echo "release-digests-fails: FAIL, the changed DEF was not reported"; exit 1; }
@@ -186,8 +188,8 @@ signoff:
 	$(MAKE) handoff
 	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
 	$(MAKE) eco-all
-	$(MAKE) release-digests-check release-digests-fails
 	$(MAKE) grade-all
+	$(MAKE) release-digests-check release-digests-fails
 	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS); status=$$?; \
 	signoff run signoff/ame_eco.toml --out $(SIGNOFF_OUT)/ame_eco -j $(CI_JOBS) || status=1; \
 	signoff run signoff/ame_1200.toml --out $(SIGNOFF_OUT)/ame_1200 -j $(CI_JOBS) || status=1; \
