@@ -11,6 +11,8 @@ include flow/handoff.mk
 -include flow/pictures.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
+include bench/gate.mk
 include bench/bench.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
@@ -25,7 +27,9 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make eco-all      the release 1.1 ECO on the released layout, its views and checks"
 	@echo "make grade-all    the 1.2 GHz grade (release 2.0): layout, views and own checks"
-	@echo "make signoff      full sign-off of releases 1.0, 1.1 and 2.0 from a clean build"
+	@echo "make lp-all       the power recovery of the grade (release 2.1): layout, views and own checks"
+	@echo "make gate-bench   the clock gate testbench of release 2.1"
+	@echo "make signoff      full sign-off of releases 1.0, 1.1, 2.0 and 2.1 from a clean build"
 
 # Model and cases
 cases:
@@ -47,7 +51,7 @@ SIGNOFF_OUT ?= build/signoff
 CI_JOBS ?= 8
 CI_CASES = $(CI_OUT)/cases
 CI_STEPS = model-test-ci cases-check signoff-ci eco-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
-           check-floorplan check-floorplan-fails grade-ci
+           check-floorplan check-floorplan-fails grade-ci-bench gate-bench gate-bench-fails lp-ci
 
 .PHONY: model-test-ci cases-check signoff-early
 
@@ -183,14 +187,16 @@ release-digests-fails: $(DIGEST_INPUTS)
 # Everything from a clean checkout to GDS, the whole sign-off and the own checks
 .PHONY: signoff
 signoff:
-	rm -rf $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD)
+	rm -rf $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD)
 	$(MAKE) gds pictures
 	$(MAKE) handoff
 	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
 	$(MAKE) eco-all
 	$(MAKE) grade-all
 	$(MAKE) release-digests-check release-digests-fails
+	$(MAKE) lp-all gate-bench gate-bench-fails
 	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS); status=$$?; \
 	signoff run signoff/ame_eco.toml --out $(SIGNOFF_OUT)/ame_eco -j $(CI_JOBS) || status=1; \
 	signoff run signoff/ame_1200.toml --out $(SIGNOFF_OUT)/ame_1200 -j $(CI_JOBS) || status=1; \
+	signoff run signoff/ame_1200_lp.toml --out $(SIGNOFF_OUT)/ame_1200_lp -j $(CI_JOBS) || status=1; \
 	exit $$status

@@ -118,14 +118,18 @@ grade-signoff-early: grade-src
 	    echo $$? > $(SIGNOFF_OUT)/grade_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/grade_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/grade_early)
 
-# CI: the grade's lock, design and bench, its flow through global placement with the placed-design
-# check, equivalence of that netlist with the grade's RTL, and its early sign-off
-grade-ci: grade-src
+# CI: the grade's lock, design and bench
+.PHONY: grade-ci-bench
+grade-ci-bench: grade-src
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/grade_ci.status
 	@{ signoff run signoff/ame_1200.toml --only lock,design,bench --out $(SIGNOFF_OUT)/grade_ci -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/grade_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/grade_ci.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/grade_ci)
+
+# The same, then the grade's flow through global placement with the placed-design check,
+# equivalence of that netlist with the grade's RTL, and its early sign-off
+grade-ci: grade-ci-bench
 	$(GRADE_MAKE) place check-placed check-floorplan check-pins check-pins-fails
 	$(GRADE_MAKE) equiv
 	$(MAKE) --no-print-directory grade-signoff-early

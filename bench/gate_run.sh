@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+# Clock gate testbench runs of release 2.1
+set -u
+cd "$(dirname "$0")/.."
+
+# Names of runs to keep, or none for all
+selected=("$@")
+
+# The run list that the sign-off entry takes too
+runs=(
+  "+test=workload"
+  "+test=stalls +seed=1"
+  "+test=stalls +seed=2 +case=shapes"
+  "+test=stalls +seed=3 +case=edges"
+  "+test=core_reset"
+  "+test=reg_reset"
+  "+test=commit_load +seed=1 +case=config_a"
+  "+test=commit_load +seed=2"
+  "+test=scan +seed=1"
+  "+test=scan +seed=2 +case=rotation"
+)
+period="+period_ns=${PERIOD_NS:-0.833}"
+gates=20
+
+build=${GATE_BUILD:-build/gate_bench}
+src=${LP_SRC:-build/ame_1200_lp/src}
+tb_src=${TB_SRC:-$src/tb}
+cases=${CASES:-$src/tests/cases/}
+mkdir -p "$build"
+
+# Collect sources: the design, the macro and cell models, the released
+# testbench's package and port monitor, then this bench
+if [ -z "${RTL:-}" ]; then
+  RTL="$(ls "$src"/rtl/*.sv 2>/dev/null)"
+fi
+if [ -z "$RTL" ]; then
+  echo "no design sources: run make lp-src, or give the files in RTL"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+models="$(ls "$tb_src"/models/*.v "$tb_src"/models/*.sv 2>/dev/null) $tb_src/ICGx1_ASAP7_75t_R.sv"
+{
+  echo "// written by bench/gate_run.sh"
+  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" bench/ame_gate_tb.sv
+} > "$build/files.f"
+missing=$(grep -v '^//' "$build/files.f" | while read -r file; do [ -f "$file" ] || echo "$file"; done)
+if [ -n "$missing" ] || [ ! -f "$cases/workload/meta.hex" ]; then
+  echo "missing sources or cases:" $missing
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "sources: $(grep -vc '^//' "$build/files.f") files, list in $build/files.f, cases in $cases"
+
+# Build once
+echo "building with Verilator into $build"
+start=$(date +%s)
+if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
+     --top-module ame_gate_tb --Mdir "$build/obj" -o ame_gate_tb -f "$build/files.f" \
+     > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "build failed, log in $build/build.log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+echo "built in $(( $(date +%s) - start )) s"
+
+# Run each entry. A run passes on a last line of BENCH PASS with no failure
+# and one GATE line for every gate, all over the same cycles.
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | sed 's/+//g; s/ /,/g')
+  if [ ${#selected[@]} -gt 0 ]; then
+    match=0
+    for want in "${selected[@]}"; do
+      case "$name" in *"$want"*) match=1 ;; esac
+    done
+    [ $match = 1 ] || continue
+  fi
+  log="$build/$name.log"
+  echo "running $name"
+  start=$(date +%s.%N)
+  {
+    echo "# written by bench/gate_run.sh: $run +cases=$cases $period"
+    "$build/obj/ame_gate_tb" $run "+cases=$cases" $period 2>&1
+  } > "$log"
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v '^- ' "$log" | tail -1)
+  gate_lines=$(grep -cE '^GATE [a-z0-9_.]+ pulses [0-9]+ cycles [0-9]+$' "$log")
+  gate_spans=$(grep -E '^GATE ' "$log" | awk '{print $NF}' | sort -u | wc -l)
+  verdict=""
+  if [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+    verdict="$(grep -m1 'BENCH FAIL' "$log" || grep -m1 '%Error' "$log" || tail -1 "$log")"
+  elif [ "$gate_lines" != "$gates" ] || [ "$gate_spans" != 1 ] || [ "$(grep -c '^GATE ' "$log")" != "$gates" ]; then
+    verdict="expected $gates GATE lines over one cycle count, found $gate_lines"
+  fi
+  if [ -z "$verdict" ]; then
+    passed=$((passed + 1))
+    printf '%-45s PASS %6.1f s  %s\n' "$name" "$seconds" "$(grep -m1 '^GATE ' "$log" | awk '{print $NF}') cycles"
+  else
+    failed=$((failed + 1))
+    printf '%-45s FAIL %6.1f s  %s\n' "$name" "$seconds" "$verdict"
+  fi
+  case "$name" in test=workload*) grep '^GATE ' "$log" | sed 's/^/    /' ;; esac
+done
+printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ $failed = 0 ] && [ $passed -gt 0 ]

@@ -1,0 +1,89 @@
+# Awka-AME release 2.1: power recovery of the 1.2 GHz grade
+
+LP_BUILD = build/ame_1200_lp
+LP_SRC = $(LP_BUILD)/src
+LP_PATCHES = $(sort $(wildcard lp/rtl/*.patch))
+LP_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=lp/settings.mk
+
+.PHONY: lp-src
+
+lp-src: $(LP_SRC)/applied
+
+# The copy is made again only when the 1.1 copy or a patch of 2.1 changes in content
+$(LP_BUILD)/src.inputs: FORCE $(ECO_SRC)/applied $(LP_PATCHES)
+	@mkdir -p $(LP_BUILD)
+	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
+	    sha256sum $(LP_PATCHES) /dev/null) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lp: sources changed"; fi
+
+# Copy the 1.1 copy, then apply the patches of 2.1 in order
+$(LP_SRC)/applied: $(LP_BUILD)/src.inputs
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(LP_SRC)/
+	rm -f $(LP_SRC)/applied $(LP_SRC)/cases.done
+	@for patch in $(LP_PATCHES); do \
+	    echo "lp: applying $$patch"; \
+	    patch -p1 -s -N -d $(LP_SRC) < $$patch || { echo "lp: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@if find $(LP_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "lp: FAIL, rejected hunks"; exit 1; fi
+	touch $@
+
+# Layout stages of 2.1, through the flow of release 1.0 with the settings of 2.1
+.PHONY: lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir
+lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir: lp-src
+	$(LP_MAKE) $(subst lp-,,$@)
+
+.PHONY: lp-handoff lp-handoff-views lp-checks lp-equiv lp-triage lp-pictures lp-readme-picture lp-unit-picture \
+        lp-ir-memories lp-all lp-ci lp-signoff-early lp-arrival lp-arrival-fails lp-timing
+
+# Drop at each memory's supply pins at its power scaled to 1.2 GHz, on the first placed layout
+lp-ir-memories: lp-ir
+	$(PYTHON) grade/ir_memories.py $(LP_BUILD)/ir.rpt $(LP_BUILD)
+
+# Hand-off views, triage, pictures and equivalence of 2.1, by the rules of 1.0
+lp-handoff lp-handoff-views lp-equiv lp-triage lp-pictures lp-readme-picture lp-unit-picture: lp-src
+	$(LP_MAKE) $(subst lp-,,$@) TRIAGE_BUILD=$(LP_BUILD)/triage
+
+# The project's own checks on the placed and routed layouts of 2.1, as on 2.0
+lp-checks: lp-src
+	$(LP_MAKE) $(GRADE_CHECKS) CHECK_BUILD=$(LP_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
+
+# The mean clock arrival at the port registers within 5 ps of 1.x at SS and at FF
+ARRIVAL_CORNERS = $(foreach view,ss ff,--corner $(view) $(LP_BUILD)/handoff/arrival_$(view).txt $(AME_BUILD)/handoff/arrival_$(view).txt)
+lp-arrival:
+	$(PYTHON) scripts/check_arrival.py $(ARRIVAL_CORNERS)
+
+# Hold 2.0's arrivals to the same rule, which they miss by 31 and 20 ps, and fail unless the check does
+lp-arrival-fails:
+	! $(PYTHON) scripts/check_arrival.py $(subst $(LP_BUILD),$(GRADE_BUILD),$(ARRIVAL_CORNERS)) > $(LP_BUILD)/arrival_bad.log
+	@grep -q "arrival: FAIL, 2 of 2 corners" $(LP_BUILD)/arrival_bad.log \
+	    || { echo "lp-arrival-fails: FAIL, the late arrivals of 2.0 were not reported"; exit 1; }
+	@echo "lp-arrival-fails: PASS, the check failed on the arrivals of 2.0"
+
+# Everything of 2.1 that sign-off reads
+lp-all:
+	$(MAKE) --no-print-directory lp-src
+	$(MAKE) --no-print-directory lp-gds lp-ir-memories lp-pictures lp-unit-picture
+	$(MAKE) --no-print-directory lp-handoff lp-checks lp-equiv lp-arrival lp-arrival-fails
+
+# The early sign-off of the placed layout of 2.1
+lp-signoff-early: lp-src
+	$(LP_MAKE) place
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/lp_early.status
+	@{ signoff run signoff/ame_1200_lp.toml --early $(LP_BUILD)/placed.def --out $(SIGNOFF_OUT)/lp_early; \
+	    echo $$? > $(SIGNOFF_OUT)/lp_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_early.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_early)
+
+# CI: the lock, design and bench of 2.1, its flow through global placement with the placed-design
+# check, equivalence of that netlist with the RTL of 2.1, and its early sign-off
+lp-ci: lp-src
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/lp_ci.status
+	@{ signoff run signoff/ame_1200_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_ci -j $(CI_JOBS); \
+	    echo $$? > $(SIGNOFF_OUT)/lp_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_ci.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_ci)
+	$(LP_MAKE) place check-placed check-floorplan check-pins check-pins-fails
+	$(LP_MAKE) equiv
+	$(MAKE) --no-print-directory lp-signoff-early
