@@ -240,6 +240,75 @@ proc add_memory_taps {clock memory_pins master} {
     set ::memory_taps($clock) $taps
 }
 
+# Give each memory whose clock pins sit behind clock gates a tap buffer beside those pins,
+# fed as add_memory_taps feeds it, and stand the gates beside the tap. Balancing then times
+# the memory's own clock pins, behind the gates, to their place ahead of the registers.
+proc add_memory_gate_taps {clock gates master} {
+    set nodes [lrange $::clock_trunk($clock) 1 end-[llength $::clock_leaves($clock)]]
+    set by_memory [dict create]
+    foreach gate $gates {
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                dict lappend by_memory [$iterm getInst] [list $gate $iterm]
+            }
+        }
+    }
+    set taps {}
+    dict for {memory entries} $by_memory {
+        set pins [lmap entry $entries { lindex $entry 1 }]
+        set xs {}
+        set ys {}
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        set nearest ""
+        foreach net $nodes {
+            set far [distance [centre_of [driver_of $net]] $place]
+            if {$nearest eq "" || $far < $nearest_far} {
+                set nearest $net
+                set nearest_far $far
+            }
+        }
+        set name [string map {. _} [$memory getName]]_clock_tap
+        set tap [add_clock_buffer $master $name {*}$place $nearest]
+        foreach entry $entries {
+            set gate [lindex $entry 0]
+            [$gate findITerm CLK] connect $tap
+            $gate setLocation {*}$place
+            $gate setPlacementStatus PLACED
+            lappend ::clock_trunk_cells $gate
+        }
+        dict set taps $tap $pins
+        puts [format "cts: %s taps %s through %d gates, %.0f um from %s" $name \
+            [join [lmap iterm $pins { [$iterm getMTerm] getName }] ,] [llength [lsort -unique [lmap entry $entries { lindex $entry 0 }]]] \
+            $nearest_far [$nearest getName]]
+    }
+    set ::memory_taps($clock) $taps
+}
+
+# Give every clock gate of a clock the named cell, and stand each register gate at the centre of
+# its registers, so that the tree below it starts where its loads are
+proc prepare_gates {clock master memory_gates} {
+    global db
+    foreach gate $::clock_gates($clock) {
+        $gate swapMaster [$db findMaster $master]
+        set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+        set xs [lmap iterm $sinks { lindex [centre_of [$iterm getInst]] 0 }]
+        set ys [lmap iterm $sinks { lindex [centre_of [$iterm getInst]] 1 }]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $gate setLocation $x $y
+        puts [format "cts: %s as %s at %.1f %.1f um, the centre of %d registers" [$gate getName] $master \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks]]
+    }
+    foreach gate $memory_gates {
+        $gate swapMaster [$db findMaster $master]
+    }
+}
+
 # Delay a branch by buffers ahead of its input pin until its sinks arrive within the
 # tolerance of the target. A buffer that leaves the branch further off than it was is
 # taken out again. Returns the buffers added.
@@ -278,6 +347,11 @@ proc pad_branch {input sinks target tolerance name} {
 # registers by the target
 proc tap_gates {clock target} {
     set nets [lrange $::clock_trunk($clock) 0 end-[llength $::clock_leaves($clock)]]
+
+    # Keep the gates of the clocks named off the port's own net, whose load slows the whole trunk
+    if {[info exists ::env(CTS_GATES_OFF_PORT)] && $clock in $::env(CTS_GATES_OFF_PORT)} {
+        set nets [lrange $nets 1 end]
+    }
     foreach gate $::clock_gates($clock) {
         set clock_pin [$gate findITerm CLK]
         set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
@@ -312,16 +386,131 @@ proc branch_sinks {input} {
     return [lindex [clock_sinks $net] 0]
 }
 
+# Feed each leaf whose registers arrive later than the leaves' median by more than the tolerance
+# from the trunk net above that brings them nearest the median: the root's net or a node of an
+# earlier level. A leaf that spans a sparse corner of the core has a deep tree below it, and
+# would otherwise set the time to which every other branch is delayed.
+proc retap_leaves {clock tolerance} {
+    set leaves $::clock_leaves($clock)
+    set nets [lrange $::clock_trunk($clock) 1 end-[llength $leaves]]
+    set means [lmap leaf $leaves { mean_arrival [branch_sinks [leaf_input $leaf]] }]
+    set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
+    foreach leaf $leaves mean $means {
+        if {$mean - $median <= $tolerance} {
+            continue
+        }
+        set input [leaf_input $leaf]
+        set sinks [branch_sinks $input]
+        set original [$input getNet]
+        set best $original
+        set best_mean $mean
+        foreach net $nets {
+            if {$net eq $original} {
+                continue
+            }
+            $input disconnect
+            $input connect $net
+            clock_retime
+            set moved [mean_arrival $sinks]
+            if {abs($moved - $median) < abs($best_mean - $median)} {
+                set best $net
+                set best_mean $moved
+            }
+            $input disconnect
+            $input connect $original
+        }
+        if {$best ne $original} {
+            $input disconnect
+            $input connect $best
+        }
+
+        # Then give the leaf buffer the size that brings its registers earliest
+        set cell [$input getInst]
+        set size [[$cell getMaster] getName]
+        if {$best_mean - $median > $tolerance} {
+            foreach master {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} {
+                $cell swapMaster [$::db findMaster $master]
+                clock_retime
+                set sized [mean_arrival $sinks]
+                if {$sized < $best_mean} {
+                    set size $master
+                    set best_mean $sized
+                }
+            }
+            $cell swapMaster [$::db findMaster $size]
+        }
+        clock_retime
+        puts [format "cts: %s leaf %s from %s to %s as %s, %.1f to %.1f ps at SS, median %.1f" $clock [$leaf getName] \
+            [$original getName] [$best getName] $size $mean [mean_arrival $sinks] $median]
+    }
+}
+
+# Feed each memory tap whose pins arrive later than the time that it is balanced to from the node
+# of the trunk's first level that brings them nearest that time from above, so that padding can
+# then set its lead. The root's own net stays clear of them, since its load slows every branch.
+proc retap_memories {clock target tolerance} {
+    set nets [lrange $::clock_trunk($clock) 2 end-[llength $::clock_leaves($clock)]]
+    dict for {tap pins} $::memory_taps($clock) {
+        set input [leaf_input $tap]
+        set mean [mean_arrival $pins]
+        if {$mean - $target <= $tolerance} {
+            continue
+        }
+        set original [$input getNet]
+        set best $original
+        set best_mean $mean
+        foreach net $nets {
+            if {$net eq $original} {
+                continue
+            }
+            $input disconnect
+            $input connect $net
+            clock_retime
+            set moved [mean_arrival $pins]
+            if {$moved < $best_mean && ($best_mean > $target || $moved >= $target - $tolerance)} {
+                set best $net
+                set best_mean $moved
+            }
+            $input disconnect
+            $input connect $original
+        }
+        if {$best ne $original} {
+            $input disconnect
+            $input connect $best
+        }
+        clock_retime
+        puts [format "cts: %s memory tap %s from %s to %s, %.1f to %.1f ps at SS, wanted %.1f" $clock [$tap getName] \
+            [$original getName] [$best getName] $mean [mean_arrival $pins] $target]
+    }
+}
+
 # Balance a clock: gates to their trunk nets, then every leaf and gate delayed to the
 # latest of them, and the memories to the given advance ahead of it
 proc balance_clock {clock tolerance advance} {
+    if {[info exists ::env(CTS_RETAP_LEAVES)] && $clock in $::env(CTS_RETAP_LEAVES)} {
+        retap_leaves $clock $tolerance
+    }
     set branches [lmap leaf $::clock_leaves($clock) { leaf_input $leaf }]
     set target [tcl::mathfunc::max {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
     tap_gates $clock $target
     foreach gate $::clock_gates($clock) {
         lappend branches [$gate findITerm CLK]
     }
-    set target [tcl::mathfunc::max {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
+    set means [lmap input $branches { mean_arrival [branch_sinks $input] }]
+    set target [tcl::mathfunc::max {*}$means]
+
+    # Move late memory taps ahead of the target, then take the target again with their load
+    if {[info exists ::memory_taps($clock)] && [info exists ::env(CTS_RETAP_LEAVES)] && $clock in $::env(CTS_RETAP_LEAVES)} {
+        retap_memories $clock [expr {$target - $advance}] $tolerance
+        set means [lmap input $branches { mean_arrival [branch_sinks $input] }]
+        set target [tcl::mathfunc::max {*}$means]
+    }
+    foreach mean $means input $branches {
+        lappend latest [list [[$input getInst] getName] $mean]
+    }
+    foreach entry [lrange [lsort -real -decreasing -index 1 $latest] 0 4] {
+        puts [format "cts: %s latest branch %s at %.1f ps at SS before balancing" $clock {*}$entry]
+    }
     for {set round 0} {$round < 2} {incr round} {
         set pads 0
         foreach input $branches {

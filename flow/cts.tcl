@@ -19,10 +19,35 @@ foreach iterm $memory_pins {
     $iterm disconnect
 }
 
+# Take off the clock gates that clock memories alone, where the memories' clocks are gated,
+# so that each stands beside its memory behind the memory's tap
+set memory_gates {}
+if {[info exists ::env(CTS_MEMORY_GATES)] && $::env(CTS_MEMORY_GATES)} {
+    foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+        set gate [$iterm getInst]
+        if {![is_clock_gate $gate] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [[[$gate findITerm GCLK] getNet] getITerms] [$gate findITerm GCLK]]
+        if {[llength $loads] && [llength [lsearch -all -inline -not [lmap load $loads { [[$load getInst] getMaster] isBlock }] 1]] == 0} {
+            lappend memory_gates $gate
+            $iterm disconnect
+        }
+    }
+}
+
 # Build both trunks, and a tap beside each memory
 build_trunk clk $::env(CTS_CLK_FANOUTS) $::env(CTS_TRUNK_CELLS)
 build_trunk reg_clk $::env(CTS_REG_CLK_FANOUTS) $::env(CTS_TRUNK_CELLS)
-add_memory_taps clk $memory_pins $::env(CTS_MEMORY_TAP_CELL)
+if {[llength $memory_pins]} {
+    add_memory_taps clk $memory_pins $::env(CTS_MEMORY_TAP_CELL)
+}
+if {[llength $memory_gates]} {
+    add_memory_gate_taps clk $memory_gates $::env(CTS_MEMORY_TAP_CELL)
+}
+if {[info exists ::env(CTS_GATE_CELL)]} {
+    prepare_gates clk $::env(CTS_GATE_CELL) $memory_gates
+}
 detailed_placement
 
 # Build a tree under each leaf and each clock gate
@@ -45,7 +70,7 @@ foreach clock {clk reg_clk} {
 detailed_placement
 foreach inst $::clock_trunk_cells {
     $inst setDoNotTouch 1
-    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]] getNet] setDoNotTouch 1
 }
 clock_retime
 

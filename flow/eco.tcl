@@ -72,9 +72,10 @@ puts [format "eco: %d setup and %d hold endpoints below their margins (%s and %s
     [dict size $setup_misses] [dict size $hold_misses] $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
     $slew_misses $capacitance_misses $fanout_misses]
 
-# Leave the layout alone when nothing misses. The database is copied, because writing it again
-# gives a file that differs from the input in its bytes.
-if {[dict size $setup_misses] + [dict size $hold_misses] + $slew_misses + $capacitance_misses + $fanout_misses == 0} {
+# Leave the layout alone when nothing misses and no power is to be recovered. The database is
+# copied, because writing it again gives a file that differs from the input in its bytes.
+set recover [expr {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne "" ? $::env(ECO_RECOVER_POWER) : 0}]
+if {[dict size $setup_misses] + [dict size $hold_misses] + $slew_misses + $capacitance_misses + $fanout_misses == 0 && $recover == 0} {
     file copy -force $::env(LOAD_DB) $output.odb
     write_def $output.def
     write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $output.v
@@ -99,6 +100,14 @@ if {[dict size $setup_misses] > 0} {
 }
 if {[dict size $hold_misses] > 0} {
     repair_hold $::env(HOLD_SLACK_MARGIN)
+}
+
+# Give the setup slack above the margins to smaller and slower cells, then mend any hold that this
+# takes below its margin
+if {$recover > 0} {
+    repair_timing -recover_power $recover -setup_margin $::env(ECO_RECOVER_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_hold $::env(HOLD_SLACK_MARGIN)
+    puts [format "eco: power recovery on %s%% of the paths with slack, cell area %.1f um2" $recover [expr {[rsz::design_area] * 1e12}]]
 }
 
 # Sort the cells by what the repair did

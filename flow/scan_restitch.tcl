@@ -149,7 +149,8 @@ proc tree_order {flops start} {
     return $order_out
 }
 
-# Follow a net forward through buffers to the net that reaches a scan input
+# Follow a net forward through buffers, and pairs of inverters that repair may put there, to the
+# net that reaches a scan input
 proc chain_entry {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
         set next ""
@@ -160,7 +161,7 @@ proc chain_entry {net} {
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 return $net
             }
-            if {[regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
                 set next [[[$iterm getInst] findITerm Y] getNet]
             }
         }

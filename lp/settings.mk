@@ -1,0 +1,30 @@
+# Awka-AME release 2.1: flow settings over those of the 1.2 GHz grade
+
+include grade/settings.mk
+
+# Design
+AME_BUILD = build/ame_1200_lp
+AME_RTL = $(sort $(wildcard $(AME_BUILD)/src/rtl/*.sv))
+
+# Clock tree: each memory's clock gates stand beside its clock pins behind its early tap. The
+# register gates take a stronger SLVT cell at the centre of their registers, and tap the trunk
+# below its root buffer.
+export CTS_MEMORY_GATES = 1
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_GATES_OFF_PORT = clk
+
+# Clock tree: a leaf of the core clock that arrives late for the sparse corner that it spans is fed
+# from an earlier trunk net, so that it no longer sets the time of every other branch
+export CTS_RETAP_LEAVES = clk
+
+# Post-route stage: the setup slack above 15 ps at SS goes to smaller and slower cells, for power
+# and for the area that the clock gates took over 2.0
+ECO_RECOVER_POWER = 100
+ECO_RECOVER_MARGIN = 15
+
+# Hand-off views, held to 5 ps of the flat timing at every port both ways, as in 1.x
+VIEWS_DIR = views/2.1
+MODEL_PESSIMISM_LIMIT_PS =
+
+# Pictures: the README shows the layout of 2.1
+README_PICTURE = doc/layout.png
