@@ -116,6 +116,41 @@ proc box_centre {points} {
                  [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 
+proc median_of {sinks} {
+    set xs [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+    set ys [lsort -integer [lmap sink $sinks { lindex $sink 2 }]]
+    set middle [expr {[llength $sinks] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+proc gather_outliers {regions reach} {
+    set medians [lmap region $regions { median_of $region }]
+    set kept [lmap region $regions { list }]
+    set moved 0
+    foreach region $regions median $medians index [lsearch -all $regions *] {
+        foreach sink $region {
+            set place [lrange $sink 1 2]
+            set nearest $index
+            if {[distance $place $median] > [ord::dbu_to_microns $reach]} {
+                set best 1e9
+                foreach other $medians position [lsearch -all $medians *] {
+                    set far [distance $place $other]
+                    if {$far < $best} {
+                        set best $far
+                        set nearest $position
+                    }
+                }
+            }
+            if {$nearest != $index} {
+                incr moved
+            }
+            lset kept $nearest [concat [lindex $kept $nearest] [list $sink]]
+        }
+    }
+    puts "cts: $moved sinks moved to the leaf region with the nearest median"
+    return $kept
+}
+
 # Build a trunk from a clock port: a root buffer beside the pin, then one level for each
 # fanout, each node splitting its sinks across the longer side of its region. A leaf
 # buffer stands at the centroid of its region's sinks and every node above at the centre
@@ -148,6 +183,12 @@ proc build_trunk {clock fanouts masters} {
             lappend next {*}$parts
         }
         set regions $next
+    }
+
+    # Move each sink that lies further than the reach from its region's median to the region
+    # whose median is nearest, so that no leaf spans a sparse corner for a few far registers
+    if {[info exists ::env(CTS_LEAF_REACH)] && $clock in [lindex $::env(CTS_LEAF_REACH) 0]} {
+        set regions [gather_outliers $regions [ord::microns_to_dbu [lindex $::env(CTS_LEAF_REACH) 1]]]
     }
 
     # Place nodes bottom up: leaves at their centroids, the rest at the centre of their children
@@ -240,11 +281,14 @@ proc add_memory_taps {clock memory_pins master} {
     set ::memory_taps($clock) $taps
 }
 
-# Give each memory whose clock pins sit behind clock gates a tap buffer beside those pins,
-# fed as add_memory_taps feeds it, and stand the gates beside the tap. Balancing then times
-# the memory's own clock pins, behind the gates, to their place ahead of the registers.
-proc add_memory_gate_taps {clock gates master} {
-    set nodes [lrange $::clock_trunk($clock) 1 end-[llength $::clock_leaves($clock)]]
+# Give each memory whose clock pins sit behind clock gates a tap buffer beside those pins, and
+# stand the gates beside the tap. The taps hang on a branch of their own from the port, a small
+# buffer beside the root and a trunk buffer at the centre of the memories, because the trunk's
+# nodes arrive too late to give gated memories their lead. The small buffer keeps the port's
+# load, and with it the whole trunk, nearly as it was. Balancing then times the memory's own
+# clock pins, behind the gates, to their place ahead of the registers.
+proc add_memory_gate_taps {clock gates masters tap_master} {
+    global block
     set by_memory [dict create]
     foreach gate $gates {
         foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -253,27 +297,31 @@ proc add_memory_gate_taps {clock gates master} {
             }
         }
     }
-    set taps {}
+
+    # Place each tap at its memory's clock pins, and the branch at the centre of the taps
+    set places [dict create]
     dict for {memory entries} $by_memory {
-        set pins [lmap entry $entries { lindex $entry 1 }]
         set xs {}
         set ys {}
-        foreach iterm $pins {
-            set box [$iterm getBBox]
+        foreach entry $entries {
+            set box [[lindex $entry 1] getBBox]
             lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
             lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
         }
-        set place [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-        set nearest ""
-        foreach net $nodes {
-            set far [distance [centre_of [driver_of $net]] $place]
-            if {$nearest eq "" || $far < $nearest_far} {
-                set nearest $net
-                set nearest_far $far
-            }
-        }
+        dict set places $memory [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    set port_net [lindex $::clock_trunk($clock) 0]
+    lassign [centre_of [driver_of [lindex $::clock_trunk($clock) 1]]] root_x root_y
+    set branch_root [add_clock_buffer $::env(CTS_MEMORY_ROOT_CELL) ${clock}_memory_root \
+        [expr {$root_x + [ord::microns_to_dbu 2.0]}] $root_y $port_net]
+
+    set branch [add_clock_buffer [lindex $masters 1] ${clock}_memory_trunk {*}[box_centre [dict values $places]] $branch_root]
+
+    set taps [expr {[info exists ::memory_taps($clock)] ? $::memory_taps($clock) : [dict create]}]
+    dict for {memory entries} $by_memory {
+        set place [dict get $places $memory]
         set name [string map {. _} [$memory getName]]_clock_tap
-        set tap [add_clock_buffer $master $name {*}$place $nearest]
+        set tap [add_clock_buffer $tap_master $name {*}$place $branch]
         foreach entry $entries {
             set gate [lindex $entry 0]
             [$gate findITerm CLK] connect $tap
@@ -281,10 +329,11 @@ proc add_memory_gate_taps {clock gates master} {
             $gate setPlacementStatus PLACED
             lappend ::clock_trunk_cells $gate
         }
+        set pins [lmap entry $entries { lindex $entry 1 }]
         dict set taps $tap $pins
         puts [format "cts: %s taps %s through %d gates, %.0f um from %s" $name \
             [join [lmap iterm $pins { [$iterm getMTerm] getName }] ,] [llength [lsort -unique [lmap entry $entries { lindex $entry 0 }]]] \
-            $nearest_far [$nearest getName]]
+            [distance [centre_of [driver_of $branch]] $place] [$branch getName]]
     }
     set ::memory_taps($clock) $taps
 }
@@ -445,45 +494,6 @@ proc retap_leaves {clock tolerance} {
     }
 }
 
-# Feed each memory tap whose pins arrive later than the time that it is balanced to from the node
-# of the trunk's first level that brings them nearest that time from above, so that padding can
-# then set its lead. The root's own net stays clear of them, since its load slows every branch.
-proc retap_memories {clock target tolerance} {
-    set nets [lrange $::clock_trunk($clock) 2 end-[llength $::clock_leaves($clock)]]
-    dict for {tap pins} $::memory_taps($clock) {
-        set input [leaf_input $tap]
-        set mean [mean_arrival $pins]
-        if {$mean - $target <= $tolerance} {
-            continue
-        }
-        set original [$input getNet]
-        set best $original
-        set best_mean $mean
-        foreach net $nets {
-            if {$net eq $original} {
-                continue
-            }
-            $input disconnect
-            $input connect $net
-            clock_retime
-            set moved [mean_arrival $pins]
-            if {$moved < $best_mean && ($best_mean > $target || $moved >= $target - $tolerance)} {
-                set best $net
-                set best_mean $moved
-            }
-            $input disconnect
-            $input connect $original
-        }
-        if {$best ne $original} {
-            $input disconnect
-            $input connect $best
-        }
-        clock_retime
-        puts [format "cts: %s memory tap %s from %s to %s, %.1f to %.1f ps at SS, wanted %.1f" $clock [$tap getName] \
-            [$original getName] [$best getName] $mean [mean_arrival $pins] $target]
-    }
-}
-
 # Balance a clock: gates to their trunk nets, then every leaf and gate delayed to the
 # latest of them, and the memories to the given advance ahead of it
 proc balance_clock {clock tolerance advance} {
@@ -498,13 +508,6 @@ proc balance_clock {clock tolerance advance} {
     }
     set means [lmap input $branches { mean_arrival [branch_sinks $input] }]
     set target [tcl::mathfunc::max {*}$means]
-
-    # Move late memory taps ahead of the target, then take the target again with their load
-    if {[info exists ::memory_taps($clock)] && [info exists ::env(CTS_RETAP_LEAVES)] && $clock in $::env(CTS_RETAP_LEAVES)} {
-        retap_memories $clock [expr {$target - $advance}] $tolerance
-        set means [lmap input $branches { mean_arrival [branch_sinks $input] }]
-        set target [tcl::mathfunc::max {*}$means]
-    }
     foreach mean $means input $branches {
         lappend latest [list [[$input getInst] getName] $mean]
     }
@@ -525,6 +528,18 @@ proc balance_clock {clock tolerance advance} {
         puts [format "cts: %s balanced to %.1f ps at SS with %d delay buffers" $clock $target $pads]
     }
     trim_branches $branches $target
+
+    # With gated memories, stop where a memory leads the registers by less than half the advance
+    if {[info exists ::memory_taps($clock)] && [info exists ::env(CTS_MEMORY_GATES)] && $::env(CTS_MEMORY_GATES)} {
+        dict for {tap pins} $::memory_taps($clock) {
+            set mean [mean_arrival $pins]
+            puts [format "cts: %s memory tap %s at %.1f ps at SS, wanted %.1f" $clock [$tap getName] $mean [expr {$target - $advance}]]
+            if {$mean > $target - $advance / 2.0} {
+                error [format "cts: FAIL, the memory behind %s arrives at %.1f ps, %.1f ps ahead of the registers against %s wanted" \
+                    [$tap getName] $mean [expr {$target - $mean}] $advance]
+            }
+        }
+    }
     foreach input $branches {
         set sinks [branch_sinks $input]
         puts [format "cts: %s branch %s, %d registers at %.1f ps at SS, %.1f at FF" $clock [[$input getInst] getName] \

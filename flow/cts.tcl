@@ -43,7 +43,7 @@ if {[llength $memory_pins]} {
     add_memory_taps clk $memory_pins $::env(CTS_MEMORY_TAP_CELL)
 }
 if {[llength $memory_gates]} {
-    add_memory_gate_taps clk $memory_gates $::env(CTS_MEMORY_TAP_CELL)
+    add_memory_gate_taps clk $memory_gates $::env(CTS_TRUNK_CELLS) $::env(CTS_MEMORY_TAP_CELL)
 }
 if {[info exists ::env(CTS_GATE_CELL)]} {
     prepare_gates clk $::env(CTS_GATE_CELL) $memory_gates

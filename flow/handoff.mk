@@ -16,10 +16,13 @@ libraries_ff = FAST_LIB_FILES
 
 .PHONY: handoff handoff-views handoff-fails
 
+# A grade whose model check is a listed miss runs it apart, so that the views are still built
+HANDOFF_MODEL_CHECK ?= $(HANDOFF_DIR)/model_check.txt
+
 handoff: $(HANDOFF_DIR)/ame_top.lef $(HANDOFF_DIR)/ame_top.gds $(HANDOFF_DIR)/ame_top.v $(HANDOFF_DIR)/ame_top.spef \
          $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/ame_top_$(view).lib $(HANDOFF_DIR)/ame_top_$(view).sdc \
              $(HANDOFF_DIR)/reports/$(view)_func.rpt $(HANDOFF_DIR)/reports/$(view)_shift.rpt) \
-         $(HANDOFF_DIR)/model_check.txt \
+         $(HANDOFF_MODEL_CHECK) \
          $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/arrival_$(view).txt $(HANDOFF_DIR)/arrival_undriven_$(view).txt)
 
 $(HANDOFF_DIR) $(HANDOFF_DIR)/reports $(BAD_HANDOFF):

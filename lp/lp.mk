@@ -61,11 +61,32 @@ lp-arrival-fails:
 	    || { echo "lp-arrival-fails: FAIL, the late arrivals of 2.0 were not reported"; exit 1; }
 	@echo "lp-arrival-fails: PASS, the check failed on the arrivals of 2.0"
 
-# Everything of 2.1 that sign-off reads
+# Power of 2.1 on the workload, and each macro clock pin's activity in it held to the access share
+# that the gate testbench counts on the same workload
+.PHONY: lp-power
+lp-power: lp-src
+	$(MAKE) --no-print-directory gate-bench
+	$(MAKE) --no-print-directory power POWER_LEVEL=ame_1200_lp
+	$(MAKE) --no-print-directory macro-activity POWER_LEVEL=ame_1200_lp POWER_GATE_LOG=build/gate_bench/test=workload.log
+
+# Everything of 2.1 that sign-off reads, with the checks of its own and their failure demonstrations
 lp-all:
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory lp-gds lp-ir-memories lp-pictures lp-unit-picture
-	$(MAKE) --no-print-directory lp-handoff lp-checks lp-equiv lp-arrival lp-arrival-fails
+	$(MAKE) --no-print-directory lp-handoff lp-checks lp-equiv lp-arrival-fails
+	$(MAKE) --no-print-directory lp-power power macro-activity-fails gate-bench-fails
+
+# The checks of 2.1 that miss, each a listed miss of the README: the views against the flat timing
+# at 5 ps both ways, and the port registers' arrival against 1.x. Each fails this target.
+.PHONY: lp-model-check lp-misses
+lp-model-check: lp-src
+	$(LP_MAKE) build/ame_1200_lp/handoff/model_check.txt
+
+lp-misses:
+	@status=0; \
+	$(MAKE) --no-print-directory lp-model-check || { echo "lp-misses: the model check misses"; status=1; }; \
+	$(MAKE) --no-print-directory lp-arrival || { echo "lp-misses: the port-register arrival misses"; status=1; }; \
+	exit $$status
 
 # The early sign-off of the placed layout of 2.1
 lp-signoff-early: lp-src

@@ -2,9 +2,31 @@
 # Cell models for netlist simulation
 
 import argparse
+import gzip
 import re
 import subprocess
 import sys
+
+# The kit's clock gates, as the testbench models ICGx1_ASAP7_75t_R: the latch is open while CLK
+# is low and holds ENA or SE, and GCLK is CLK while the latch holds 1
+CLOCK_GATE = """
+module {name} (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch
+    if (!CLK)
+      enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
+"""
 
 
 def main():
@@ -34,11 +56,22 @@ def main():
             supply = [pin for pin, pin_body in pins if re.search(r"USE (POWER|GROUND)", pin_body)]
             if name not in modeled and len(supply) == len(pins):
                 empty.append(name)
+    # Give every clock gate of the libraries the testbench's model
+    gates = set()
+    for path in arguments.liberty:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as library:
+            gates.update(re.findall(r"^\s*cell\s*\(\s*(ICG\w+)\s*\)", library.read(), re.M))
+    gates -= modeled
+
     with open(arguments.output, "a") as models:
         for name in sorted(set(empty)):
             models.write(f"\nmodule {name};\nendmodule\n")
+        for name in sorted(gates):
+            models.write(CLOCK_GATE.format(name=name))
 
-    print(f"models: {len(modeled)} cells from Liberty, {len(set(empty))} cells without logic, in {arguments.output}")
+    print(f"models: {len(modeled)} cells from Liberty, {len(set(empty))} cells without logic, "
+          f"{len(gates)} clock gates, in {arguments.output}")
     return 0
 
 
