@@ -35,3 +35,48 @@ gate-bench-fails: lp-src
 	@! grep -h "BENCH FAIL: gate " $(GATE_BAD)/register/build/*.log | grep -v "gate u_ref_loader.u_low_half_gate," \
 	    || { echo "gate-bench-fails: FAIL, a gate other than the held one was named"; exit 1; }
 	@echo "gate-bench-fails: PASS, the bench failed on a held macro gate and on a held register gate"
+
+# The released testbench with a check bound into each memory model that the memory is clocked
+# only at an edge at which it is enabled. It reaches no name inside the design, so sign-off's
+# coverage and mutant runs take it as an extra bench, which they can't with the gate testbench.
+MACRO_CLOCK_BUILD = build/macro_clock
+MACRO_CLOCK_RUNS = test=workload test=stalls,seed=1 test=core_reset test=reg_reset test=config
+macro_clock_files = $(sort $(wildcard $(1)/*.sv)) $(sort $(wildcard $(LP_SRC)/tb/models/*.sv)) \
+    $(LP_SRC)/tb/ICGx1_ASAP7_75t_R.sv $(LP_SRC)/tb/ame_tb_pkg.sv $(LP_SRC)/tb/ame_tb_monitor.sv \
+    bench/ame_macro_clock_tb.sv $(LP_SRC)/tb/ame_tb.sv
+
+define macro_clock_run
+	rm -rf $(2)
+	mkdir -p $(2)
+	printf '%s\n' $(call macro_clock_files,$(1)) > $(2)/files.f
+	@echo "macro-clock: building with Verilator into $(2)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module ame_macro_clock_tb \
+	    --Mdir $(2)/obj -o tb -f $(2)/files.f > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+	@failed=0; for run in $(MACRO_CLOCK_RUNS); do \
+	    $(2)/obj/tb $$(echo +$$run | sed 's/,/ +/g') +period_ns=0.833 > $(2)/$$run.log 2>&1; \
+	    last=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(2)/$$run.log; then echo "$$run PASS"; \
+	    else echo "$$run FAIL  $$(grep -m1 'BENCH FAIL' $(2)/$$run.log)"; failed=$$((failed + 1)); fi; \
+	done; echo "macro-clock: $$failed of $(words $(MACRO_CLOCK_RUNS)) runs failed"; [ $$failed = 0 ]
+endef
+
+.PHONY: macro-clock-bench macro-clock-bench-fails
+macro-clock-bench: lp-src
+	$(call macro_clock_run,$(LP_SRC)/rtl,$(MACRO_CLOCK_BUILD))
+
+# Hold the half banks' gates open in a copy of the 2.1 RTL, and fail unless every run fails
+macro-clock-bench-fails: lp-src
+	rm -rf $(GATE_BAD)/macro_clock
+	mkdir -p $(GATE_BAD)/macro_clock
+	cp -r $(LP_SRC)/rtl $(GATE_BAD)/macro_clock/rtl
+	sed -i 's/\.enable     (ce),/.enable     (1'"'"'b1),/' $(GATE_BAD)/macro_clock/rtl/ame_sram_256x64.sv
+	! cmp -s $(LP_SRC)/rtl/ame_sram_256x64.sv $(GATE_BAD)/macro_clock/rtl/ame_sram_256x64.sv
+	! $(MAKE) --no-print-directory macro-clock-run-bad > $(GATE_BAD)/macro_clock/run.log 2>&1
+	@cat $(GATE_BAD)/macro_clock/run.log | grep -E "PASS|FAIL|failed"
+	@grep -q "macro-clock: $(words $(MACRO_CLOCK_RUNS)) of $(words $(MACRO_CLOCK_RUNS)) runs failed" $(GATE_BAD)/macro_clock/run.log \
+	    || { echo "macro-clock-bench-fails: FAIL, a run passed with the half banks' gates held open"; exit 1; }
+	@echo "macro-clock-bench-fails: PASS, every run failed with the half banks' gates held open"
+
+.PHONY: macro-clock-run-bad
+macro-clock-run-bad:
+	$(call macro_clock_run,$(GATE_BAD)/macro_clock/rtl,$(GATE_BAD)/macro_clock/build)

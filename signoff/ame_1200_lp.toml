@@ -46,6 +46,20 @@ plusargs = [
     "+test=commit_load +case=plain +seed=2",
 ]
 
+# each memory clocked only at an edge at which it is enabled, by a check bound into the memory
+# models, on the released runs that move every memory
+[[extra_bench]]
+top = "ame_macro_clock_tb"
+files = ["build/ame_1200_lp/src/tb/ame_tb_pkg.sv", "build/ame_1200_lp/src/tb/ame_tb_monitor.sv", "bench/ame_macro_clock_tb.sv", "build/ame_1200_lp/src/tb/ame_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=workload",
+    "+test=stalls +seed=1",
+    "+test=core_reset",
+    "+test=reg_reset",
+    "+test=config",
+]
+
 # sign-off modes
 [[mode]]
 name = "func"
