@@ -56,7 +56,7 @@ lp-arrival:
 
 # Hold 2.0's arrivals to the same rule, which they miss by 31 and 20 ps, and fail unless the check does
 lp-arrival-fails:
-	! $(PYTHON) scripts/check_arrival.py $(subst $(LP_BUILD),$(GRADE_BUILD),$(ARRIVAL_CORNERS)) > $(LP_BUILD)/arrival_bad.log
+	! $(PYTHON) scripts/check_arrival.py $(subst $(LP_BUILD),$(GRADE_BUILD),$(ARRIVAL_CORNERS)) > $(LP_BUILD)/arrival_bad.log 2>&1
 	@grep -q "arrival: FAIL, 2 of 2 corners" $(LP_BUILD)/arrival_bad.log \
 	    || { echo "lp-arrival-fails: FAIL, the late arrivals of 2.0 were not reported"; exit 1; }
 	@echo "lp-arrival-fails: PASS, the check failed on the arrivals of 2.0"
@@ -108,3 +108,23 @@ lp-ci: lp-src
 	$(LP_MAKE) place check-placed check-floorplan check-pins check-pins-fails
 	$(LP_MAKE) equiv
 	$(MAKE) --no-print-directory lp-signoff-early
+
+# Slack by class of path on the routed layout of 2.1, at SS and FF in both modes, as for 2.0
+lp-timing: $(LP_BUILD)/timing.txt
+
+$(LP_BUILD)/timing.txt: $(LP_BUILD)/handoff/ame_top.spef grade/timing.tcl flow/handoff_load.tcl
+	@rm -f $(LP_BUILD)/timing_*.txt
+	@for run in $(GRADE_TIMING_RUNS); do \
+	    view=$${run%_*}; mode=$${run#*_}; \
+	    corner=$$( [ $$view = ss ] && echo slow || echo fast ); \
+	    HANDOFF_CORNER=$$corner HANDOFF_VIEW="2.1 $$(echo $$view | tr a-z A-Z)" HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=constraints/ame_1200/ame_$$mode.sdc HANDOFF_NETLIST=$(LP_BUILD)/final.v \
+	    HANDOFF_SPEF=$(LP_BUILD)/handoff/ame_top.spef GRADE_TIMING_REPORT=$(LP_BUILD)/timing_$$run.txt \
+	        $(PNR_RUN) grade/timing.tcl > $(LP_BUILD)/timing_$$run.log 2>&1 & \
+	done; wait
+	@for run in $(GRADE_TIMING_RUNS); do \
+	    grep -q " end$$" $(LP_BUILD)/timing_$$run.txt 2>/dev/null \
+	        || { echo "lp-timing: FAIL, no whole report for $$run"; tail -5 $(LP_BUILD)/timing_$$run.log; exit 1; }; \
+	done
+	@cat $(LP_BUILD)/timing_*.txt > $@
+	@cat $@

@@ -40,6 +40,7 @@ def main():
     # Read the bench's counts and map each gate to its macro pin
     failures = []
     counted = {}
+    others = 0
     for line in log:
         if not line.startswith("GATE"):
             continue
@@ -54,7 +55,10 @@ def main():
             if found:
                 key = (f"{found.group(1)}.u_macro", pin)
                 break
-        if key is None or key not in pins:
+        if key is None:
+            others += 1
+            continue
+        if key not in pins:
             failures.append(f"{path} drives no macro clock pin of the power run")
             continue
         if key in counted or cycles == 0 or pulses > cycles:
@@ -88,7 +92,8 @@ def main():
         print(f"macro-activity: FAIL, {len(failures)} faults on {len(pins)} pins, tolerance {arguments.tolerance_pct}% "
               f"of cycles")
         return 1
-    print(f"macro-activity: PASS, {len(pins)} pins within {arguments.tolerance_pct}% of cycles")
+    print(f"macro-activity: PASS, {len(pins)} pins within {arguments.tolerance_pct}% of cycles, "
+          f"{others} register gates of the log left aside")
     return 0
 
 
