@@ -248,6 +248,60 @@ layout, with the memory power scaled to 1.2 GHz, and requires the drop at
 each memory's supply pins to stay within 2%. ``grade-ir-memories-fails``
 requires it to fail under a limit of 0.2%.
 
+Release 2.1
+-----------
+
+``make lp-checks`` runs every check of 2.0 on the placed and routed layouts of
+2.1. Four more hold the targets of 2.1, each with its failure demonstration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - passes when
+     - shown failing by
+   * - gate testbench
+     - ``gate-bench``
+     - every one of the eleven macro gates and nine register gates pulses in
+       exactly the cycles in which its macro is read or written, or its group
+       loads or is reset, in ten runs that cover the workload, stalls, each
+       reset alone, a COMMIT around a window load and scan shift
+     - ``gate-bench-fails``: the quarter banks' read gates held open, then
+       ``low_half``'s gate held open, each named by the bench
+   * - memory clock check
+     - ``macro-clock-bench``
+     - the released testbench passes five runs with a check bound into each
+       memory model that the memory is clocked only at an edge at which it is
+       enabled
+     - ``macro-clock-bench-fails``: the half banks' gates held open
+   * - macro clock activity
+     - ``macro-activity``
+     - each macro clock pin pulses in the power run of 2.1 in the share of
+       cycles that the gate testbench counts for its gate on the same
+       workload, within 0.5% of the cycles, with its activity taken from the
+       workload
+     - ``macro-activity-fails``: the eleven ungated pins of 2.0 against the
+       access counts of its RTL
+   * - port-register arrival
+     - ``lp-arrival``
+     - the mean ``clk`` arrival at the port registers of the hand-off timing
+       lies within 5 ps of 1.0's at SS and at FF
+     - ``lp-arrival-fails``: the arrivals of 2.0
+   * - timing models
+     - ``lp-model-check``
+     - each port's setup and hold slack through the 2.1 views lies within
+       5 ps of the flat timing, both ways
+     - ``handoff-fails`` of 1.0 (a view written at the wrong corner, budgets
+       without a measured arrival)
+
+The arrival and model checks miss on 2.1 and are run by ``make lp-misses``,
+which fails with their figures, so that ``make lp-all`` still builds the
+views. The gate testbench reaches the gates by names inside the design, so
+sign-off's mutant runs, which flatten the design, can't build it; the
+memory clock check names nothing inside the design and runs as an extra
+bench of the sign-off of 2.1.
+
 Rebuilt releases
 ----------------
 
@@ -281,3 +335,8 @@ What the checks leave out
   the same late derate for every pin. It does not judge skew, which sign-off
   covers in its clock checks.
 - The Vt check counts cells, not area or leakage.
+- The gate testbench never sees a cycle in which the CU loader's write waits
+  on the SAD's read of the CU buffer, and runs only in two-state
+  simulation. The memory clock check finds a gate that passes an idle edge,
+  not one that drops an access, which the released testbench's results
+  catch.

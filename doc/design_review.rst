@@ -283,3 +283,107 @@ under 350 ps, the SRAM read budget of 625 ps, the cost loop in one cycle, the
 scaled memory power, the size, the outline and macro places, and the chain
 lengths. It did not check the synchronisers' failure rate at the shorter
 period, for want of a resolution figure of the flops.
+
+Review of release 2.1
+---------------------
+
+The plan of the power recovery was reviewed before the job was filed (rows 32
+to 36), and the 2.1 specification, RTL patches, gate testbench and clock tree
+settings were reviewed again from the requirements, the plan and the
+specification by a reviewer who wrote none of them (rows 37 to 45). The
+reviewer worked each macro's enable against the edge at which the macro
+samples it, each reset alone, scan shift, stalls, a COMMIT around a window
+load and the power count, and timed an early 2.1 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - A latch-based gate passes the edge that ends the cycle in which its enable is high, and the macro samples its address registers at that edge. With the enable taken one stage before the address register, the CU buffer's read edge is blocked and an idle edge passed, so ``cu_word`` takes the previous subblock's samples.
+     - high
+     - Each macro gate's enable is the macro's own chip enable (``ce``; ``wen`` and ``ren`` for the register files), as the macro samples it. No enable stage and no cycle is added.
+     - the released testbench and the workload on 2.1 (``cu_cycles`` 20,207, ``bench_cu_cycles`` in the sign-off of ``ame_1200_lp``); the gate testbench, which also fails on an enable one cycle late
+   * - 33
+     - The power goal was miscounted: there are eleven macro clock pins, and gating the two register files alone would meet a goal of 92 mW.
+     - medium
+     - The goal is locked at 82.0 mW. ``power/macro_activity.py`` holds each macro clock pin's activity in the power run to the access share that the gate testbench counts.
+     - ``power_mw`` in the sign-off of ``ame_1200_lp``; ``macro-activity`` and ``macro-activity-fails``
+   * - 34
+     - A register gate checked only for opening whenever its group loads passes when it is held open, because ``low_half`` loaded every cycle still holds the even beat at each write.
+     - medium
+     - Register gates are checked both ways, like macro gates: they pulse in exactly the cycles in which their group loads or is reset.
+     - the gate testbench; ``gate-bench-fails`` with the ``low_half`` gate held open
+   * - 35
+     - With the block's rule of ORing each gate's enable with its domain's reset, a macro gate pulses in every reset cycle with no access, and the exact-pulse check fails in each run's opening reset.
+     - low
+     - Macro gates have no reset term, because a macro holds no reset state. Register gates keep it.
+     - the gate testbench, from the first cycle of each run, and its runs with each reset alone
+   * - 36
+     - Extra bench runs of sign-off count only in coverage and mutants, so a landing that ties a macro gate's enable high would pass CI.
+     - low
+     - CI runs the gate testbench and its failure demonstration through the project's own bench script.
+     - ``gate-bench`` and ``gate-bench-fails`` in ``make ci``
+   * - 37
+     - On the first 2.1 layout the memory taps hung on the trunk's first level, and with the registers about 25 ps earlier than in 2.0 the memories led them by only 4 to 42 ps at SS and by -7.7 to +23.5 ps at FF after routing. Hold into ``u_win_bank3`` at FF fell from +9.6 ps to about 0.
+     - high
+     - The memory taps hang on a branch of their own from the port (``CTS_MEMORY_ROOT_CELL``), and the clock tree stage stops where a memory leads the registers by less than half the planned advance of 60 ps at SS.
+     - the clock tree stage's memory lines and its stop; the lead at both corners in the run record "Release 2.1 clock tree"; hold at FF into the memory pins in both modes in the sign-off of ``ame_1200_lp``
+   * - 38
+     - The gate testbench is not an extra bench of the sign-off of ``ame_1200_lp``, so the mutant run never sees it. A decimator line gate opened on odd rows too and ``u_full_gate`` without its reset term both pass the released testbench.
+     - medium
+     - Not taken: the sign-off's mutant runs flatten the design, and the gate testbench watches the gates by hierarchical names, so with the entry the mutant check stops with a build error. CI and ``make signoff`` run the gate testbench, which fails on both mutants.
+     - ``gate-bench`` in ``make ci`` and ``make signoff``; the open item "Gate testbench outside the mutant run" of the README
+   * - 39
+     - The macro activity check and the 2.1 power run were reached by no make target.
+     - medium
+     - ``power/power.mk`` is included, and ``make lp-all`` runs the power run of 2.1, the macro activity check and its failure demonstration on 2.0.
+     - ``macro-activity`` and ``macro-activity-fails`` in ``make lp-all``
+   * - 40
+     - With the access shares of the workload, gating the half banks and register files alone gives 81.1 mW, so the plan's statement that 82.0 mW needs gates beyond the coarse windows is not true.
+     - low
+     - The specification gives the estimate by set of gated pins. Each macro gate is held by the gate testbench and the macro activity check, not by the power goal.
+     - the specification, section "Release 2.1", power table; the gate testbench; ``macro-activity``
+   * - 41
+     - No run of the gate testbench has a cycle in which the CU loader's write waits on the SAD's read of the CU buffer, which the released testbench's ``config`` run has six times.
+     - low
+     - Not taken in 2.1. The released testbench's ``config`` run covers the function, and the case is listed as a gap of the gate testbench.
+     - the open item "Gate testbench gaps" of the README
+   * - 42
+     - The specification's rule that every clock-gate enable is ORed with its domain's reset contradicts the macro gates of 2.1.
+     - low
+     - The 2.1 section says that the rule holds for register gates and that a macro gate's enable is the macro's own enable alone.
+     - the specification, section "Release 2.1"
+   * - 43
+     - The stated rule for register gates (at least 64 flops holding in at least 80% of cycles) also picks eight ungated groups of 934 flops, among them ``u_datapath.u_sad_cost.vector_memory`` and ``u_regs.status_hold``.
+     - low
+     - The specification states the rule applied: the loaders' staging and line stores, which load only while a window or CU streams in. The other groups are left ungated, because each gate adds a branch that the tree must balance, and the gates' branches set the tree's latency in the first 2.1 runs.
+     - the specification, section "Release 2.1"; the power report by register group
+   * - 44
+     - A decimator's line entry loads only when ``in_index`` selects it, and through reset the line stores and ``low_half`` load whatever the beat registers hold.
+     - low
+     - The specification says so. It is harmless, because each entry is written before it is read after reset.
+     - the released testbench's ``core_reset`` run and the gate testbench's, with results checked after each reset
+   * - 45
+     - ``add_memory_gate_taps`` overwrote the memory taps that an ungated memory had been given.
+     - low
+     - The procedure adds its taps to those that stand.
+     - the clock tree stage of 2.1, in which every memory is gated
+
+The reviewer found sound: every macro gate's enable is exactly what its macro
+samples at the edge that the gate passes, for window writes, CU buffer writes
+and reads, register file writes and reads and the cycle after a stall; the
+enables have +228 to +537 ps of setup at SS and +49 to +122 ps of hold at FF
+at the gates of that layout; a core reset allows at most one macro access,
+at its first edge, as in 2.0; no flop behind a new register gate has a reset;
+scan shift opens every gate; ``low_half`` and the line stores hold across
+stalls and a COMMIT; each register gate's pulses, less the opening reset,
+equal the 2.0 load counts of its group; and the gate testbench fails at the
+first affected cycle on an enable one cycle late, a missing reset term and a
+held-open gate. Capture mode (``scan_en`` low, ``scan_mode`` high) is not
+exercised by the gate testbench.

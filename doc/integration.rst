@@ -11,7 +11,7 @@ specification.
 Releases
 --------
 
-Two releases of the block are built from this repository. Release 1.0 is the
+Four releases of the block are built from this repository. Release 1.0 is the
 layout that ``make gds`` builds in ``build/ame`` from the RTL in ``rtl/``.
 Release 1.1 is a metal-only ECO of that layout, which ``make eco-all`` builds
 in ``build/eco``. It adds bit 14 of ``SEARCH``, ``early_exit_off``. With the bit at 1 no
@@ -28,6 +28,12 @@ the outline, pins, pin order and pin layers, ``reg_clk``, the eight scan
 chains and the supply pins are those of 1.0, and every port, register and
 result behaves as in 1.1, in the same number of ``clk`` cycles. Section
 "Release 2.0" below gives what you see differ.
+
+Release 2.1 is release 2.0 with its memory and register clocks gated and a
+new clock tree, which ``make lp-all`` builds in ``build/ame_1200_lp``. It draws
+less power and clocks the port registers again near the trunk latency of
+1.x. At the ports it behaves exactly as 2.0. Section "Release 2.1" gives
+what you see differ.
 
 The ECO changes only metal and via layers from M1 to M5, on spare cells that
 1.0 already holds, so the two releases have the same cells in the same places,
@@ -115,6 +121,89 @@ register nearest the mean arrival at the port registers, while sign-off
 refers them to the register nearest the mean of all registers of the clock,
 and in 2.0 these lie further apart than in 1.x. The models therefore err on
 the safe side there, and every other port lies within 5 ps.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with gated memory and register clocks and a new
+clock tree, built by ``make lp-all`` into ``build/ame_1200_lp`` from the 1.1
+source with the patches in ``lp/rtl``. ``make lp-handoff-views`` copies its
+LEF, Liberty and block SDCs into ``views/2.1``. Its abstract is byte-equal to
+``views/ame_top.lef``. It takes the place of 1.x and 2.0 unchanged: the
+outline, pins, pin order and pin layers, ``clk`` at 833 ps and ``reg_clk``,
+the uncertainties, the supplies, the register map, ``ID`` (0x414D4502), every
+result and counter and the number of ``clk`` cycles of every CU are those of
+2.0.
+
+What you see differ from 2.0:
+
+- Power. Each macro clock pin is clocked only in the cycles in which the
+  macro is read or written, and the CU loader's stores and the loaders' line
+  stores only when they load. The table gives the project's own power run
+  of each layout at TT on the workload at 833 ps.
+- The clock arrival at the port registers is back near that of 1.x (table
+  below), so a core that keeps its 1.x trunk sees the ports as it saw them
+  in 1.x, within the figures given.
+- Every cell and wire is new, so the timing models, block SDCs, GDS, netlist,
+  SPEF and scan chains are new. The chains keep the lengths of 1.1 and 2.0
+  (seven of 1,326 stages on ``clk`` and one of 743 on ``reg_clk``) in another
+  order, so test patterns must be generated again from the 2.1 netlist and
+  chain record (``build/ame_1200_lp/chains.txt``).
+
+====================================  ===========  ===========
+group, TT, workload at 833 ps         2.0 (mW)     2.1 (mW)
+====================================  ===========  ===========
+macros, kit model (estimate)          36.7         10.4
+macros, fixed estimates               38.5         38.5
+clock network                         6.7          4.8
+registers                             13.0         8.6
+combinational                         4.0          4.1
+total, the project's power run        99.0         66.4
+total, sign-off                       99.2         66.5
+====================================  ===========  ===========
+
+Leakage is 1.3 mW of each total, 1.2 mW of it in the macros. The macro
+clock pins toggle in the share of cycles in which the workload reads or
+writes their macro: 59.9% for full-window banks 0 and 1, 55.5% for banks 2
+and 3, 13.6% for the half banks, 14.3% for the CU buffer, and 5.95% and
+0.56% for the read and write clocks of the register files. Each register
+file's read clock and write clock are gated apart.
+
+The macro figures are estimates. The kit's SRAM model is typical only, and
+it charges each clock-pin edge the same energy whatever the chip enable, so
+in 2.0 every macro clock pin drew its full 3.23 mW. A compiled SRAM draws
+less with its chip enable low, so on silicon the saving of the macro gates
+is smaller than the table shows, although the gate still removes the
+macro's clock pin and its wire from the switching. The fixed estimates of
+38.5 mW are sign-off's, which takes every macro as accessed in every cycle.
+
+======  ===========  ======================  ======================  ======================
+corner  clock        2.1 mean (ps)           1.x mean (ps)           2.0 mean (ps)
+======  ===========  ======================  ======================  ======================
+SS      ``clk``      255.9 (237.8 / 274.1)   256.9 (237.7 / 276.1)   288.1 (267.4 / 308.8)
+SS      ``reg_clk``  164.9 (154.9 / 181.1)   144.7 (131.5 / 157.8)   163.8 (147.5 / 176.7)
+FF      ``clk``      167.9 (155.8 / 180.0)   160.7 (149.2 / 172.1)   181.0 (167.9 / 194.1)
+FF      ``reg_clk``  96.6 (89.3 / 103.9)     80.6 (74.0 / 87.2)      90.7 (81.5 / 96.3)
+======  ===========  ======================  ======================  ======================
+
+The figures in brackets are the early and late arrival at the reference
+register of the budgets. The target of 2.1 was the 1.x arrival within 5 ps
+at both corners: ``clk`` meets it at SS and misses it by 2.2 ps at FF, so a
+core that keeps its 1.x trunk sees the block's ``clk`` port registers 7.2 ps
+later at FF than in 1.x, against 20.3 ps in 2.0.
+
+The 2.1 timing models agree with the flat timing within 1.1 ps at every
+port of the streams. At the register port they read less slack than the
+flat timing at the hold of ``reg_addr[0]`` and ``reg_addr[1]``, by 7.9 ps at
+SS and 5.1 ps at FF, so they err on the safe side there, by more than the
+5 ps that 2.1 aims at. The flat timing and the block SDC refer that hold to
+the same register, so the difference lies in the model's own clock latency
+to the capturing registers. The block SDCs take at each corner the reference
+register that sign-off's procedure gives with that corner alone. Sign-off's
+own run on this layout took the same register for ``reg_clk`` at SS
+(``u_regs.live_rates[254]``) and another one near the mean for ``clk`` at SS
+and for both clocks at FF; the cause of that difference was not found. Both
+items are listed as open in the README.
 
 Views
 -----

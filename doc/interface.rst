@@ -374,6 +374,18 @@ delays of the streams stay in picoseconds (section "Port timing" of the
 integration notes), so they take a larger share of the period. ``reg_clk``,
 the register port and scan shift are unchanged.
 
+Release 2.1
+^^^^^^^^^^^
+
+Release 2.1 is release 2.0 with gated memory and register clocks and a new
+clock tree. At its ports it is exactly release 2.0 and 1.1: the pins, their
+order and layers, ``clk`` at 833 ps and ``reg_clk``, the register map, ``ID``
+(0x414D4502), every result beat and counter, and the number of ``clk``
+cycles of every CU. What differs is seen only by the integrator: less power,
+the clock arrival at the port registers, and new timing models, block
+constraints, netlist, SPEF, GDS and scan chains (integration notes, section
+"Release 2.1").
+
 Configuration commit
 ^^^^^^^^^^^^^^^^^^^^
 

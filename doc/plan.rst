@@ -940,6 +940,317 @@ flow saw 5.0 ps of hold where sign-off saw -1.8 ps on ``scan_in[4]``.
 
 RTL changes of the grade: none. The CU cycles of 2.0 are those of 1.1.
 
+Release 2.1: power recovery of the 1.2 GHz grade
+-------------------------------------------------
+
+Release 2.1 is release 2.0 with less power. Everything that the encoder core
+sees stays as in 2.0: the 833 ps core clock and ``reg_clk``, the corner,
+derate and uncertainties, the 1.0 outline, pins, pin order and pin layers,
+the eight scan chains and the supplies. Its function is that of 1.1, ``ID``
+0x414D4502 included, and so is every cycle count: 320 cycles a full-level
+candidate and 20,207 cycles a CU on the workload (``cu_cycles``). It also
+clocks the port registers again at the trunk latency of 1.x, against which
+the neighbours close their own port registers.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+The measurement of the routed 2.0 layout at TT on the workload (record
+"Release 2.0 power by group" in ``runs/``) is the reason for every change of
+2.1. It is summed up here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+     - power at TT (mW)
+   * - macros, the kit model (clock pins and leakage)
+     - 9
+     - 36.7
+   * - macros, the fixed estimates of the limits
+     -
+     - 38.5
+   * - clock network (buffers, inverters and 12 clock gates)
+     - 605
+     - 6.7
+   * - registers (11.2 mW of it at their clock pins)
+     - 10,106
+     - 13.0
+   * - combinational
+     - 41,188
+     - 4.0
+   * - total (sign-off: 99.2 mW)
+     - 51,908
+     - 99.0
+
+Leakage is 1.3 mW of the total, 1.2 mW of it in the macros. The CU loader
+(3.6 mW) and the vertical filter (3.5 mW) draw most of the logic.
+
+Sign-off counts each macro as its fixed estimate (38.5 mW for the nine, as if
+every macro were accessed every cycle), plus the clock-pin energy of the
+kit's SRAM model at the workload's activity, plus leakage. The model charges
+each edge of a clock pin whatever the chip enable, and there are eleven clock
+pins, because each 64x64 register file has a write and a read clock. In 2.0
+every clock pin toggles every cycle, although the workload reads or writes
+each macro in the share of cycles given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - reads
+     - writes
+     - cycles accessed
+   * - ``u_win_bank0``, ``u_win_bank1``
+     - 57.69%
+     - 2.24%
+     - 59.93%
+   * - ``u_win_bank2``, ``u_win_bank3``
+     - 53.30%
+     - 2.24%
+     - 55.53%
+   * - ``u_half_bank0``, ``u_half_bank1``
+     - 11.37%
+     - 2.24%
+     - 13.61%
+   * - ``u_cu_buffer``
+     - 13.82%
+     - 0.52%
+     - 14.34%
+   * - ``u_quarter_bank0/1``, read clock
+     - 5.95%
+     -
+     - 5.95%
+   * - ``u_quarter_bank0/1``, write clock
+     -
+     - 0.56%
+     - 0.56%
+
+Gating every pin to its share takes the clock-pin part from 35.5 to 9.2 mW,
+for about 72.7 mW in all. Gating the half banks and the register files alone
+would give about 81.1 mW, under the goal of 82.0 mW, but the full-window
+banks and the CU buffer hold 16 of the 26 mW that gating recovers, so every
+macro is gated. Each gate is held to its pulses by the gate testbench and
+the macro activity check, not by the power goal.
+
+The register groups that hold in most cycles are the CU loader's staging
+stores, which load only while a CU streams in, and the decimators' line
+stores of both loaders, which load only on even rows of a window or CU
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flops
+     - cycles loading
+     - saving of a gate (mW)
+   * - ``u_cu_loader.full_store``
+     - 1,024
+     - 0.79%
+     - 1.38
+   * - ``u_ref_loader.u_half_decimator.line``
+     - 576
+     - 8.95%
+     - 0.71
+   * - ``u_cu_loader.half_store``
+     - 512
+     - 0.40%
+     - 0.69
+   * - ``u_ref_loader.u_quarter_decimator.line``
+     - 288
+     - 2.24%
+     - 0.38
+   * - ``u_cu_loader.quarter_store``
+     - 256
+     - 0.10%
+     - 0.35
+   * - ``u_datapath.u_sad_cost.vector_memory``
+     - 256
+     - 0.73%
+     - 0.35
+   * - ``u_cu_loader.fields``
+     - 188
+     - 0.01%
+     - 0.26
+   * - ``u_regs.status_hold``
+     - 162
+     - 5.55%
+     - 0.21
+   * - ``u_cu_loader.u_half_decimator.line``
+     - 144
+     - 0.40%
+     - 0.19
+   * - ``u_ref_loader.low_half``
+     - 64
+     - 8.95%
+     - 0.08
+
+A gate saves its group's clock-pin power times the share of cycles in which
+the group holds, less about 0.7 uW for the gate itself.
+
+Changes
+^^^^^^^
+
+Each RTL change is a patch on the 1.1 source in ``lp/rtl/``, applied after
+the 1.1 patches to a copy in ``build/ame_1200_lp/src``.
+
+* Macro clock gates (``lp/rtl/01_macro_gates.patch``). Each macro clock pin
+  is clocked through its own ``ame_clock_gate`` in the memory's wrapper:
+  ``u_clock_gate`` on the single-port SRAMs, ``u_write_gate`` and
+  ``u_read_gate`` on the register files. The enable is the macro's own chip
+  enable, ``ce``, or ``wen`` and ``ren`` for the register file's write and
+  read clocks. The gate's latch is open while ``clk`` is low and passes the
+  rising edge that ends a cycle in which the enable is high, which is the
+  edge at which the macro samples its enables, address and write data. The
+  gate therefore passes exactly the edges at which the macro acts, and the
+  macro's function is unchanged. An enable taken one stage earlier would
+  block the read edge and pass an idle one. The macro gates have no reset
+  term, because a macro holds no reset state. Their test enable is
+  ``scan_en``, so in scan shift every macro is clocked as in 2.0.
+* Register gates (``lp/rtl/02_register_gates.patch``). The loaders' staging
+  and line stores of at least 64 flops are gated, because they load only
+  while a window or a CU streams in. The report's other holding groups
+  (``vector_memory``, ``status_hold``, ``cu_word`` and five smaller ones, 934
+  flops) stay ungated, because each gate adds a branch that the tree must
+  balance, and in the first runs of 2.1 the gates' branches set the tree's
+  latency. Each register gate keeps the reset term of the block's other
+  register gates (its enable is ORed with the unit's reset, active low), so
+  that the group is clocked through reset. The macro gates are the exception
+  to that rule of section "Clocks, resets and crossings": their enable is
+  the macro's own enable alone.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - gate
+       - group
+       - flops
+       - enable
+     * - ``u_cu_loader.u_full_gate``
+       - ``full_store``, ``full_band``
+       - 1,030
+       - ``b_sample``
+     * - ``u_cu_loader.u_half_gate``
+       - ``half_store``, ``half_band``, ``pair_hold``
+       - 548
+       - ``d1_valid``
+     * - ``u_cu_loader.u_quarter_gate``
+       - ``quarter_store``, ``quarter_band``
+       - 258
+       - ``d2_valid``
+     * - ``u_cu_loader.u_fields_gate``
+       - ``fields``
+       - 188
+       - ``b_header``
+     * - ``u_line_gate`` of each decimator (two in each loader)
+       - ``line``
+       - 576, 288, 144 and 72
+       - ``in_valid & ~in_odd_row``
+     * - ``u_ref_loader.u_low_half_gate``
+       - ``low_half``
+       - 64
+       - ``b_valid & ~b_beat[0]``
+
+  The gate is the load enable of ``low_half``, and of each decimator's line
+  store together with the entry that ``in_index`` selects. The CU loader's
+  stores keep their own slot enables inside the gate. Through reset the
+  gates are open, so the line stores and ``low_half`` load whatever the beat
+  registers hold; each entry is written again before it is read. The
+  reference loader's ``half_hold`` and ``quarter_hold`` (32 flops each) stay
+  ungated.
+
+The enables meet the gates' setup at their own clock pins. A macro gate stands
+beside its macro behind the memory's early tap, so its enable has the time
+that the macro's own ``ce`` had in 2.0 less the gate's setup, about 600 ps at
+SS. A register gate's enable is a flop output or one gate past it.
+
+On the routed layout the enables of the eleven macro gates have 208 to 504 ps
+of setup at SS and at least 83 ps of hold at FF, and those of the core clock's
+register gates at least 146 ps of setup at SS and 36 ps of hold at FF.
+
+Layout
+^^^^^^
+
+``make lp-all`` builds 2.1 into ``build/ame_1200_lp/`` through the flow of
+1.0 with ``lp/settings.mk`` over the grade's settings. The clock tree settings
+that differ from 2.0 each answer a cause in the 2.0 reports or in an earlier
+2.1 run (record "Release 2.1 clock tree").
+
+* ``CTS_MEMORY_GATES`` and ``CTS_MEMORY_ROOT_CELL``: each memory's gates are
+  taken off the core clock before the trunk is built and stand beside the
+  memory's clock pins, behind the memory's own tap. The taps hang on a branch
+  of their own from the port, a BUFx8 beside the root and a BUFx16f at the
+  centre of the memories, and balancing delays them to 60 ps ahead of the
+  registers at SS. The trunk's nodes, on which the taps of 2.0 hung, arrive
+  too late for a tap and a gate in series. The stage stops where a memory
+  leads the registers by less than 30 ps at SS.
+* ``CTS_GATE_CELL`` and ``CTS_GATES_OFF_PORT``: every core clock gate takes an
+  SLVT ``ICGx4`` in place of the RTL's ``ICGx1``, and each register gate
+  stands at the centre of its registers, because the first run's gates drove
+  trees of up to 1,030 flops with branches of 140 to 200 ps. Gates of both
+  clocks tap the trunk below its root buffer, since gates on the port's own
+  net slowed the whole trunk.
+* ``CTS_LEAF_REACH`` and ``CTS_RETAP_LEAVES``: a register more than 30 um from
+  the median of its leaf's region joins the region with the nearest median,
+  and a leaf that still arrives later than the leaves' median by more than
+  the balancing tolerance is fed from the trunk net that brings it nearest the
+  median. In 2.0 the north-east leaves, which hold the reference loader's
+  flops between the half and quarter banks and a few registers far from the
+  rest, arrived at 338 ps before balancing, and every other branch was
+  delayed to them with 80 delay buffers.
+
+With these the core clock balances to 264.0 ps at SS with 66 delay buffers,
+against 293.4 ps with 83 in 2.0. After routing the mean arrival at the port
+registers is 255.9 ps at SS and 167.9 ps at FF, against 256.9 and 160.7 ps in
+1.x and 288.1 and 181.0 ps in 2.0, and the memories lead the registers by 42
+to 66 ps at SS and by 29 to 50 ps at FF. The post-route stage gives the setup slack above 10 ps at SS
+to smaller and slower cells (``ECO_RECOVER_POWER``), but on this layout the
+tool took its change back, because it cost slack, so no cell was changed.
+
+The views follow the rules of 2.0, and their block constraints take at each
+corner the reference register of the port budgets that sign-off's procedure
+gives with that corner alone. On the final layout that is the register of
+sign-off's own run for ``reg_clk`` at SS, and another register near the mean
+for ``clk`` at SS and for both clocks at FF.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.0
+     - target of 2.1
+     - 2.1
+   * - power at TT on the workload at 833 ps
+     - 99.2 mW
+     - at most 82.0 mW (``power_mw``)
+     - 66.5 mW
+   * - CU cycles on the workload (``cu_cycles``)
+     - 20,207
+     - exactly 20,207 (``bench_cu_cycles``)
+     - 20,207
+   * - mean ``clk`` arrival at the port registers, SS and FF
+     - 288.1 and 181.0 ps
+     - within 5 ps of 1.x's 256.9 and 160.7 ps
+     - 255.9 and 167.9 ps, FF missed by 2.2 ps
+   * - clock insertion, every flop and SRAM clock pin, gates included
+     - 319.4 ps
+     - at most 350 ps
+     - 287.9 ps
+   * - timing models against flat timing at each port
+     - within 12 ps on the pessimistic side
+     - within 5 ps both ways
+     - within 1.1 ps at the streams; 7.9 ps (SS) and 5.1 ps (FF) on the
+       pessimistic side at the hold of ``reg_addr[0]`` and ``[1]``, missed
+   * - setup, hold, IR, SLVT, utilisation, cells, pins, outline
+     - as in the 2.0 section
+     - the same limits
+     - met (README)
+
 RTL freeze
 ----------
 

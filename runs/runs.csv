@@ -27,3 +27,5 @@ grade 833 ps signoff slack first route,0.021,0.000,-0.002,0,0,
 grade 833 ps signoff slack hold at FF alone,0.024,0.000,0.004,0,0,
 grade 833 ps route scan pins fixed,0.023,0.000,0.005,0,0,
 release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
+2.1 833 ps signoff slack run 7 (memory taps on the trunk),0.021,0.000,0.001,0,0,
+2.1 833 ps route run 13 (memory branch; leaf reach 30 um),0.0185,0.000,0.0053,0,0,17230.3
