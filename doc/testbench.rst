@@ -781,3 +781,59 @@ Sign-off adds the first clock's period last, 0.943 ns for ``ame_eco`` and
 0.833 ns for ``ame_1200``. Its ``bench`` check runs the released testbench
 alone, and the extra bench counts in ``coverage`` and ``mutants``. In the
 coverage check of ``ame_eco`` all ten runs passed on the 1.1 RTL.
+
+Clock gates of release 2.1
+--------------------------
+
+Release 2.1 gates each macro clock pin on the macro's own enable and nine
+register groups on their load enables. A gate that never closes changes no
+result, so the released testbench can't see it. Two benches in new files
+cover the gates.
+
+The gate testbench (``bench/ame_gate_tb.sv``, ``make gate-bench``) drives the
+released cases through the released package and port monitor, checks every
+result as the released testbench does, and watches each gate's output beside
+the access or load condition of its macro or group, read by hierarchical
+names below ``dut``. In every cycle from the first, reset included, a gate
+must pulse exactly when its macro's ``ce_in`` (``wen_in`` or ``ren_in`` for the
+register files) was high, or its group loaded or its unit's reset was low,
+and every gate must pulse in every cycle while ``scan_en`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``+test=workload``
+     - the workload of the released testbench, 68,682 cycles, and a ``GATE``
+       line for each gate with its pulses, which the macro activity check reads
+   * - ``+test=stalls`` (three seeds and cases)
+     - random stalls on all three streams
+   * - ``+test=core_reset``, ``+test=reg_reset``
+     - each reset alone in a window load, a CU load and a search
+   * - ``+test=commit_load`` (two seeds)
+     - a COMMIT around a window load
+   * - ``+test=scan`` (two seeds)
+     - ``scan_en`` and ``scan_mode`` high while idle and in a search, then
+       both resets, after which the next CUs are checked
+
+``make gate-bench-fails`` holds the quarter banks' read gates open in one copy
+of the 2.1 RTL and ``low_half``'s gate in another, and requires every run to
+fail with a message that names the held gate and no other. By hand, an
+enable one cycle late and a missing reset term were seen to fail at the
+first affected cycle too.
+
+The memory clock check (``bench/ame_macro_clock_tb.sv``, ``make
+macro-clock-bench``) runs the released testbench with a check bound into
+each memory model: a memory may be clocked only at an edge at which its
+enable is high. It names nothing inside the design, so it runs as an extra
+bench of the sign-off of 2.1, where the mutant runs flatten the design and
+can't build the gate testbench. It was added for the one survivor of the new
+RTL in the first whole sign-off run of 2.1, the test enable of
+``u_win_bank1.u_clock_gate`` inverted, which holds that gate open. ``make
+macro-clock-bench-fails`` holds the half banks' gates open and requires every
+run to fail.
+
+Neither bench has a cycle in which the CU loader's write waits on the SAD's
+read of the CU buffer, and the register gates are covered by the gate
+testbench alone.
