@@ -31,6 +31,23 @@ ame_1200,setup_slack_ns,0.023913
 ame_1200,synth_cells,45847
 ame_1200,timed_endpoints,42320
 ame_1200,wire_length_um,366650
+ame_1200_lp,bench_cu_cycles,20207
+ame_1200_lp,bench_exit_off_cycle_spread,0
+ame_1200_lp,bench_exit_on_cycle_spread,10484
+ame_1200_lp,bench_full_candidate_cycles,320
+ame_1200_lp,cell_area_um2,8219.05
+ame_1200_lp,core_area_um2,32559.2
+ame_1200_lp,die_area_um2,34168.8
+ame_1200_lp,excepted_endpoints,1744
+ame_1200_lp,exceptions,18
+ame_1200_lp,hold_slack_ns,0.00227
+ame_1200_lp,max_delays_ns,5.833
+ame_1200_lp,period_ns,0.833
+ame_1200_lp,power_mw,66.5478
+ame_1200_lp,setup_slack_ns,0.024162
+ame_1200_lp,synth_cells,47690
+ame_1200_lp,timed_endpoints,42360
+ame_1200_lp,wire_length_um,378233
 ame_eco,bench_cu_cycles,20207
 ame_eco,bench_exit_off_cycle_spread,0
 ame_eco,bench_exit_on_cycle_spread,10484
