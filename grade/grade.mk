@@ -9,8 +9,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=grade/settings.mk
 
 grade-src: $(GRADE_SRC)/applied
 
-# The grade's copy is made again only when the 1.1 copy or a patch of the grade changes in content
-$(GRADE_BUILD)/src.inputs: FORCE $(ECO_SRC)/applied $(GRADE_PATCHES)
+# The grade's copy is made again only when the 1.1 copy, with its regenerated cases, or a patch of
+# the grade changes in content
+$(GRADE_BUILD)/src.inputs: FORCE $(ECO_SRC)/cases.done $(GRADE_PATCHES)
 	@mkdir -p $(GRADE_BUILD)
 	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
 	    sha256sum $(GRADE_PATCHES) /dev/null) > $@.new

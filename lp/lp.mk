@@ -9,8 +9,9 @@ LP_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=lp/settings.mk
 
 lp-src: $(LP_SRC)/applied
 
-# The copy is made again only when the 1.1 copy or a patch of 2.1 changes in content
-$(LP_BUILD)/src.inputs: FORCE $(ECO_SRC)/applied $(LP_PATCHES)
+# The copy is made again only when the 1.1 copy, with its regenerated cases, or a patch of 2.1
+# changes in content
+$(LP_BUILD)/src.inputs: FORCE $(ECO_SRC)/cases.done $(LP_PATCHES)
 	@mkdir -p $(LP_BUILD)
 	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
 	    sha256sum $(LP_PATCHES) /dev/null) > $@.new
