@@ -949,8 +949,9 @@ derate and uncertainties, the 1.0 outline, pins, pin order and pin layers,
 the eight scan chains and the supplies. Its function is that of 1.1, ``ID``
 0x414D4502 included, and so is every cycle count: 320 cycles a full-level
 candidate and 20,207 cycles a CU on the workload (``cu_cycles``). It also
-clocks the port registers again at the trunk latency of 1.x, against which
-the neighbours close their own port registers.
+aims to clock the port registers again within 5 ps of the trunk latency of
+1.x, against which the neighbours close their own port registers; it meets
+that at SS and misses it by 2.2 ps at FF (section "Layout" below).
 
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^

@@ -80,3 +80,9 @@ testbench with a check bound into each memory model that the memory is
 clocked only at an edge at which it is enabled, run as an extra bench of the
 sign-off. It fails every run with the half banks' gates held open
 (``make macro-clock-bench-fails``).
+
+With the extra bench, ``signoff run signoff/ame_1200_lp.toml --only
+coverage,mutants`` caught that mutant, and the score rose to 28 of 30
+(93.3%), 17 of 20 (85%) in control logic. Lines and branches stay at 98.7%
+and 97.9%. The two remaining survivors lie in the level sequencer's RTL of
+1.1.
