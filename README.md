@@ -218,7 +218,7 @@ GNU patch and Python 3 with NumPy do the rest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1, 2.0 and 2.1, the gate testbench and its failure demonstration, and for 1.0 and 2.1 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 16 steps in 1,585 s (26 minutes) from a fresh clone of 1d1c7d8, which differs from f9cbdc7 in the sign-off record alone, run beside a sign-off run and a release build |
+| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1, 2.0 and 2.1, the gate testbench and its failure demonstration, and for 1.0 and 2.1 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 16 steps in 1,585 s (26 minutes) from a fresh clone of 85a7d1f, which has the build files of the release, run beside the release sign-off run of 2.1 for its first 19 minutes; the longest steps are the sign-off of 1.0's RTL checks (337 s) and the 2.1 flow through placement with its checks, equivalence and early sign-off (437 s) |
 | `make bench` | every testbench run in Verilator (1.0) |
 | `make place`, `make route`, `make gds` | the 1.0 flow into `build/ame/`, each stage rerun only when its inputs change; `make gds` includes the post-route ECO stage |
 | `make handoff` | the hand-off views of 1.0 |
