@@ -154,12 +154,12 @@ check-placed-fails: $(AME_BUILD)/placed.def
 	grep -q "PSM-" $(BAD)/supply.log
 	@echo "check-placed-fails: all four faults caught"
 
-# Digests of the 1.0, 1.1 and 2.0 layouts and views. The committed file was written from the
-# release builds of 1.1 and 2.0, and every rebuild must match it.
+# Digests of the 1.0, 1.1, 2.0 and 2.1 layouts and views. The committed file was written from the
+# release builds of 1.1, 2.0 and 2.1, and every rebuild must match it.
 RELEASE_DIGESTS = views/release_digests.sha256
 DIGEST_BAD = build/digests_bad
 DIGEST_INPUTS = $(AME_BUILD)/final.gds $(AME_BUILD)/chains.txt $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt
-DIGEST_FOLDERS = --ame $(AME_BUILD) --eco $(ECO_BUILD) --grade $(GRADE_BUILD)
+DIGEST_FOLDERS = --ame $(AME_BUILD) --eco $(ECO_BUILD) --grade $(GRADE_BUILD) --lp $(LP21_BUILD)
 
 .PHONY: release-digests release-digests-check release-digests-fails
 
@@ -177,9 +177,11 @@ release-digests-fails: $(DIGEST_INPUTS)
 	cp -rs $(abspath $(AME_BUILD)) $(DIGEST_BAD)/ame
 	cp -rs $(abspath $(ECO_BUILD)) $(DIGEST_BAD)/eco
 	cp -rs $(abspath $(GRADE_BUILD)) $(DIGEST_BAD)/ame_1200
+	cp -rs $(abspath $(LP21_BUILD)) $(DIGEST_BAD)/ame_1200_lp_2_1
 	rm $(DIGEST_BAD)/ame/final.def
 	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ame_top_changed ;/' $(AME_BUILD)/final.def > $(DIGEST_BAD)/ame/final.def
-	! $(PYTHON) scripts/release_digests.py --ame $(DIGEST_BAD)/ame --eco $(DIGEST_BAD)/eco --grade $(DIGEST_BAD)/ame_1200 --check $(RELEASE_DIGESTS) \
+	! $(PYTHON) scripts/release_digests.py --ame $(DIGEST_BAD)/ame --eco $(DIGEST_BAD)/eco --grade $(DIGEST_BAD)/ame_1200 \
+	    --lp $(DIGEST_BAD)/ame_1200_lp_2_1 --check $(RELEASE_DIGESTS) \
 	    > $(DIGEST_BAD)/check.log
 	@grep "digests: FAIL, 1.0 ame/final.def differs" $(DIGEST_BAD)/check.log \
 	    || { echo "release-digests-fails: FAIL, the changed DEF was not reported"; exit 1; }

@@ -1,34 +1,49 @@
-# Awka-AME release 2.1: power recovery of the 1.2 GHz grade
+# Awka-AME releases 2.1 and 2.2: the gated 1.2 GHz grade
 
+# Release 2.2 is the level that sign-off reads. Release 2.1 rebuilds from its own settings into
+# a folder of its own, and make signoff compares that rebuild with its recorded digests.
 LP_BUILD = build/ame_1200_lp
 LP_SRC = $(LP_BUILD)/src
+LP21_BUILD = build/ame_1200_lp_2_1
+LP21_SRC = $(LP21_BUILD)/src
 LP_PATCHES = $(sort $(wildcard lp/rtl/*.patch))
-LP_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=lp/settings.mk
+LP_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=lp/settings_2_2.mk
+LP21_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=lp/settings.mk
 
-.PHONY: lp-src
+.PHONY: lp-src lp21-src
 
 lp-src: $(LP_SRC)/applied
+lp21-src: $(LP21_SRC)/applied
 
-# The copy is made again only when the 1.1 copy, with its regenerated cases, or a patch of 2.1
-# changes in content
-$(LP_BUILD)/src.inputs: FORCE $(ECO_SRC)/cases.done $(LP_PATCHES)
-	@mkdir -p $(LP_BUILD)
+# Copy the 1.1 copy, then apply the patches of 2.1 in order. The copy is made again only when
+# the 1.1 copy, with its regenerated cases, or a patch changes in content.
+define lp_source
+$(1)/src.inputs: FORCE $(ECO_SRC)/cases.done $(LP_PATCHES)
+	@mkdir -p $(1)
 	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
-	    sha256sum $(LP_PATCHES) /dev/null) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "lp: sources changed"; fi
+	    sha256sum $(LP_PATCHES) /dev/null) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "lp: sources of $(1) changed"; fi
 
-# Copy the 1.1 copy, then apply the patches of 2.1 in order
-$(LP_SRC)/applied: $(LP_BUILD)/src.inputs
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(LP_SRC)/
-	rm -f $(LP_SRC)/applied $(LP_SRC)/cases.done
+$(1)/src/applied: $(1)/src.inputs
+	rm -rf $(1)/src
+	mkdir -p $(1)/src
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(ECO_SRC)/design.json $(1)/src/
+	rm -f $(1)/src/applied $(1)/src/cases.done
 	@for patch in $(LP_PATCHES); do \
-	    echo "lp: applying $$patch"; \
-	    patch -p1 -s -N -d $(LP_SRC) < $$patch || { echo "lp: FAIL, $$patch does not apply"; exit 1; }; \
+	    echo "lp: applying $$$$patch to $(1)"; \
+	    patch -p1 -s -N -d $(1)/src < $$$$patch || { echo "lp: FAIL, $$$$patch does not apply"; exit 1; }; \
 	done
-	@if find $(LP_SRC) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "lp: FAIL, rejected hunks"; exit 1; fi
-	touch $@
+	@if find $(1)/src -name '*.rej' -o -name '*.orig' | grep -q .; then echo "lp: FAIL, rejected hunks"; exit 1; fi
+	touch $$@
+endef
+$(eval $(call lp_source,$(LP_BUILD)))
+$(eval $(call lp_source,$(LP21_BUILD)))
+
+# Rebuild of release 2.1 with its own settings: the layout, its chain record and its views, for
+# the digest comparison
+.PHONY: lp21-all
+lp21-all: lp21-src
+	$(LP21_MAKE) gds handoff $(LP21_BUILD)/chains.txt
 
 # Layout stages of 2.1, through the flow of release 1.0 with the settings of 2.1
 .PHONY: lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir

@@ -3,7 +3,7 @@
 include grade/settings.mk
 
 # Design
-AME_BUILD = build/ame_1200_lp
+AME_BUILD = build/ame_1200_lp_2_1
 AME_RTL = $(sort $(wildcard $(AME_BUILD)/src/rtl/*.sv))
 
 # Clock tree: each memory's clock gates stand beside its clock pins behind its early tap. The
