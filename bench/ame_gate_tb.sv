@@ -252,19 +252,32 @@ module ame_gate_tb;
   // enables sampled in the low phase before it, where the gate's latch takes
   // them. Every stimulus of this bench changes in the high phase.
   logic [GATES-1:0] gate_expected = '0;
+  logic [GATES-1:0] gate_expected_known = '1;
   bit gate_expected_scan = 0;
   int edges_judged [GATES];
   int stray_judged [GATES];
   int pins_judged [MACRO_GATES];
   longint gate_pulses [GATES];
   longint gate_cycles = 0;
+  longint gate_first_cycle = 1;
   bit gate_armed = 0;
   int gate_failures = 0;
   bit gate_stop = 0;
 
+  // A four-state run is unknown until its reset acts, so its checks start at
+  // the first edge with the core in reset. The registers behind the macro
+  // enables are reset only at that edge, so a macro gate whose enable is
+  // unknown before it is not judged there.
+  bit four_state = 0;
+  int unjudged_at_start = 0;
+  longint clk_edges = 0;
+
+  always @(posedge clk)
+    clk_edges++;
+
   function automatic void gate_fail(input int gate, input string message);
     string text;
-    text = $sformatf("gate %s, cycle %0d: %s", gate_name[gate], gate_cycles, message);
+    text = $sformatf("gate %s, cycle %0d: %s", gate_name[gate], clk_edges, message);
     gate_failures++;
     if (gate_failures <= GATE_FAIL_LIMIT)
       $display("[%0.3f ns] BENCH FAIL: %s", $realtime, text);
@@ -284,13 +297,34 @@ module ame_gate_tb;
                    {"no pulse, ", gate_condition[gate], " low and rst_n high"};
   endfunction
 
+  // CU buffer arbitration and capture cycles, counted where the enables are sampled
+  longint buffer_collisions [4];
+  longint capture_cycles = 0;
+  longint capture_reset_cycles = 0;
+  longint capture_pulses [GATES];
+  longint capture_idle [GATES];
+  bit capture_now = 0;
+  bit capture_reset_now = 0;
+
   function automatic void judge_gates();
+    bit starting;
+    starting = !gate_armed && (!four_state || core_in_reset || core_reset_seen);
     if (gate_armed) begin
       gate_cycles++;
       for (int i = 0; i < GATES; i++) begin
         int pulses;
         pulses = gate_edges[i] - edges_judged[i];
         gate_pulses[i] += longint'(pulses);
+        if (!gate_expected_known[i]) begin
+          unjudged_at_start++;
+          continue;
+        end
+        if (capture_now) begin
+          if (pulses > 0)
+            capture_pulses[i]++;
+          else
+            capture_idle[i]++;
+        end
         if (pulses != int'(gate_expected[i]))
           gate_fail(i, $sformatf("expected %s, saw %0d", expected_text(i, gate_expected[i]), pulses));
         if (gate_stray[i] != stray_judged[i])
@@ -299,6 +333,10 @@ module ame_gate_tb;
           gate_fail(i, $sformatf("the macro clock pin pulsed %0d times, the gate output %0d", pin_edges[i] - pins_judged[i],
                                  pulses));
       end
+      if (capture_now)
+        capture_cycles++;
+      if (capture_now && capture_reset_now)
+        capture_reset_cycles++;
     end
     for (int i = 0; i < GATES; i++) begin
       edges_judged[i] = gate_edges[i];
@@ -306,14 +344,37 @@ module ame_gate_tb;
       if (i < MACRO_GATES)
         pins_judged[i] = pin_edges[i];
     end
-    if ($isunknown({gate_enable, scan_en}) || $isunknown(gate_out)) begin
+    if (!gate_armed && !starting)
+      return;
+
+    // Flag every unknown enable or output, except a macro enable before the reset has acted
+    if ($isunknown(scan_en) || $isunknown(scan_mode)) begin
       if (error_count == 0)
-        first_error = "unknown gate enable or output";
-      error_count += report($sformatf("unknown gate enable or output: enables %b, outputs %b, scan_en %b", gate_enable,
-                                      gate_out, scan_en));
+        first_error = "scan_en or scan_mode unknown";
+      error_count += report($sformatf("scan_en %b or scan_mode %b unknown", scan_en, scan_mode));
     end
+    for (int i = 0; i < GATES; i++) begin
+      if ($isunknown(gate_enable[i]) && (core_reset_seen || !four_state || i >= MACRO_GATES))
+        gate_fail(i, $sformatf("unknown enable (%b)", gate_enable[i]));
+      if ($isunknown(gate_out[i]))
+        gate_fail(i, $sformatf("unknown gate output (%b) in the low phase of clk", gate_out[i]));
+    end
+
+    if (dut.u_cu_loader.write_valid === 1'b1 && dut.u_cu_loader.cu_read === 1'b1)
+      buffer_collisions[dut.level]++;
+    capture_now = scan_mode === 1'b1 && scan_en === 1'b0;
+    capture_reset_now = rst_n === 1'b0;
+
     gate_expected = gate_enable | {GATES{scan_en}};
+    for (int i = 0; i < GATES; i++)
+      gate_expected_known[i] = !$isunknown(gate_enable[i]) || scan_en === 1'b1;
     gate_expected_scan = scan_en;
+    if (starting) begin
+      gate_first_cycle = clk_edges + 1;
+      if (four_state)
+        $display("[%0.3f ns] four-state: gate checks start at edge %0d of clk, the first with the core in reset",
+                 $realtime, gate_first_cycle);
+    end
     gate_armed = 1;
   endfunction
 
@@ -980,16 +1041,24 @@ module ame_gate_tb;
   task automatic finish_run();
     if (!gate_stop)
       @(gate_judged);
-    if (gate_cycles != cycle)
-      fail($sformatf("the gate check judged %0d edges of clk, the bench counted %0d", gate_cycles, cycle));
+    if (gate_cycles != cycle - gate_first_cycle + 1)
+      fail($sformatf("the gate check judged %0d edges of clk from edge %0d, the bench counted %0d", gate_cycles,
+                     gate_first_cycle, cycle));
+    if (four_state)
+      $display("[%0.3f ns] four-state: %0d edges before edge %0d not judged, %0d macro gate pulses left unjudged at it",
+               $realtime, gate_first_cycle - 1, gate_first_cycle, unjudged_at_start);
+    if (four_state && unjudged_at_start > MACRO_GATES)
+      fail($sformatf("%0d gate pulses were left unjudged, at most the %0d macro gates at the first edge in reset",
+                     unjudged_at_start, MACRO_GATES));
     if (error_count == 0 && (expect_queue.size() != 0 || result_half != 0))
       fail($sformatf("%0d results never arrived", expect_queue.size()));
     for (int i = 0; i < GATES; i++)
       $display("GATE %s pulses %0d cycles %0d", gate_name[i], gate_pulses[i], gate_cycles);
     if (gate_failures > GATE_FAIL_LIMIT)
       $display("[%0.3f ns] %0d failing gate cycles, the first %0d printed", $realtime, gate_failures, GATE_FAIL_LIMIT);
-    $display("[%0.3f ns] %0d results checked, %0d register transfers, %0d cycles", $realtime, results_done,
-             reg_transfers, cycle);
+    $display("[%0.3f ns] %0d results checked, %0d register transfers, %0d cycles, %0d CU buffer writes waited on a read",
+             $realtime, results_done, reg_transfers, cycle,
+             buffer_collisions[0] + buffer_collisions[1] + buffer_collisions[2] + buffer_collisions[3]);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1286,7 +1355,180 @@ module ame_gate_tb;
     check_counters();
   endtask
 
-  typedef enum {RUN_NONE, RUN_WORKLOAD, RUN_STALLS, RUN_CORE_RESET, RUN_REG_RESET, RUN_COMMIT_LOAD, RUN_SCAN} run_t;
+  // Hold each CU's beats back until the CU before it is in its search, so
+  // that the loader's writes to the CU buffer meet the SAD stage's reads of
+  // the other half. A write that meets a read waits a cycle, the only cycle
+  // in which the buffer's enable depends on the arbitration.
+  localparam int COLLISIONS_NEEDED = 200;
+
+  // cycles into each level over which the beats may start
+  int collide_spread [3] = '{300, 1500, 6000};
+  string level_name [3] = '{"quarter", "half", "full"};
+
+  task automatic test_collide();
+    logic [31:0] state;
+    int ticket;
+    int passes;
+    int queued;
+    longint total;
+    load_case(test_case);
+    passes = 3;
+    void'($value$plusargs("passes=%d", passes));
+    state = xorshift(32'(seed) * 32'h9E37_79B9 + 32'h7);
+    cu_random = xorshift(state ^ 32'h2222_2222);
+    cu_gap_percent = random_below(state, 50);
+    $display("[%0.3f ns] collide: seed %0d, %0d passes over %0d CUs, CU gaps %0d%%", $realtime, seed, passes,
+             last_cu() - first_cu, cu_gap_percent);
+    apply_configuration();
+
+    // Start each CU's beats at a random point of a level of the search before it
+    queued = 0;
+    for (int pass = 0; pass < passes; pass++) begin
+      for (int cu = first_cu; cu < last_cu(); cu++) begin
+        int level;
+        int delay;
+        if (queued > 0) begin
+          wait_ref(ticket);
+          while (dut.level !== 2'd0)
+            @(posedge clk);
+          level = random_below(state, 3);
+          while (dut.level !== 2'(level))
+            @(posedge clk);
+          delay = random_below(state, collide_spread[level]);
+          wait_cycles(delay);
+          $display("[%0.3f ns] CU %0d beats start %0d cycles into the %s level, %0d collisions so far", $realtime, cu,
+                   delay, level_name[level], buffer_collisions[0] + buffer_collisions[1] + buffer_collisions[2]);
+        end
+        ticket = queue_search(cu);
+        queued++;
+      end
+    end
+    wait_results();
+    cu_gap_percent = 0;
+
+    // Collisions of the whole run, by the level searched
+    total = buffer_collisions[0] + buffer_collisions[1] + buffer_collisions[2];
+    $display("[%0.3f ns] collide: %0d cycles in which a CU buffer write waited on a read (quarter %0d, half %0d, full %0d)",
+             $realtime, total, buffer_collisions[0], buffer_collisions[1], buffer_collisions[2]);
+    if (total < COLLISIONS_NEEDED)
+      fail($sformatf("collide: %0d cycles of a CU buffer write waiting on a read, the run needs %0d", total,
+                     COLLISIONS_NEEDED));
+    check_counters();
+  endtask
+
+  // Shift, then capture with scan_en low and scan_mode high, in rounds. The
+  // last capture asserts rst_n, which reaches the units directly while
+  // scan_mode is high, and scan_mode falls with rst_n still low, so the
+  // synchronisers hold the core in reset from there. The register side is
+  // reset after it, and the next CUs are checked.
+  localparam int CAPTURE_ROUNDS = 4;
+
+  task automatic capture_rounds(ref logic [31:0] state, input string context_text);
+    int shift_cycles;
+    int capture_length;
+    $display("[%0.3f ns] capture: %0d rounds of shift and capture, %s", $realtime, CAPTURE_ROUNDS, context_text);
+    sink_mode = SINK_HOLD;
+    for (int round = 0; round < CAPTURE_ROUNDS; round++) begin
+      shift_cycles = 4 + random_below(state, 40);
+      capture_length = 1 + random_below(state, 30);
+      @(posedge clk);
+      #(clk_drive);
+      scan_en = 1'b1;
+      scan_mode = 1'b1;
+      repeat (shift_cycles) begin
+        @(posedge clk);
+        #(clk_drive);
+        scan_in = random_wide()[7:0];
+      end
+      scan_en = 1'b0;
+      wait_cycles(capture_length);
+    end
+
+    // The tester drives rst_n just after an edge, so that ready and valid
+    // fall inside the window after it in which the port rules allow a change
+    wait_cycles(1);
+    #(clk_window / 2);
+    rst_n = 1'b0;
+    wait_cycles(3 + random_below(state, 8));
+    #(clk_drive);
+    scan_mode = 1'b0;
+    scan_in = 8'h00;
+    do @(posedge clk); while (!core_in_reset);
+    flush_core();
+    @(posedge reg_clk);
+    #(REG_RESET_DELAY);
+    reg_rst_n = 1'b0;
+    do @(posedge reg_clk); while (!reg_in_reset);
+    shadow_defaults();
+    fork
+      begin
+        wait_cycles(RESET_CYCLES);
+        #(clk_reset_delay);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge reg_clk);
+        #(REG_RESET_DELAY);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic test_capture();
+    logic [31:0] state;
+    int ticket;
+    int pulsed;
+    int idled;
+    longint pulses;
+    load_case(test_case);
+    if (case_cus < 3) begin
+      fail($sformatf("case %s has %0d CUs, the capture run needs three", case_name, case_cus));
+      return;
+    end
+    state = xorshift(32'(seed) * 32'h9E37_79B9 + 32'h9);
+    apply_configuration();
+    void'(queue_search(0));
+    wait_results();
+
+    // in a window load, where the reference loader and the window banks work
+    ticket = queue_search(1);
+    wait_window_beats(ticket, 100 + random_below(state, 1800));
+    capture_rounds(state, $sformatf("in a window load at beat %0d", ref_sent));
+    apply_configuration();
+    void'(queue_search(1));
+    wait_results();
+
+    // in a search, with the next CU loading into the other half
+    ticket = queue_search(1);
+    wait_ref(ticket);
+    wait_cycles(100 + random_below(state, 2000));
+    void'(queue_cu_beats(2, -1, 0, -1, 0));
+    wait_cycles(10 + random_below(state, 20));
+    capture_rounds(state, "in a search with a CU load");
+    apply_configuration();
+    void'(queue_search(2));
+    wait_results();
+
+    // Each gate's capture cycles, with and without a pulse
+    pulsed = 0;
+    idled = 0;
+    pulses = 0;
+    for (int i = 0; i < GATES; i++) begin
+      pulsed += capture_pulses[i] > 0;
+      idled += capture_idle[i] > 0;
+      pulses += capture_pulses[i];
+    end
+    $display("[%0.3f ns] capture: %0d capture cycles (%0d with rst_n low), %0d gate pulses in them, %0d of %0d gates %s",
+             $realtime, capture_cycles, capture_reset_cycles, pulses, pulsed, GATES,
+             $sformatf("pulsed, %0d stayed closed", idled));
+    if (capture_cycles < 2 * CAPTURE_ROUNDS || capture_reset_cycles == 0 || pulsed == 0 || idled == 0)
+      fail($sformatf("capture: %0d capture cycles, %0d with rst_n low, %0d gates pulsed and %0d stayed closed in them",
+                     capture_cycles, capture_reset_cycles, pulsed, idled));
+    check_counters();
+  endtask
+
+  typedef enum {RUN_NONE, RUN_WORKLOAD, RUN_STALLS, RUN_CORE_RESET, RUN_REG_RESET, RUN_COMMIT_LOAD, RUN_SCAN, RUN_COLLIDE,
+                RUN_CAPTURE} run_t;
   run_t run = RUN_NONE;
 
   // Let any stray beat show before the summary. The released testbench
@@ -1308,6 +1550,7 @@ module ame_gate_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("from=%d", first_cu));
     void'($value$plusargs("count=%d", cu_limit));
+    four_state = $test$plusargs("four_state");
     $display("[%0.3f ns] run %s, seed %0d, clk period %0.3f ns", $realtime, test_name, seed, period_ns);
     fork
       begin
@@ -1332,6 +1575,8 @@ module ame_gate_tb;
       "reg_reset": run = RUN_REG_RESET;
       "commit_load": run = RUN_COMMIT_LOAD;
       "scan": run = RUN_SCAN;
+      "collide": run = RUN_COLLIDE;
+      "capture": run = RUN_CAPTURE;
       default: begin
         fail($sformatf("unknown run %s", test_name));
         finish_run();
@@ -1373,6 +1618,18 @@ module ame_gate_tb;
   initial begin
     wait (run == RUN_SCAN);
     test_scan();
+    end_run();
+  end
+
+  initial begin
+    wait (run == RUN_COLLIDE);
+    test_collide();
+    end_run();
+  end
+
+  initial begin
+    wait (run == RUN_CAPTURE);
+    test_capture();
     end_run();
   end
 

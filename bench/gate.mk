@@ -1,4 +1,4 @@
-# Awka-AME clock gate testbench, for release 2.1
+# Awka-AME clock gate testbench, for releases 2.1 and 2.2
 
 GATE_BAD = build/gate_bad
 
@@ -7,34 +7,80 @@ GATE_BAD = build/gate_bad
 gate-bench: lp-src
 	bench/gate_run.sh
 
+# The runs added in release 2.2, by the names of their logs
+GATE_NEW_RUNS = test=collide,seed=1,passes=5 test=collide,seed=2,case=exit_on test=capture,seed=1 \
+    test=capture,seed=2,case=rotation four_state,test=workload four_state,test=core_reset four_state,test=capture,seed=3
+GATE_COLLIDE_RUNS = $(filter test=collide%,$(GATE_NEW_RUNS))
+GATE_CAPTURE_RUNS = $(filter test=capture%,$(GATE_NEW_RUNS))
+GATE_FOUR_STATE_RUNS = $(filter four_state%,$(GATE_NEW_RUNS))
+
+# Fail unless each of the runs in $(3), logged under $(1), failed naming the gate $(2)
+define gate_named
+	@for run in $(3); do \
+	    grep -q "BENCH FAIL: gate $(2), cycle" "$(1)/$$run.log" \
+	        || { echo "gate-bench-fails: FAIL, $$run did not name $(2)"; exit 1; }; \
+	done
+endef
+
 # Hold the quarter banks' read gates open in one copy of the 2.1 RTL and the
 # reference loader's low_half gate in another, and fail unless the bench
-# fails on each with a message that names the held gate and no other
+# fails on each with a message that names the held gate and no other, and
+# unless every run of 2.2 names it. A third copy holds three faults that
+# only the runs of 2.2 reach: u_half_bank0's gate held open while scan_mode
+# is high, which capture cycles show, write_valid without its reset, which a
+# four-state run shows, and the CU buffer access dropped in every cycle in
+# which a write meets a read, which a collision shows. Each run of 2.2 must
+# fail on it and every other run must pass.
 gate-bench-fails: lp-src
 	rm -rf $(GATE_BAD)
-	mkdir -p $(GATE_BAD)/macro $(GATE_BAD)/register
+	mkdir -p $(GATE_BAD)/macro $(GATE_BAD)/register $(GATE_BAD)/reach
 	cp -r $(LP_SRC)/rtl $(GATE_BAD)/macro/rtl
 	sed -i 's/\.enable     (ren),/.enable     (1'"'"'b1),/' $(GATE_BAD)/macro/rtl/ame_rf_64x64.sv
 	! cmp -s $(LP_SRC)/rtl/ame_rf_64x64.sv $(GATE_BAD)/macro/rtl/ame_rf_64x64.sv
 	! RTL="$$(ls $(GATE_BAD)/macro/rtl/*.sv)" GATE_BUILD=$(GATE_BAD)/macro/build \
 	    bench/gate_run.sh > $(GATE_BAD)/macro/run.log 2>&1
-	@grep -E "^test=|passed," $(GATE_BAD)/macro/run.log
+	@grep -E "^(test|four_state)|passed," $(GATE_BAD)/macro/run.log
 	@grep -q "BENCH FAIL: gate u_quarter_bank[01].u_read_gate, cycle" $(GATE_BAD)/macro/build/*.log \
 	    || { echo "gate-bench-fails: FAIL, no run named the held read gate"; exit 1; }
 	@! grep -h "BENCH FAIL: gate " $(GATE_BAD)/macro/build/*.log | grep -v "gate u_quarter_bank[01].u_read_gate," \
 	    || { echo "gate-bench-fails: FAIL, a gate other than the held one was named"; exit 1; }
+	$(call gate_named,$(GATE_BAD)/macro/build,u_quarter_bank[01].u_read_gate,$(GATE_NEW_RUNS))
 	cp -r $(LP_SRC)/rtl $(GATE_BAD)/register/rtl
 	sed -i 's/\.enable     ((b_valid & ~b_beat\[0\]) | ~rst_n),/.enable     (1'"'"'b1),/' \
 	    $(GATE_BAD)/register/rtl/ame_ref_loader.sv
 	! cmp -s $(LP_SRC)/rtl/ame_ref_loader.sv $(GATE_BAD)/register/rtl/ame_ref_loader.sv
 	! RTL="$$(ls $(GATE_BAD)/register/rtl/*.sv)" GATE_BUILD=$(GATE_BAD)/register/build \
 	    bench/gate_run.sh > $(GATE_BAD)/register/run.log 2>&1
-	@grep -E "^test=|passed," $(GATE_BAD)/register/run.log
+	@grep -E "^(test|four_state)|passed," $(GATE_BAD)/register/run.log
 	@grep -q "BENCH FAIL: gate u_ref_loader.u_low_half_gate, cycle" $(GATE_BAD)/register/build/*.log \
 	    || { echo "gate-bench-fails: FAIL, no run named the held low_half gate"; exit 1; }
 	@! grep -h "BENCH FAIL: gate " $(GATE_BAD)/register/build/*.log | grep -v "gate u_ref_loader.u_low_half_gate," \
 	    || { echo "gate-bench-fails: FAIL, a gate other than the held one was named"; exit 1; }
-	@echo "gate-bench-fails: PASS, the bench failed on a held macro gate and on a held register gate"
+	$(call gate_named,$(GATE_BAD)/register/build,u_ref_loader.u_low_half_gate,$(GATE_NEW_RUNS))
+	cp -r $(LP_SRC)/rtl $(GATE_BAD)/reach/rtl
+	sed -i '/u_half_bank0 (/,/);/s/\.scan_en(scan_en),/.scan_en(scan_en | scan_mode),/' $(GATE_BAD)/reach/rtl/ame_top.sv
+	sed -i "/pending <= '0;/{n;s/write_valid <= 1'b0;/write_valid <= write_valid;/}" $(GATE_BAD)/reach/rtl/ame_cu_loader.sv
+	sed -i 's/assign buffer_ce = cu_read | write_valid;/assign buffer_ce = cu_read ^ write_valid;/' \
+	    $(GATE_BAD)/reach/rtl/ame_cu_loader.sv
+	@test "$$(diff $(LP_SRC)/rtl $(GATE_BAD)/reach/rtl | grep -c '^>')" = 3 \
+	    || { echo "gate-bench-fails: FAIL, the three faults were not all made"; exit 1; }
+	! RTL="$$(ls $(GATE_BAD)/reach/rtl/*.sv)" GATE_BUILD=$(GATE_BAD)/reach/build \
+	    bench/gate_run.sh > $(GATE_BAD)/reach/run.log 2>&1
+	@grep -E "^(test|four_state)|passed," $(GATE_BAD)/reach/run.log
+	@grep -E "^(test|four_state)" $(GATE_BAD)/reach/run.log | while read -r run verdict rest; do \
+	    case " $(GATE_NEW_RUNS) " in *" $$run "*) want=FAIL ;; *) want=PASS ;; esac; \
+	    [ "$$verdict" = "$$want" ] || { echo "gate-bench-fails: FAIL, $$run gave $$verdict on the third copy"; exit 1; }; \
+	done
+	@for run in $(GATE_NEW_RUNS); do \
+	    grep -qE "^$$run +FAIL" $(GATE_BAD)/reach/run.log || { echo "gate-bench-fails: FAIL, no verdict of $$run"; exit 1; }; \
+	done
+	$(call gate_named,$(GATE_BAD)/reach/build,u_half_bank0.u_clock_gate,$(GATE_CAPTURE_RUNS))
+	$(call gate_named,$(GATE_BAD)/reach/build,u_cu_buffer.u_clock_gate,$(GATE_FOUR_STATE_RUNS))
+	@for run in $(GATE_COLLIDE_RUNS); do \
+	    grep -q "BENCH FAIL: result mismatch" $(GATE_BAD)/reach/build/$$run.log \
+	        || { echo "gate-bench-fails: FAIL, $$run did not see the dropped CU buffer access"; exit 1; }; \
+	done
+	@echo "gate-bench-fails: PASS, every run failed on each held gate, and only the runs of 2.2 on the faults that they reach"
 
 # The released testbench with a check bound into each memory model that the memory is clocked
 # only at an edge at which it is enabled. It reaches no name inside the design, so sign-off's

@@ -1,12 +1,13 @@
 #!/usr/bin/env bash
-# Clock gate testbench runs of release 2.1
+# Clock gate testbench runs of releases 2.1 and 2.2
 set -u
 cd "$(dirname "$0")/.."
 
 # Names of runs to keep, or none for all
 selected=("$@")
 
-# The run list that the sign-off entry takes too
+# The run list. Runs with +four_state go to the four-state simulator, the
+# others to Verilator.
 runs=(
   "+test=workload"
   "+test=stalls +seed=1"
@@ -18,6 +19,13 @@ runs=(
   "+test=commit_load +seed=2"
   "+test=scan +seed=1"
   "+test=scan +seed=2 +case=rotation"
+  "+test=collide +seed=1 +passes=5"
+  "+test=collide +seed=2 +case=exit_on"
+  "+test=capture +seed=1"
+  "+test=capture +seed=2 +case=rotation"
+  "+four_state +test=workload"
+  "+four_state +test=core_reset"
+  "+four_state +test=capture +seed=3"
 )
 period="+period_ns=${PERIOD_NS:-0.833}"
 gates=20
@@ -64,8 +72,9 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
 fi
 echo "built in $(( $(date +%s) - start )) s"
 
-# Run each entry. A run passes on a last line of BENCH PASS with no failure
-# and one GATE line for every gate, all over the same cycles.
+# Run each entry. A run passes on exit status 0 and a last line of BENCH PASS
+# with no failure, and one GATE line for every gate, all over the same cycles.
+export CHECK_THREADS=4
 passed=0
 failed=0
 total_start=$(date +%s.%N)
@@ -81,10 +90,12 @@ for run in "${runs[@]}"; do
   log="$build/$name.log"
   echo "running $name"
   start=$(date +%s.%N)
-  {
-    echo "# written by bench/gate_run.sh: $run +cases=$cases $period"
-    "$build/obj/ame_gate_tb" $run "+cases=$cases" $period 2>&1
-  } > "$log"
+  echo "# written by bench/gate_run.sh: $run +cases=$cases $period" > "$log"
+  case "$run" in
+    *+four_state*) tools/check_sim.sh "$build/files.f" ame_gate_tb $run "+cases=$cases" $period >> "$log" 2>&1 ;;
+    *) "$build/obj/ame_gate_tb" $run "+cases=$cases" $period >> "$log" 2>&1 ;;
+  esac
+  status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   gate_lines=$(grep -cE '^GATE [a-z0-9_.]+ pulses [0-9]+ cycles [0-9]+$' "$log")
@@ -92,6 +103,8 @@ for run in "${runs[@]}"; do
   verdict=""
   if [ "$last" != "BENCH PASS" ] || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     verdict="$(grep -m1 'BENCH FAIL' "$log" || grep -m1 '%Error' "$log" || tail -1 "$log")"
+  elif [ $status != 0 ]; then
+    verdict="exit status $status"
   elif [ "$gate_lines" != "$gates" ] || [ "$gate_spans" != 1 ] || [ "$(grep -c '^GATE ' "$log")" != "$gates" ]; then
     verdict="expected $gates GATE lines over one cycle count, found $gate_lines"
   fi
@@ -102,7 +115,11 @@ for run in "${runs[@]}"; do
     failed=$((failed + 1))
     printf '%-45s FAIL %6.1f s  %s\n' "$name" "$seconds" "$verdict"
   fi
-  case "$name" in test=workload*) grep '^GATE ' "$log" | sed 's/^/    /' ;; esac
+  case "$name" in
+    test=workload*) grep '^GATE ' "$log" | sed 's/^/    /' ;;
+  esac
+  grep -E '\] (collide: [0-9]+ cycles|capture: [0-9]+ capture cycles|four-state: [0-9]+ edges)' "$log" |
+    sed 's/^\[[0-9.]* ns\] /    /'
 done
 printf 'all runs took %.1f s\n' "$(echo "$(date +%s.%N) - $total_start" | bc)"
 echo "$passed passed, $failed failed"

@@ -794,10 +794,19 @@ The gate testbench (``bench/ame_gate_tb.sv``, ``make gate-bench``) drives the
 released cases through the released package and port monitor, checks every
 result as the released testbench does, and watches each gate's output beside
 the access or load condition of its macro or group, read by hierarchical
-names below ``dut``. In every cycle from the first, reset included, a gate
-must pulse exactly when its macro's ``ce_in`` (``wen_in`` or ``ren_in`` for the
-register files) was high, or its group loaded or its unit's reset was low,
-and every gate must pulse in every cycle while ``scan_en`` is high.
+names below ``dut``. In every judged cycle, reset included, a gate must pulse
+exactly when its macro's ``ce_in`` (``wen_in`` or ``ren_in`` for the register
+files) was high, or its group loaded or its unit's reset was low, and every
+gate must pulse in every cycle while ``scan_en`` is high. An unknown enable or
+gate output fails the run and names the gate. The two-state runs judge every
+cycle from the first.
+
+``bench/gate_run.sh`` builds the bench once in Verilator and runs the list
+below. The runs marked four-state go to the four-state simulator through
+``tools/check_sim.sh`` at four threads. Each log is kept in
+``build/gate_bench/``, named after the run. The whole list takes about 30 s
+after a build of about 50 s. To run only some entries, give part of their
+names, for example ``bench/gate_run.sh collide four_state``.
 
 .. list-table::
    :header-rows: 1
@@ -816,12 +825,94 @@ and every gate must pulse in every cycle while ``scan_en`` is high.
    * - ``+test=scan`` (two seeds)
      - ``scan_en`` and ``scan_mode`` high while idle and in a search, then
        both resets, after which the next CUs are checked
+   * - ``+test=collide`` (workload in five passes, ``exit_on`` in three)
+     - CU buffer writes that wait on the SAD stage's reads
+   * - ``+test=capture`` (two seeds and cases)
+     - capture cycles with ``scan_en`` low and ``scan_mode`` high, in a window
+       load and in a search
+   * - ``+four_state`` with ``workload``, ``core_reset`` and ``capture``
+     - the same checks in four states, from the first edge with the core in
+       reset
 
-``make gate-bench-fails`` holds the quarter banks' read gates open in one copy
-of the 2.1 RTL and ``low_half``'s gate in another, and requires every run to
-fail with a message that names the held gate and no other. By hand, an
-enable one cycle late and a missing reset term were seen to fail at the
-first affected cycle too.
+The collide run holds back the beats of each CU until the CU before it is in
+a randomly chosen level of its search, at a random cycle of that level, so
+that the loader writes its staged words into the idle half while the SAD
+stage reads the other half. A write that meets a read waits one cycle, and
+this is the only cycle in which the CU buffer's enable depends on the
+arbitration. The bench counts these cycles by level and prints them. A
+collide run fails with fewer than 200. The two runs reach the counts below.
+The capture runs have 3 to 9 such cycles, because they load a CU during a
+search, and the other runs have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - quarter
+     - half
+     - full
+     - total
+   * - ``+test=collide +seed=1 +passes=5``
+     - 34
+     - 20
+     - 210
+     - 264
+   * - ``+test=collide +seed=2 +case=exit_on``
+     - 74
+     - 47
+     - 201
+     - 322
+
+The capture run works as a tester does. In each of four rounds it shifts for
+4 to 43 cycles with ``scan_en`` and ``scan_mode`` high and then holds
+``scan_en`` low for 1 to 30 capture cycles with ``scan_mode`` still high.
+After the last round it asserts ``rst_n`` just after an edge, which reaches
+the units directly through the synchroniser bypass, and the register gates
+must then pulse through their reset term. ``scan_mode`` falls while ``rst_n``
+is still low, the register side is reset, and the next CU is checked. It
+does this once in a window load and once in a search with the next CU
+loading. A capture run fails with fewer than 8 capture cycles, none with
+``rst_n`` low, or no gate that pulsed or stayed closed in them. The runs had
+106 to 155 capture cycles, in which 18 of the 20 gates pulsed.
+
+A four-state run is unknown until its reset acts, so its checks start in
+the low phase before edge 3 of ``clk``, the first edge at which the core is in
+reset. The register gates' enables are known there through their reset term
+and are judged at that edge. The registers behind the macro enables are reset
+only at that edge, so a macro gate whose enable is still unknown before it
+(seven of the eleven) is not judged at that one edge. From then on an unknown
+enable fails the run.
+
+``make gate-bench-fails`` runs the whole list on three faulty copies of the
+2.1 RTL. In the first the quarter banks' read gates are held open, and in the
+second ``low_half``'s gate. Every run must fail with a message that names the
+held gate and no other, for example::
+
+    BENCH FAIL: gate u_quarter_bank0.u_read_gate, cycle 4: expected no pulse, ren_in low, saw 1
+
+The third copy holds three faults that only the new runs reach, and every
+other run must pass on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - runs that fail
+     - message
+   * - ``u_half_bank0``'s gate held open while ``scan_mode`` is high
+     - the two-state capture runs (the four-state one stops at the next fault first)
+     - ``gate u_half_bank0.u_clock_gate, cycle 17397: expected no pulse, ce_in low, saw 1``
+   * - ``write_valid`` without its reset
+     - four-state
+     - ``gate u_cu_buffer.u_clock_gate, cycle 3: unknown enable (x)``
+   * - the CU buffer access dropped when a write meets a read
+     - collide
+     - ``result mismatch for case workload CU 3 seq 8``
+
+In this RTL the CU buffer's gate and the macro's ``ce_in`` are driven by one
+net, so a fault confined to the collision cycles shows in the results rather
+than at the gate. By hand, an enable one cycle late and a missing reset term
+were seen to fail at the first affected cycle too.
 
 The memory clock check (``bench/ame_macro_clock_tb.sv``, ``make
 macro-clock-bench``) runs the released testbench with a check bound into
@@ -834,6 +925,5 @@ RTL in the first whole sign-off run of 2.1, the test enable of
 macro-clock-bench-fails`` holds the half banks' gates open and requires every
 run to fail.
 
-Neither bench has a cycle in which the CU loader's write waits on the SAD's
-read of the CU buffer, and the register gates are covered by the gate
-testbench alone.
+The memory clock check has no cycle in which a CU buffer write waits on a
+read, and the register gates are covered by the gate testbench alone.
