@@ -338,6 +338,77 @@ proc add_memory_gate_taps {clock gates masters tap_master} {
     set ::memory_taps($clock) $taps
 }
 
+# Give the branches of a corner a trunk node of their own, fed from the root's net. The node stands
+# at the centre of the registers that the query names inside the box, and every leaf and gate whose
+# registers centre in the box hangs on it. A corner far from the port otherwise hangs on the root's
+# net through about 200 um of wire, whose delay hardly falls at FF.
+proc add_trunk_nodes {clock specs master} {
+    set leaves $::clock_leaves($clock)
+    set root_net [lindex $::clock_trunk($clock) 1]
+    foreach spec $specs {
+        lassign $spec name pattern x0 y0 x1 y1
+        lassign [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }] left bottom right top
+        set inside {}
+        foreach iterm [all_branch_sinks $clock] {
+            lassign [centre_of [$iterm getInst]] x y
+            if {[string match $pattern [[$iterm getInst] getName]] && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                lappend inside [list $iterm $x $y]
+            }
+        }
+        if {![llength $inside]} {
+            error "cts: FAIL, no register of $clock matches $pattern inside the box of node $name"
+        }
+        set node [add_clock_buffer $master ${clock}_${name} {*}[centroid $inside] $root_net]
+        set ::clock_trunk($clock) [linsert $::clock_trunk($clock) end-[llength $leaves] $node]
+        lappend ::clock_node_nets($clock) $node
+
+        # Hang the leaves and gates that centre in the box on the node
+        set members {}
+        foreach input [concat [lmap leaf $leaves { leaf_input $leaf }] [lmap gate $::clock_gates($clock) { $gate findITerm CLK }]] {
+            set sinks [branch_sinks $input]
+            lassign [centroid [lmap iterm $sinks { list $iterm {*}[centre_of [$iterm getInst]] }]] x y
+            if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+                $input disconnect
+                $input connect $node
+                lappend members [$input getInst]
+                lappend ::clock_node_members($clock) [$input getInst]
+            }
+        }
+        lassign [centroid $inside] x y
+        puts [format "cts: %s node %s at %.1f %.1f um, the centre of %d registers, feeds %s" $clock ${clock}_${name} \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $inside] [join [lmap inst $members { $inst getName }] {, }]]
+    }
+}
+
+proc all_branch_sinks {clock} {
+    set sinks {}
+    foreach leaf $::clock_leaves($clock) {
+        lappend sinks {*}[branch_sinks [leaf_input $leaf]]
+    }
+    foreach gate $::clock_gates($clock) {
+        lappend sinks {*}[branch_sinks [$gate findITerm CLK]]
+    }
+    return $sinks
+}
+
+proc node_member {clock inst} {
+    return [expr {[info exists ::clock_node_members($clock)] && $inst in $::clock_node_members($clock)}]
+}
+
+# Trunk nets that any branch may take, without the nodes of their own
+proc shared_nets {clock nets} {
+    if {![info exists ::clock_node_nets($clock)]} {
+        return $nets
+    }
+    set shared {}
+    foreach net $nets {
+        if {$net ni $::clock_node_nets($clock)} {
+            lappend shared $net
+        }
+    }
+    return $shared
+}
+
 # Give every clock gate of a clock the named cell, and stand each register gate at the centre of
 # its registers, so that the tree below it starts where its loads are
 proc prepare_gates {clock master memory_gates} {
@@ -395,13 +466,16 @@ proc pad_branch {input sinks target tolerance name} {
 # Move each clock gate to the latest trunk net from which its branch still reaches its
 # registers by the target
 proc tap_gates {clock target} {
-    set nets [lrange $::clock_trunk($clock) 0 end-[llength $::clock_leaves($clock)]]
+    set nets [shared_nets $clock [lrange $::clock_trunk($clock) 0 end-[llength $::clock_leaves($clock)]]]
 
     # Keep the gates of the clocks named off the port's own net, whose load slows the whole trunk
     if {[info exists ::env(CTS_GATES_OFF_PORT)] && $clock in $::env(CTS_GATES_OFF_PORT)} {
         set nets [lrange $nets 1 end]
     }
     foreach gate $::clock_gates($clock) {
+        if {[node_member $clock $gate]} {
+            continue
+        }
         set clock_pin [$gate findITerm CLK]
         set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
         set branch [expr {[mean_arrival $sinks] - [arrival $clock_pin]}]
@@ -441,11 +515,11 @@ proc branch_sinks {input} {
 # would otherwise set the time to which every other branch is delayed.
 proc retap_leaves {clock tolerance} {
     set leaves $::clock_leaves($clock)
-    set nets [lrange $::clock_trunk($clock) 1 end-[llength $leaves]]
+    set nets [shared_nets $clock [lrange $::clock_trunk($clock) 1 end-[llength $leaves]]]
     set means [lmap leaf $leaves { mean_arrival [branch_sinks [leaf_input $leaf]] }]
     set median [lindex [lsort -real $means] [expr {[llength $means] / 2}]]
     foreach leaf $leaves mean $means {
-        if {$mean - $median <= $tolerance} {
+        if {$mean - $median <= $tolerance || [node_member $clock [driver_of $leaf]]} {
             continue
         }
         set input [leaf_input $leaf]

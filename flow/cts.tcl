@@ -48,6 +48,9 @@ if {[llength $memory_gates]} {
 if {[info exists ::env(CTS_GATE_CELL)]} {
     prepare_gates clk $::env(CTS_GATE_CELL) $memory_gates
 }
+if {[info exists ::env(CTS_TRUNK_NODES)]} {
+    add_trunk_nodes clk $::env(CTS_TRUNK_NODES) [lindex $::env(CTS_TRUNK_CELLS) 1]
+}
 detailed_placement
 
 # Build a tree under each leaf and each clock gate

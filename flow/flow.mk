@@ -72,7 +72,8 @@ $(eval $(call stage_inputs,place,$(AME_BUILD)/scan.def flow/place.tcl flow/bank_
 $(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_tree.tcl flow/scan_restitch.tcl \
     flow/scan_common.tcl flow/trace.tcl $(REPORT_FILES) $(LOAD_FILES),\
     $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(if $(SCAN_PINS_FIXED),SCAN_PINS_FIXED) $(if $(CTS_MEMORY_GATES),CTS_MEMORY_GATES) $(if $(CTS_GATES_OFF_PORT),CTS_GATES_OFF_PORT) $(if $(CTS_GATE_CELL),CTS_GATE_CELL) $(if $(CTS_RETAP_LEAVES),CTS_RETAP_LEAVES) \
-    $(if $(CTS_MEMORY_ROOT_CELL),CTS_MEMORY_ROOT_CELL) $(if $(CTS_LEAF_REACH),CTS_LEAF_REACH)))
+    $(if $(CTS_MEMORY_ROOT_CELL),CTS_MEMORY_ROOT_CELL) $(if $(CTS_LEAF_REACH),CTS_LEAF_REACH) \
+    $(if $(CTS_TRUNK_NODES),CTS_TRUNK_NODES)))
 $(eval $(call stage_inputs,groute,$(AME_BUILD)/cts.def flow/groute.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) \
     $(REPORT_FILES) $(LOAD_FILES),$(LOAD_SETTINGS) $(REPAIR_SETTINGS) SHIFT_SDC_FILE SHIFT_HOLD_SLACK_MARGIN))
 $(eval $(call stage_inputs,route,$(AME_BUILD)/groute.def flow/route.tcl $(REPORT_FILES) $(LOAD_FILES),\
