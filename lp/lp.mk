@@ -144,3 +144,28 @@ $(LP_BUILD)/timing.txt: $(LP_BUILD)/handoff/ame_top.spef grade/timing.tcl flow/h
 	done
 	@cat $(LP_BUILD)/timing_*.txt > $@
 	@cat $@
+
+# Clock paths of 2.1 and 2.2 split into wire and cells at SS and FF, one register of each group:
+# the north-east corner's leaf and gates, and three branches elsewhere
+CLOCK_SPLIT_GROUPS = u_ref_loader.b_first*/CLK u_ref_loader.u_quarter_decimator.*/CLK u_ref_loader.u_half_decimator.*/CLK \
+    u_ref_loader.low_half*/CLK u_datapath.u_window_fetch.quarter_data*/CLK u_datapath.u_sbv_gen.prep_mx*/CLK \
+    u_cu_loader.full_store*/CLK u_datapath.u_interp_v.v1_sum*/CLK
+
+.PHONY: lp-clock-split
+lp-clock-split:
+	@for build in $(LP21_BUILD) $(LP_BUILD); do \
+	    for view in ss ff; do \
+	        corner=$$( [ $$view = ss ] && echo slow || echo fast ); \
+	        HANDOFF_CORNER=$$corner HANDOFF_VIEW=$$(echo $$view | tr a-z A-Z) HANDOFF_SDC=constraints/ame_1200/ame_func.sdc \
+	        HANDOFF_NETLIST=$$build/final.v HANDOFF_SPEF=$$build/handoff/ame_top.spef \
+	        CLOCK_SPLIT_GROUPS='$(CLOCK_SPLIT_GROUPS)' CLOCK_SPLIT_REPORT=$$build/clock_split_$$view.txt \
+	            $(PNR_RUN) flow/clock_split.tcl > $$build/clock_split_$$view.log 2>&1 & \
+	    done; \
+	done; wait
+	@for build in $(LP21_BUILD) $(LP_BUILD); do \
+	    for view in ss ff; do \
+	        grep -q "^clock_split: wrote" $$build/clock_split_$$view.log \
+	            || { echo "lp-clock-split: FAIL, no split for $$build at $$view"; tail -5 $$build/clock_split_$$view.log; exit 1; }; \
+	        echo "== $$build"; grep -v "^         " $$build/clock_split_$$view.txt; \
+	    done; \
+	done
