@@ -30,7 +30,7 @@ help:
 	@echo "make grade-all    the 1.2 GHz grade (release 2.0): layout, views and own checks"
 	@echo "make lp-all       the power recovery of the grade (release 2.1): layout, views and own checks"
 	@echo "make gate-bench   the clock gate testbench of release 2.1"
-	@echo "make signoff      full sign-off of releases 1.0, 1.1, 2.0 and 2.1 from a clean build"
+	@echo "make signoff      every level built from clean and signed off side by side, with the 2.1 rebuild"
 
 # Model and cases
 cases:
@@ -52,7 +52,13 @@ SIGNOFF_OUT ?= build/signoff
 CI_JOBS ?= 8
 CI_CASES = $(CI_OUT)/cases
 CI_STEPS = model-test-ci cases-check signoff-ci eco-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
-           check-floorplan check-floorplan-fails grade-ci-bench gate-bench gate-bench-fails lp-ci
+           check-floorplan grade-ci-bench gate-bench lp-ci
+
+# Two failure demonstrations stay out of CI because make signoff runs the same targets on the same
+# scripts and planted faults, and a check needs to be seen failing once. gate-bench-fails builds and
+# runs the whole gate testbench again on three faulty copies of the 2.2 RTL, and make signoff runs
+# it in lp-all. check-floorplan-fails runs on the 2.0 and 2.2 layouts in make signoff, with the same
+# six faults from tests/cases/break_floorplan.py.
 
 .PHONY: model-test-ci cases-check signoff-early
 
@@ -119,7 +125,7 @@ signoff-ci:
 signoff-early: $(AME_BUILD)/placed.def
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/early.status
-	@{ signoff run signoff/ame.toml --early $(AME_BUILD)/placed.def --out $(SIGNOFF_OUT)/early; \
+	@{ signoff run signoff/ame.toml --early $(AME_BUILD)/placed.def --out $(SIGNOFF_OUT)/early -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/early.status; } 2>&1 | tee $(SIGNOFF_OUT)/early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/early)
 
@@ -187,20 +193,114 @@ release-digests-fails: $(DIGEST_INPUTS)
 	    || { echo "release-digests-fails: FAIL, the changed DEF was not reported"; exit 1; }
 	@echo "release-digests-fails: PASS, the comparison failed on the changed DEF"
 
-# Everything from a clean checkout to GDS, the whole sign-off and the own checks
-.PHONY: signoff
+# Everything from a clean checkout to GDS, the whole sign-off of every level and the own checks.
+# The parts run side by side as their inputs allow, each into its own log and status file.
+SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
+SIGNOFF_PARTS_AT_ONCE ?= 6
+SIGNOFF_LEVELS = ame ame_eco ame_1200 ame_1200_lp
+SIGNOFF_PARTS = sources build-ame layout-grade layout-lp build-eco build-grade build-lp checks-lp build-lp21 digests \
+                $(SIGNOFF_LEVELS:%=run-%)
+SIGNOFF_CLEAN = $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP21_BUILD) $(LP_BUILD) $(CHECK_BUILD) build/power $(SIGNOFF_LOGS)
+
+# Two sign-off runs at 5 cores each, beside one build part, fill the 15 cores. A run can hold a 6.5 GB
+# proof beside four timing sessions of 2.4 GB each, so two runs stay under about 35 GB of the 48 GiB.
+SIGNOFF_JOBS ?= 5
+
+# The own checks of 2.2 that must pass; lp/lp.mk can name others
+SIGNOFF_LP_CHECKS ?= lp-model-check lp-arrival
+
+# Each part runs its own steps one after the other, and stops at the first that fails
+SIGNOFF_SUBMAKE = $(MAKE) -j1 -S --no-print-directory
+
+.PHONY: signoff $(SIGNOFF_PARTS:%=signoff-%)
+
 signoff:
-	rm -rf $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD)
-	$(MAKE) gds pictures
-	$(MAKE) handoff
-	$(MAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt
-	$(MAKE) eco-all
-	$(MAKE) grade-all
-	$(MAKE) release-digests-check release-digests-fails
-	$(MAKE) lp-all
-	-$(MAKE) lp-misses
-	signoff run signoff/ame.toml --out $(SIGNOFF_OUT)/ame -j $(CI_JOBS); status=$$?; \
-	signoff run signoff/ame_eco.toml --out $(SIGNOFF_OUT)/ame_eco -j $(CI_JOBS) || status=1; \
-	signoff run signoff/ame_1200.toml --out $(SIGNOFF_OUT)/ame_1200 -j $(CI_JOBS) || status=1; \
-	signoff run signoff/ame_1200_lp.toml --out $(SIGNOFF_OUT)/ame_1200_lp -j $(CI_JOBS) || status=1; \
+	rm -rf $(SIGNOFF_CLEAN)
+	+@mkdir -p $(SIGNOFF_LOGS); \
+	echo "# written by make signoff: seconds since 1970 and memory in use in kB, every 30 s" > $(SIGNOFF_LOGS)/memory.txt; \
+	while :; do \
+	    echo "$$(date +%s) $$(awk '/^MemTotal:/ {total = $$2} /^MemAvailable:/ {free = $$2} END {print total - free}' /proc/meminfo)"; \
+	    sleep 30; \
+	done >> $(SIGNOFF_LOGS)/memory.txt & \
+	sampler=$$!; \
+	$(MAKE) -j $(SIGNOFF_PARTS_AT_ONCE) --no-print-directory $(SIGNOFF_PARTS:%=signoff-%); status=$$?; \
+	kill $$sampler; \
+	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_LOGS) $(SIGNOFF_PARTS) || status=1; \
 	exit $$status
+
+# Run part $(1) into its own log once the parts $(2) have passed, and record its verdict, start and
+# end. A part always succeeds for make, so that the levels that don't need it go on.
+define signoff_part
+@mkdir -p $(SIGNOFF_LOGS); \
+for need in $(2); do \
+    verdict=; read verdict rest 2> /dev/null < $(SIGNOFF_LOGS)/$$need.status; \
+    if [ "$$verdict" != passed ]; then \
+        echo "skipped - - $$need" > $(SIGNOFF_LOGS)/$(1).status; \
+        echo "signoff: $(1) skipped, because $$need did not pass"; exit 0; \
+    fi; \
+done; \
+echo "signoff: $(1) started at $$(date +%H:%M), log in $(SIGNOFF_LOGS)/$(1).log"; \
+start=$$(date +%s); \
+( $(3) ) > $(SIGNOFF_LOGS)/$(1).log 2>&1; status=$$?; \
+if [ $$status = 0 ]; then verdict=passed; else verdict=failed; fi; \
+echo "$$verdict $$start $$(date +%s) $$status" > $(SIGNOFF_LOGS)/$(1).status; \
+echo "signoff: $(1) $$verdict after $$(( ($$(date +%s) - start) / 60 )) min"
+endef
+
+# Patched copies of the source for 1.1, 2.0, 2.1 and 2.2
+signoff-sources:
+	+$(call signoff_part,sources,,$(SIGNOFF_SUBMAKE) eco-src && $(SIGNOFF_SUBMAKE) eco-cases grade-src lp21-src lp-src)
+
+# Release 1.0: layout, pictures, views and own checks
+signoff-build-ame:
+	+$(call signoff_part,build-ame,,$(SIGNOFF_SUBMAKE) gds pictures && $(SIGNOFF_SUBMAKE) handoff \
+	    && $(SIGNOFF_SUBMAKE) check-placed check-floorplan equiv check-scan check-reset-x check-insertion check-vt)
+
+# Layouts of 2.0 and 2.2 beside that of 1.0. Their -all targets later find them made.
+signoff-layout-grade: signoff-sources
+	+$(call signoff_part,layout-grade,sources,$(GRADE_MAKE) -j1 -S gds)
+
+signoff-layout-lp: signoff-sources
+	+$(call signoff_part,layout-lp,sources,$(LP_MAKE) -j1 -S gds)
+
+# Every make that reads the patched 1.1 copy rewrites that copy's input record, and two at once can
+# clobber it, so the parts that read it run one after the other: 1.1, 2.0, 2.2, its checks, 2.1.
+# 1.1 starts from the 1.0 layout, and 2.2 measures 2.0's power and arrivals in its own checks.
+signoff-build-eco: signoff-build-ame signoff-sources
+	+$(call signoff_part,build-eco,build-ame sources,$(SIGNOFF_SUBMAKE) eco-all)
+
+signoff-build-grade: signoff-layout-grade signoff-build-eco
+	+$(call signoff_part,build-grade,layout-grade,$(SIGNOFF_SUBMAKE) grade-all)
+
+signoff-build-lp: signoff-layout-lp signoff-build-grade
+	+$(call signoff_part,build-lp,layout-lp build-grade,$(SIGNOFF_SUBMAKE) lp-all)
+
+signoff-checks-lp: signoff-build-lp signoff-build-ame
+	+$(call signoff_part,checks-lp,build-lp build-ame,$(SIGNOFF_SUBMAKE) -k $(SIGNOFF_LP_CHECKS))
+
+signoff-build-lp21: signoff-sources signoff-checks-lp
+	+$(call signoff_part,build-lp21,sources,$(SIGNOFF_SUBMAKE) lp21-all)
+
+# The rebuilt 1.0, 1.1, 2.0 and 2.1 against their recorded digests, and the comparison failing once.
+# It needs 1.0 and 1.1 whole, because make would build their files again, and reads those of 2.0
+# and 2.1 as they are, so that a missing one fails the comparison.
+signoff-digests: signoff-build-ame signoff-build-eco signoff-build-grade signoff-build-lp21
+	+$(call signoff_part,digests,build-ame build-eco,$(SIGNOFF_SUBMAKE) -k release-digests-check release-digests-fails)
+
+# The sign-off runs, two at a time in two lanes: 1.0 then 2.0, and 1.1 then 2.2. Each run plans its
+# memory as if it had the machine alone, so a third beside them could run it out of memory.
+# Every level's [frozen] start is the 1.0 layout.
+signoff_needs_ame = build-ame
+signoff_needs_ame_eco = build-eco build-ame
+signoff_needs_ame_1200 = build-grade build-ame
+signoff_needs_ame_1200_lp = build-lp build-ame
+
+signoff-run-ame: signoff-build-ame
+signoff-run-ame_eco: signoff-build-eco
+signoff-run-ame_1200: signoff-build-grade signoff-run-ame
+signoff-run-ame_1200_lp: signoff-checks-lp signoff-run-ame_eco
+
+# A run passes on exit 0 with a last line of SIGNOFF PASS
+$(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%:
+	$(call signoff_part,run-$*,$(signoff_needs_$*),signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) \
+	    && tail -n 1 $(SIGNOFF_LOGS)/run-$*.log | grep -q "^SIGNOFF PASS ")

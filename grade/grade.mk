@@ -115,7 +115,7 @@ grade-signoff-early: grade-src
 	$(GRADE_MAKE) place
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/grade_early.status
-	@{ signoff run signoff/ame_1200.toml --early $(GRADE_BUILD)/placed.def --out $(SIGNOFF_OUT)/grade_early; \
+	@{ signoff run signoff/ame_1200.toml --early $(GRADE_BUILD)/placed.def --out $(SIGNOFF_OUT)/grade_early -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/grade_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/grade_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/grade_early)
 

@@ -109,7 +109,7 @@ lp-signoff-early: lp-src
 	$(LP_MAKE) place
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/lp_early.status
-	@{ signoff run signoff/ame_1200_lp.toml --early $(LP_BUILD)/placed.def --out $(SIGNOFF_OUT)/lp_early; \
+	@{ signoff run signoff/ame_1200_lp.toml --early $(LP_BUILD)/placed.def --out $(SIGNOFF_OUT)/lp_early -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/lp_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_early)
 
