@@ -232,6 +232,75 @@ file                                    content
 ``arrival_*.txt``                       clock arrival at the port registers
 ======================================  =====
 
+What the models of 1.0 to 2.1 misstate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where several inputs of one gate carry the same signal, the router's timer
+can take them as switching together, which makes the gate faster on early
+paths and slower on late ones. Sign-off times each input alone. The flat
+reports of 1.0 to 2.1 were timed the first way, and the model writer took
+such gates faster still on early paths. In 2.1 the decoder of ``reg_addr``
+holds two of them, an OA331 whose A1 and B1 both take the inverted
+``reg_addr[1]`` and an OA332 whose A1, B1 and C1 share one net. A falling
+``reg_addr[0]`` or ``reg_addr[1]`` therefore reached ``u_regs.reg_rdata[1]``
+5.2 and 5.7 ps sooner in the flat report than at sign-off, and a further
+7.7 ps sooner in the model, which is the 7.9 ps hold gap of 2.1 at SS. The
+clock latency of the capturing register, the reference register and the
+minimum input delay of the block SDC were the same in the model and in the
+flat timing.
+
+From 2.2 the models, the block SDCs and the flat reports that check them
+time each input alone, as sign-off does. On the 2.1 layout no port of the
+flat timing taken this way reads more than 0.34 ps above the slack that
+sign-off's run gives it at SS or FF, while the 2.1 reports read up to 9.2 ps
+less than sign-off (``reg_wdata[13]`` hold at SS). Release 2.2 also hands
+off models and block constraints of mode ``shift``
+(``ame_top_ss_shift.lib``, ``ame_top_ff_shift.lib``, ``ame_top_ss_shift.sdc``
+and ``ame_top_ff_shift.sdc``), held to the flat timing of that mode in
+``model_check_shift.txt``. Load the model and the constraints of the mode
+that you time. On the 2.1 layout both modes agree with the flat timing
+within 1.1 ps at every port that the check holds.
+
+The table gives, for each older release, the largest difference at each
+class of port between the slack through its released models and the flat
+timing of its own layout timed as sign-off times it. A negative figure is
+less slack through the model. An output is taken less the clock path that
+its worst path shares with the reference register, which no model can
+credit. Every difference is on the safe side except the hold of
+``res_ready`` (up to +3.4 ps, in 2.0) and of ``cu_valid`` in 2.1 (+1.1 ps).
+
+=======  ======  =====================  =====================  =========================  =========================
+release  corner  streams, setup (ps)    streams, hold (ps)     register port, setup (ps)  register port, hold (ps)
+=======  ======  =====================  =====================  =========================  =========================
+1.0      SS      -0.98 ``res_ready``    +0.76 ``res_ready``    -8.54 ``reg_wdata[4]``     -13.71 ``reg_we``
+1.0      FF      -1.17 ``res_ready``    +0.93 ``res_ready``    -4.29 ``reg_addr[3]``      -8.29 ``reg_we``
+1.1      SS      -0.98 ``res_ready``    +0.77 ``res_ready``    -8.89 ``reg_addr[3]``      -13.71 ``reg_we``
+1.1      FF      -1.17 ``res_ready``    +0.92 ``res_ready``    -9.02 ``reg_addr[1]``      -8.29 ``reg_we``
+2.0      SS      -5.43 ``res_ready``    +3.39 ``res_ready``    -7.89 ``reg_we``           -15.75 ``reg_addr[0]``
+2.0      FF      -4.90 ``res_ready``    +3.18 ``res_ready``    -4.97 ``reg_addr[0]``      -9.98 ``reg_addr[0]``
+2.1      SS      -8.35 ``res_ready``    -4.73 ``res_ready``    -8.93 ``reg_addr[2]``      -10.97 ``reg_addr[1]``
+2.1      FF      -4.87 ``res_ready``    -2.38 ``res_ready``    -5.20 ``reg_addr[2]``      -8.82 ``reg_addr[1]``
+=======  ======  =====================  =====================  =========================  =========================
+
+The figures come from the flat timing of each release's routed netlist and
+extracted wires under the rules of 2.2, compared port by port by
+``scripts/compare_port_timing.py`` with the ``ports_view_*.txt`` files of
+that release's hand-off build. Against the flat reports that were handed off
+with them, the same models read within 1.6 ps in 1.0 and 1.1, 10.3 ps in 2.0
+and 7.9 ps in 2.1. At the streams' ports of 1.x the two flat timings differ
+by 0.3 ps at most, so there the figures are close to those of the 1.x model
+check.
+
+The block SDCs take the reference register that sign-off's procedure gives
+with the router's timer, and sign-off's run takes the one that it gives with
+its own. Both are the register nearest the mean. Where the two differ (``clk``
+at SS and FF, ``reg_clk`` at FF), 7 to 27 registers lie within 0.01 ps of the
+mean, and the two timers' means differ by 0.01 to 0.09 ps, so each picks
+another register of the near tie. Sign-off's timer on the hand-off's own
+extracted wires picks sign-off's registers, so the extraction is not the
+cause. The early and late arrival of the two registers differ by at most
+0.3 ps, which shifts every budget of that clock by as much.
+
 Pins and routing over the block
 -------------------------------
 

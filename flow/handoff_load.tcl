@@ -13,6 +13,14 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(DESIGN_NAME)
 read_spef $::env(HANDOFF_SPEF)
+
+# Apply the timer settings that a release's views ask for. From 2.2 the views and the flat
+# reports time a gate whose inputs carry one signal input by input, as sign-off does, because
+# the model writer took such a gate faster on early paths than the flat report did.
+if {[info exists ::env(HANDOFF_TIMER_SETTINGS)] && $::env(HANDOFF_TIMER_SETTINGS) ne ""} {
+    eval $::env(HANDOFF_TIMER_SETTINGS)
+    puts "handoff: timer settings '$::env(HANDOFF_TIMER_SETTINGS)'"
+}
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_thread_count $::env(NUM_CORES)
