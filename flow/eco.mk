@@ -9,11 +9,13 @@ export ECO_OUTPUT
 eco: $(ECO_OUTPUT).gds
 
 $(eval $(call stage_inputs,eco,$(ECO_INPUT) flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN)))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN) \
+    $(if $(ECO_RECOVER_AREA),ECO_RECOVER_AREA ECO_RECOVER_MARGIN)))
 
 # Timing repair on the extracted layout, and a new route of what it changed
 $(ECO_OUTPUT).def: $(AME_BUILD)/eco.inputs
-	LOAD_DB=$(ECO_INPUT) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
+	LOAD_DB=$(ECO_INPUT) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) \
+	    ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/eco.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/eco.log | grep -v -E "^eco: (reg_)?clk "
 

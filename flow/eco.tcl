@@ -11,6 +11,7 @@ set results $::env(RESULTS_DIR)
 set output $::env(ECO_OUTPUT)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # Give the slack (ps) of every timed endpoint, or of those below a margin
 proc endpoint_slacks {min_max {margin inf}} {
@@ -72,10 +73,12 @@ puts [format "eco: %d setup and %d hold endpoints below their margins (%s and %s
     [dict size $setup_misses] [dict size $hold_misses] $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) \
     $slew_misses $capacitance_misses $fanout_misses]
 
-# Leave the layout alone when nothing misses and no power is to be recovered. The database is
-# copied, because writing it again gives a file that differs from the input in its bytes.
+# Leave the layout alone when nothing misses and no power or area is to be recovered. The database
+# is copied, because writing it again gives a file that differs from the input in its bytes.
 set recover [expr {[info exists ::env(ECO_RECOVER_POWER)] && $::env(ECO_RECOVER_POWER) ne "" ? $::env(ECO_RECOVER_POWER) : 0}]
-if {[dict size $setup_misses] + [dict size $hold_misses] + $slew_misses + $capacitance_misses + $fanout_misses == 0 && $recover == 0} {
+set recover_area [expr {[info exists ::env(ECO_RECOVER_AREA)] && $::env(ECO_RECOVER_AREA) ne "" ? $::env(ECO_RECOVER_AREA) : 0}]
+if {[dict size $setup_misses] + [dict size $hold_misses] + $slew_misses + $capacitance_misses + $fanout_misses == 0 && $recover == 0 \
+        && $recover_area == 0} {
     file copy -force $::env(LOAD_DB) $output.odb
     write_def $output.def
     write_verilog -remove_cells [concat $::env(TAP_CELL_NAME) $::env(FILL_CELLS)] $output.v
@@ -108,6 +111,65 @@ if {$recover > 0} {
     repair_timing -recover_power $recover -setup_margin $::env(ECO_RECOVER_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
     repair_hold $::env(HOLD_SLACK_MARGIN)
     puts [format "eco: power recovery on %s%% of the paths with slack, cell area %.1f um2" $recover [expr {[rsz::design_area] * 1e12}]]
+}
+
+# Take the buffers and inverters that earlier repairs added for setup one size down, where their
+# paths keep four times the margin at both corners, until the area goal (um2) is met. Each size
+# that lowers the worst setup or hold slack, or breaks a limit, is taken back.
+proc smaller_size {master} {
+    if {![regexp {^(BUF|INV)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive suffix library]} {
+        return ""
+    }
+    set sizes [expr {$kind eq "BUF" ? {2 3 4 5 6f 8 10 12 16f 24} : {1 2 3 4 5 6 8 11 13}}]
+    set index [lsearch $sizes $drive$suffix]
+    if {$index <= 0} {
+        return ""
+    }
+    return ${kind}x[lindex $sizes $index-1]_$library
+}
+
+if {$recover_area > 0} {
+    set margin $::env(ECO_RECOVER_MARGIN)
+    set worst_setup [sta::worst_slack_cmd max]
+    set worst_hold [sta::worst_slack_cmd min]
+    set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set smaller [smaller_size [[$inst getMaster] getName]]
+        if {$smaller eq "" || [$db findMaster $smaller] eq "NULL"} {
+            continue
+        }
+        set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+        if {[string is double -strict $slack] && $slack > 4 * $margin} {
+            lappend candidates [list $slack $inst $smaller]
+        }
+    }
+    set saved 0.0
+    set taken 0
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        if {$saved >= $recover_area} {
+            break
+        }
+        lassign $candidate slack inst smaller
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight]}]
+        $inst swapMaster [$db findMaster $smaller]
+        set new_master [$inst getMaster]
+        set limits_now [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+        if {[sta::worst_slack_cmd max] < $worst_setup || [sta::worst_slack_cmd min] < $worst_hold || $limits_now > $limits} {
+            $inst swapMaster $master
+            incr taken
+            continue
+        }
+        set saved [expr {$saved + ($area - [$new_master getWidth] * [$new_master getHeight]) / double([$block getDbUnitsPerMicron]) ** 2}]
+        incr kept
+    }
+    puts [format "eco: area recovery took %d of %d buffers and inverters one size down, %.1f um2, %d taken back" \
+        $kept [llength $candidates] $saved $taken]
 }
 
 # Sort the cells by what the repair did
