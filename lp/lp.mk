@@ -89,20 +89,17 @@ lp-power: lp-src
 lp-all:
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory lp-gds lp-ir-memories lp-pictures lp-unit-picture
-	$(MAKE) --no-print-directory lp-handoff lp-checks lp-equiv lp-arrival-fails
+	$(MAKE) --no-print-directory lp-handoff lp-handoff-model-fails lp-checks lp-equiv lp-arrival-fails
 	$(MAKE) --no-print-directory lp-power power macro-activity-fails gate-bench-fails
 
-# The checks of 2.1 that miss, each a listed miss of the README: the views against the flat timing
-# at 5 ps both ways, and the port registers' arrival against 1.x. Each fails this target.
-.PHONY: lp-model-check lp-misses
+# The views of both modes against the flat timing at 5 ps both ways, and the views of 2.1 failing
+# against the flat timing of 2.2
+.PHONY: lp-model-check lp-handoff-model-fails
 lp-model-check: lp-src
-	$(LP_MAKE) build/ame_1200_lp/handoff/model_check.txt
+	$(LP_MAKE) $(LP_BUILD)/handoff/model_check.txt $(LP_BUILD)/handoff/model_check_shift.txt
 
-lp-misses:
-	@status=0; \
-	$(MAKE) --no-print-directory lp-model-check || { echo "lp-misses: the model check misses"; status=1; }; \
-	$(MAKE) --no-print-directory lp-arrival || { echo "lp-misses: the port-register arrival misses"; status=1; }; \
-	exit $$status
+lp-handoff-model-fails: lp-src
+	$(LP_MAKE) handoff-model-fails
 
 # The early sign-off of the placed layout of 2.1
 lp-signoff-early: lp-src

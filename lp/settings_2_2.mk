@@ -16,3 +16,17 @@ VIEWS_DIR = views/2.2
 # the registers arrive earlier there.
 export CTS_TRUNK_NODES = {north_east u_ref_loader.* 127 85 220 149}
 export CTS_MEMORY_ROOT_CELL = BUFx12_ASAP7_75t_L
+
+# Hand-off views: the models and the flat reports time each input of a gate alone, as sign-off
+# does, and mode shift gets views of its own. Both model checks hold every port to 5 ps.
+HANDOFF_MODEL_FIX = 1
+HANDOFF_SHIFT_VIEWS = 1
+HANDOFF_MODEL_CHECK = $(HANDOFF_DIR)/model_check.txt
+
+# Post-route stage: the router's power recovery took its change back on 2.1 and on 2.2, so it is
+# off. In its place the buffers and inverters that the repairs added for setup go one size down
+# where their paths keep four times the margin, by 35 um2. The far memories' smaller lead at FF
+# took 60 more hold buffers than 2.1, and with them the routed layout stood 0.05% over the 53%
+# utilisation limit.
+ECO_RECOVER_POWER =
+ECO_RECOVER_AREA = 35

@@ -1,4 +1,4 @@
-# Awka-AME release 2.1 sign-off configuration: the 1.2 GHz grade with gated macro and register clocks
+# Awka-AME release 2.2 sign-off configuration: the 1.2 GHz grade with gated macro and register clocks
 include = "signoff/ame_1200_lp.limits.toml"
 name = "ame_1200_lp"
 design = "lp/design.json"
@@ -8,23 +8,23 @@ synth = "build/ame_1200_lp/synth.v"
 def = "build/ame_1200_lp/final.def"
 gds = "build/ame_1200_lp/final.gds"
 
-# 2.1 takes the place of 1.x and 2.0 in the core, so its ports, pins and outline are those of 1.0
+# 2.2 takes the place of 1.x and 2.0 in the core, so its ports, pins and outline are those of 1.0
 [frozen]
 start = "build/ame/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade takes the 1.0 place in the core: the same outline, pins, pin order and pin layers"
 
-# hand-off views of release 2.1, rebuilt by make lp-handoff
+# hand-off views of release 2.2, rebuilt by make lp-handoff
 [[rebuilt]]
-committed = "views/2.1/*.lef"
+committed = "views/2.2/*.lef"
 built = "build/ame_1200_lp/handoff/*.lef"
 
 [[rebuilt]]
-committed = "views/2.1/*.lib"
+committed = "views/2.2/*.lib"
 built = "build/ame_1200_lp/handoff/*.lib"
 
 [[rebuilt]]
-committed = "views/2.1/*.sdc"
+committed = "views/2.2/*.sdc"
 built = "build/ame_1200_lp/handoff/*.sdc"
 
 # early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
