@@ -1274,6 +1274,22 @@ module ame_gate_tb;
   // every edge meanwhile, so the state after a shift is not defined: both
   // domains are reset before scan_en falls, and the next CUs are checked
   // from there.
+  // Release both resets after their hold times, each on its own clock
+  task automatic release_resets();
+    fork
+      begin
+        wait_cycles(RESET_CYCLES);
+        #(clk_reset_delay);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RESET_CYCLES) @(posedge reg_clk);
+        #(REG_RESET_DELAY);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task automatic scan_shift(input int cycles, input string context_text);
     $display("[%0.3f ns] scan shift for %0d cycles, %s", $realtime, cycles, context_text);
     sink_mode = SINK_HOLD;
@@ -1309,18 +1325,7 @@ module ame_gate_tb;
     @(posedge clk);
     #(clk_drive);
     scan_en = 1'b0;
-    fork
-      begin
-        wait_cycles(RESET_CYCLES);
-        #(clk_reset_delay);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge reg_clk);
-        #(REG_RESET_DELAY);
-        reg_rst_n = 1'b1;
-      end
-    join
+    release_resets();
   endtask
 
   task automatic test_scan();
@@ -1460,18 +1465,7 @@ module ame_gate_tb;
     reg_rst_n = 1'b0;
     do @(posedge reg_clk); while (!reg_in_reset);
     shadow_defaults();
-    fork
-      begin
-        wait_cycles(RESET_CYCLES);
-        #(clk_reset_delay);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (RESET_CYCLES) @(posedge reg_clk);
-        #(REG_RESET_DELAY);
-        reg_rst_n = 1'b1;
-      end
-    join
+    release_resets();
   endtask
 
   task automatic test_capture();

@@ -387,3 +387,128 @@ equal the 2.0 load counts of its group; and the gate testbench fails at the
 first affected cycle on an enable one cycle late, a missing reset term and a
 held-open gate. Capture mode (``scan_en`` low, ``scan_mode`` high) is not
 exercised by the gate testbench.
+
+Review of release 2.2
+---------------------
+
+The 2.2 changes (the north-east trunk node, the views timed input by input
+and of mode ``shift``, the new gate testbench runs, the post-route area
+recovery, ``make signoff`` and CI) were reviewed against the plan and the
+specification by a reviewer who wrote none of them. The reviewer timed the
+routed 2.1 and 2.2 layouts by unit group at SS and FF, recomputed the clock
+split and the arrivals, and read each new run of the gate testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 46
+     - ``tap_gates`` put four west-side gates of the CU loader on
+       ``clk_trunk_0_3_net``, 145 to 170 um away, once the node had taken the
+       east leaves off it. The 0.3 ps/um estimate missed by up to 16.1 ps, so
+       ``u_cu_loader.u_beat_gate`` set the balancing target (264.3 ps) and
+       these branches are the late ones at FF (176.9 and 177.8 ps). Without
+       the overshoot the target falls by about 16 ps and SS would land about
+       6 ps early (run 2 of the clock tree record).
+     - high
+     - Not fixed in 2.2: the SS target is met on this placement, but by the
+       latest branch and not by design. Balancing to an explicit SS target
+       and retiming each gate tap are listed as open in the README.
+     - ``make lp-arrival`` on every rebuild; record "Release 2.2 clock tree"
+   * - 47
+     - The north-east registers themselves do not come earlier. The FF mean
+       fell because the centre groups, whose gates stay on the root's net,
+       lost the root's long north-east loads (``u_interp_v`` 171.4 to
+       163.8 ps, ``u_row_align`` 167.8 to 159.2 ps at FF), while the corner
+       is padded up to the target at SS.
+     - medium
+     - The record and the specification state the mechanism seen: the node
+       takes the corner's 200 um of wire off the root's net.
+     - record "Release 2.2 clock tree", with the group table
+   * - 48
+     - A node whose box holds registers but no leaf or gate passed, and the
+       node's legalised place (10.5 um from the registers' centre, which
+       falls on ``u_win_bank3``) is not reported.
+     - medium
+     - The stage fails on a node with no leaf or gate. The box stays in
+       microns, tuned to this placement.
+     - the clock tree stage of 2.2
+   * - 49
+     - The area recovery judges each swap by the worst setup and hold slack
+       only, so a path can fall from 41 ps to just above the worst slack,
+       and nothing fails a new miss after the new route.
+     - medium
+     - The comment states the rule as made. Sign-off's slack check on the
+       final layout covers setup and hold in both modes; a per-path guard is
+       listed as open.
+     - ``signoff run signoff/ame_1200_lp.toml`` (slack, both modes, every
+       corner); ``check-floorplan-final`` at 52.94%
+   * - 50
+     - The model check had not run on the 2.2 layout, and the tie of
+       reference registers was analysed on 2.1 only, without the common
+       clock path credit of the outputs.
+     - medium
+     - ``make lp-model-check`` runs on 2.2 in both modes. The integration
+       notes state the tie for 2.2.
+     - ``lp-model-check``: func within 0.95 ps, shift within 1.19 ps
+   * - 51
+     - The flat reference of the model check is the router's timer, held to
+       sign-off's in one comparison on 2.1, and the flow's own stages still
+       time joint inputs, which may account for some hold buffers.
+     - medium
+     - Listed as open: timing the flow's stages input by input would change
+       the layouts of every release.
+     - the sign-off run of each release
+   * - 52
+     - ``make signoff`` runs up to three layouts at eight threads each beside
+       each other, more threads than the machine has, and its time is a
+       plan.
+     - medium
+     - The thread count stays at 8, at which every digest was recorded. The
+       fresh-clone run records its time and memory.
+     - ``build/signoff/make/summary.txt`` and ``memory.txt`` of that run
+   * - 53
+     - CI was not timed alone, and the README gave 16 steps.
+     - low
+     - CI is timed alone from a fresh clone and the README gives that run.
+     - README, "Using the repository"
+   * - 54
+     - The gate testbench's third faulty copy holds three faults at once, and
+       no run sees a CU buffer enable that is high in extra cycles, since the
+       gate follows the macro's own enable.
+     - low
+     - Listed as open in the README.
+     - ``gate-bench-fails``
+   * - 55
+     - Figures and labels disagreed: the clock tree commit against the
+       record, the memory branch's claimed FF lead, ``lp-timing`` labelled
+       2.1, and ``lp-clock-split`` reading a 2.1 hand-off that nothing built.
+     - low
+     - The figures follow the record, the comment gives the measured change,
+       the labels say 2.2, and ``lp-clock-split`` builds the 2.1 parasitics
+       first.
+     - ``make lp-clock-split``, ``make lp-timing``
+   * - 56
+     - ``ame_reset_sync`` synchronises assertion as well as release, while
+       the plan asks for asynchronous assertion.
+     - low
+     - No change: the specification states the choice and its reason
+       (section "Clocks, resets and crossings"), and it predates 2.2.
+     - the released testbench's reset runs; the four-state gate runs from
+       the first edge in reset
+
+The reviewer found sound: the node's members are excluded from the leaf
+retap and the gate taps and are padded and trimmed like other branches, and
+with ``CTS_TRUNK_NODES`` unset the tree is that of 2.1; the clock split's
+arithmetic (wire 28.8 to 33.5% of the path at SS and 40.4 to 46.6% at FF);
+the routed arrivals and memory leads; the 2.1 views written the 2.2 way
+within 1.08 ps of the flat timing and the failure demonstrations of the
+views; every older view's digest; all 17 gate runs, with 264 and 322
+collision cycles and 106 to 155 capture cycles; the complete reroute after
+the area recovery; every step of the old ``make signoff`` in a part of the
+new one; and the summary's failure on a missing or skipped part.

@@ -30,10 +30,17 @@ result behaves as in 1.1, in the same number of ``clk`` cycles. Section
 "Release 2.0" below gives what you see differ.
 
 Release 2.1 is release 2.0 with its memory and register clocks gated and a
-new clock tree, which ``make lp-all`` builds in ``build/ame_1200_lp``. It draws
-less power and clocks the port registers again near the trunk latency of
-1.x. At the ports it behaves exactly as 2.0. Section "Release 2.1" gives
-what you see differ.
+new clock tree, which ``make lp21-all`` rebuilds in ``build/ame_1200_lp_2_1``.
+It draws less power and clocks the port registers again near the trunk
+latency of 1.x. At the ports it behaves exactly as 2.0. Section "Release
+2.1" gives what you see differ.
+
+Release 2.2 is release 2.1 with a new clock tree in the block's north-east
+corner and new views, which ``make lp-all`` builds in ``build/ame_1200_lp``.
+It clocks the port registers within 5 ps of 1.x at both corners, and its
+timing models, now of modes ``func`` and ``shift``, agree with the flat
+timing within 1.2 ps at every port. Section "Release 2.2" gives what you see
+differ.
 
 The ECO changes only metal and via layers from M1 to M5, on spare cells that
 1.0 already holds, so the two releases have the same cells in the same places,
@@ -126,8 +133,8 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0 with gated memory and register clocks and a new
-clock tree, built by ``make lp-all`` into ``build/ame_1200_lp`` from the 1.1
-source with the patches in ``lp/rtl``. ``make lp-handoff-views`` copies its
+clock tree, built by ``make lp21-all`` into ``build/ame_1200_lp_2_1`` from the
+1.1 source with the patches in ``lp/rtl``. ``make lp-handoff-views`` copies its
 LEF, Liberty and block SDCs into ``views/2.1``. Its abstract is byte-equal to
 ``views/ame_top.lef``. It takes the place of 1.x and 2.0 unchanged: the
 outline, pins, pin order and pin layers, ``clk`` at 833 ps and ``reg_clk``,
@@ -148,7 +155,7 @@ What you see differ from 2.0:
   SPEF and scan chains are new. The chains keep the lengths of 1.1 and 2.0
   (seven of 1,326 stages on ``clk`` and one of 743 on ``reg_clk``) in another
   order, so test patterns must be generated again from the 2.1 netlist and
-  chain record (``build/ame_1200_lp/chains.txt``).
+  chain record (``build/ame_1200_lp_2_1/chains.txt``).
 
 ====================================  ===========  ===========
 group, TT, workload at 833 ps         2.0 (mW)     2.1 (mW)
@@ -202,8 +209,52 @@ to the capturing registers. The block SDCs take at each corner the reference
 register that sign-off's procedure gives with that corner alone. Sign-off's
 own run on this layout took the same register for ``reg_clk`` at SS
 (``u_regs.live_rates[254]``) and another one near the mean for ``clk`` at SS
-and for both clocks at FF; the cause of that difference was not found. Both
-items are listed as open in the README.
+and for both clocks at FF. Release 2.2 found the cause of both items
+(section "Release 2.2").
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with a trunk node of its own for the block's
+north-east corner in the clock tree, and views timed as sign-off times. It is
+built by ``make lp-all`` into ``build/ame_1200_lp`` from the same source and
+patches as 2.1, and ``make lp-handoff-views`` copies its views into
+``views/2.2``. Its abstract is byte-equal to that of 1.0 and 2.1, and at its
+ports, registers and results it behaves exactly as 2.1, in the same number of
+cycles.
+
+What you see differ from 2.1:
+
+- The mean ``clk`` arrival at the port registers is within 5 ps of 1.x at
+  SS and FF (table below).
+- The timing models and block SDCs come in modes ``func`` and ``shift``
+  (``ame_top_ss_shift.lib``, ``ame_top_ff_shift.lib``,
+  ``ame_top_ss_shift.sdc`` and ``ame_top_ff_shift.sdc``), so that you can
+  time the core's scan shift with the block's models.
+- Every port of the models of both modes lies within 1.2 ps of the flat
+  timing, against 7.9 ps at ``reg_addr`` in 2.1.
+- Cells, wires, GDS, netlist, SPEF and chain order are new. The chains keep
+  their lengths (chain record ``build/ame_1200_lp/chains.txt``).
+
+======  ===========  ======================  ======================  ======================
+corner  clock        2.2 mean (ps)           1.x mean (ps)           2.1 mean (ps)
+======  ===========  ======================  ======================  ======================
+SS      ``clk``      259.9 (241.4 / 278.5)   256.9 (237.7 / 276.1)   255.9 (237.8 / 274.1)
+SS      ``reg_clk``  165.5 (155.1 / 181.2)   144.7 (131.5 / 157.8)   164.9 (154.9 / 181.1)
+FF      ``clk``      164.1 (152.9 / 175.3)   160.7 (149.2 / 172.1)   167.9 (155.8 / 180.0)
+FF      ``reg_clk``  97.0 (90.0 / 104.1)     80.6 (74.0 / 87.2)      96.6 (89.3 / 103.9)
+======  ===========  ======================  ======================  ======================
+
+A core that keeps its 1.x trunk sees the block's ``clk`` port registers
+3.0 ps later at SS and 3.4 ps later at FF than in 1.x. The ``reg_clk``
+registers stay about 21 ps (SS) and 16 ps (FF) later than in 1.x, as in 2.0
+and 2.1; no target was set for them.
+
+The models of 2.2 and the flat reports that they are held to time each input
+of a gate alone, as sign-off's timer does. Sign-off's run can still name
+another reference register of the port budgets than the block SDCs do: where
+it does, 7 to 27 registers lie within 0.01 ps of the mean, so the choice is
+a tie worth at most 0.3 ps of budget.
 
 Views
 -----
@@ -227,6 +278,8 @@ file                                    content
 ``ame_top.spef``                        parasitics of the routed layout, extracted as sign-off extracts them
 ``ame_top_ss.lib``, ``ame_top_ff.lib``  timing models at SS and FF, functional mode
 ``ame_top_ss.sdc``, ``ame_top_ff.sdc``  block constraints at SS and FF, functional mode
+``ame_top_*_shift.lib``, ``.sdc``       the same in mode ``shift``, from release 2.2
+``model_check_shift.txt``               the shift models against the flat timing, from release 2.2
 ``reports/*.rpt``                       timing at SS and FF in modes ``func`` and ``shift``
 ``model_check.txt``                     the timing models against the flat timing, port by port
 ``arrival_*.txt``                       clock arrival at the port registers

@@ -1252,6 +1252,113 @@ Targets
      - the same limits
      - met (README)
 
+Release 2.2: the gated grade signed off
+---------------------------------------
+
+Release 2.2 is release 2.1 with its two missed targets closed, views of mode
+``shift`` beside those of ``func``, and a gate testbench that also covers
+the CU buffer's arbitration, capture mode and four-state simulation from
+reset. Its function, RTL (the 2.1 patches), cycle counts, outline, pins, pin
+order, pin layers, chains and supplies are those of 2.1, and it takes the
+level ``ame_1200_lp`` with the same locked limits. ``make lp-all`` builds it
+into ``build/ame_1200_lp/`` with ``lp/settings_2_2.mk`` over the settings of
+2.1, and ``make lp21-all`` rebuilds 2.1 into ``build/ame_1200_lp_2_1/``,
+where ``make signoff`` holds it to its recorded digests.
+
+Clock tree
+^^^^^^^^^^
+
+On the routed 2.1 layout the north-east corner's leaf and the gates of the
+reference loader and the window fetch hang on the root's net, and that net
+gives them 62 to 70 ps of wire delay at SS and 61 to 69 ps at FF. Wire delay
+hardly falls from SS to FF while cell delay falls by 45%, so those registers
+arrive 10 to 13 ps later than a south leaf at FF although balancing matches
+them at SS (``make lp-clock-split``, record "Release 2.2 clock tree").
+
+``CTS_TRUNK_NODES`` gives that corner a trunk node of its own. The node is a
+BUFx16f at the centre of the reference loader's registers in the box 127 to
+220 um by 85 to 149 um (1,172 registers), fed from the root's net. The leaf
+``clk_trunk_1_15`` and the six gates whose registers centre in the box hang
+on it, and balancing pads them but no longer moves them to another trunk
+net. The memory branch starts from a BUFx12 in place of the BUFx8, which
+brings the memories 5 ps earlier at SS and 2 ps at FF for 0.8 ps more on
+the registers.
+
+The tree balances to 264.3 ps at SS with 83 delay buffers. After routing the
+mean arrival at the port registers is within 5 ps of 1.x at both corners,
+and the memories lead the registers' mean by 48 to 73 ps at SS and by 25 to
+46 ps at FF, against 42 to 66 and 29 to 50 ps in 2.1. The lead at SS is the
+plan's; at FF it is 4 ps smaller at the far memories, because the registers
+now come earlier there while the memory branch is as before, and the hold
+repair adds 60 delay cells at the inputs of the CU buffer and the quarter
+banks for it.
+
+Post-route stage
+^^^^^^^^^^^^^^^^
+
+With those delay cells the routed layout stood at 53.05% of the core, over
+the 53% limit. The router's power recovery took its change back on 2.1 and
+2.2, so it is off, and ``ECO_RECOVER_AREA`` takes the buffers and inverters
+that the repairs added for setup one size down instead, largest slack first,
+where their paths keep four times the 10 ps margin at both corners. A size
+that lowers the worst setup or hold slack, or breaks a limit, is taken back.
+It takes 1,850 cells down for 35 um2, and the changed nets are routed again.
+
+Timing views
+^^^^^^^^^^^^
+
+The 2.1 models read 7.9 ps (SS) and 5.1 ps (FF) less hold slack than the
+flat timing at ``reg_addr[0]`` and ``[1]``. The cause is two gates of the
+register address decoder, an OA331 whose A1 and B1 take the same inverted
+address bit and an OA332 with three inputs on one net. The router's timer
+takes inputs that carry one signal as switching together, which makes early
+paths faster, and its model writer took a falling input through these gates
+7.66 ps faster still than its own flat report, at every slew. Sign-off's
+timer takes each input alone. From 2.2 the models and the flat reports that
+they are held to time each input alone (``HANDOFF_MODEL_FIX``), and the flat
+figures then lie within 0.34 ps of sign-off's at every port.
+
+The block constraints take the reference register of the port budgets by
+sign-off's procedure with one corner loaded. Where sign-off's run names
+another register, 7 to 27 registers lie within 0.01 ps of the mean and the
+two timers' means differ by up to 0.09 ps, so the choice is a near tie worth
+at most 0.3 ps. It stays as it is.
+
+The views of 2.2 add timing models and block constraints of mode ``shift``
+at SS and FF (``HANDOFF_SHIFT_VIEWS``), because the core times its scan shift
+with the block's models too. Both modes are held to 5 ps of the flat timing
+at every port both ways (``make lp-model-check``). The integration notes say
+what the models of 1.0 to 2.1 misstate.
+
+Targets
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2.1
+     - target of 2.2
+     - 2.2
+   * - mean ``clk`` arrival at the port registers, SS and FF
+     - 255.9 and 167.9 ps
+     - within 5 ps of 1.x's 256.9 and 160.7 ps
+     - 259.9 and 164.1 ps
+   * - timing models against flat timing at each port, func and shift
+     - 7.9 ps (SS) and 5.1 ps (FF) at the hold of ``reg_addr``, func only
+     - within 5 ps both ways
+     - within 0.95 ps (func) and 1.19 ps (shift)
+   * - memories ahead of the registers' mean, SS and FF
+     - 42 to 66 and 29 to 50 ps
+     - about 60 ps at SS, as in 2.1
+     - 48 to 73 and 25 to 46 ps
+   * - power, setup at SS, hold at FF, cost loop, insertion, utilisation,
+       SLVT share, IR
+     - the 2.1 section
+     - no worse than 2.1 beyond run-to-run noise; power within 1 mW of
+       66.5 mW
+     - README, with the sign-off run that gave each figure
+
 RTL freeze
 ----------
 

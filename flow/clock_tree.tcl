@@ -374,6 +374,9 @@ proc add_trunk_nodes {clock specs master} {
                 lappend ::clock_node_members($clock) [$input getInst]
             }
         }
+        if {![llength $members]} {
+            error "cts: FAIL, no leaf or gate of $clock centres in the box of node $name"
+        }
         lassign [centroid $inside] x y
         puts [format "cts: %s node %s at %.1f %.1f um, the centre of %d registers, feeds %s" $clock ${clock}_${name} \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $inside] [join [lmap inst $members { $inst getName }] {, }]]

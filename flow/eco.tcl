@@ -113,9 +113,9 @@ if {$recover > 0} {
     puts [format "eco: power recovery on %s%% of the paths with slack, cell area %.1f um2" $recover [expr {[rsz::design_area] * 1e12}]]
 }
 
-# Take the buffers and inverters that earlier repairs added for setup one size down, where their
-# paths keep four times the margin at both corners, until the area goal (um2) is met. Each size
-# that lowers the worst setup or hold slack, or breaks a limit, is taken back.
+# Take the buffers and inverters that earlier repairs added for setup one size down, largest slack
+# first among those with four times the margin at both corners, until the area goal (um2) is met.
+# Each size that lowers the worst setup or hold slack, or breaks a limit, is taken back.
 proc smaller_size {master} {
     if {![regexp {^(BUF|INV)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive suffix library]} {
         return ""

@@ -45,7 +45,7 @@ $(eval $(call lp_source,$(LP21_BUILD)))
 lp21-all: lp21-src
 	$(LP21_MAKE) gds handoff $(LP21_BUILD)/chains.txt
 
-# Layout stages of 2.1, through the flow of release 1.0 with the settings of 2.1
+# Layout stages of 2.2, through the flow of release 1.0 with the settings of 2.2
 .PHONY: lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir
 lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir: lp-src
 	$(LP_MAKE) $(subst lp-,,$@)
@@ -57,11 +57,11 @@ lp-synth lp-floorplan lp-place lp-cts lp-groute lp-route lp-gds lp-ir: lp-src
 lp-ir-memories: lp-ir
 	$(PYTHON) grade/ir_memories.py $(LP_BUILD)/ir.rpt $(LP_BUILD)
 
-# Hand-off views, triage, pictures and equivalence of 2.1, by the rules of 1.0
+# Hand-off views, triage, pictures and equivalence of 2.2, by the rules of 1.0
 lp-handoff lp-handoff-views lp-equiv lp-triage lp-pictures lp-readme-picture lp-unit-picture: lp-src
 	$(LP_MAKE) $(subst lp-,,$@) TRIAGE_BUILD=$(LP_BUILD)/triage
 
-# The project's own checks on the placed and routed layouts of 2.1, as on 2.0
+# The project's own checks on the placed and routed layouts of 2.2, as on 2.0
 lp-checks: lp-src
 	$(LP_MAKE) $(GRADE_CHECKS) CHECK_BUILD=$(LP_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
 
@@ -77,7 +77,7 @@ lp-arrival-fails:
 	    || { echo "lp-arrival-fails: FAIL, the late arrivals of 2.0 were not reported"; exit 1; }
 	@echo "lp-arrival-fails: PASS, the check failed on the arrivals of 2.0"
 
-# Power of 2.1 on the workload, and each macro clock pin's activity in it held to the access share
+# Power of 2.2 on the workload, and each macro clock pin's activity in it held to the access share
 # that the gate testbench counts on the same workload
 .PHONY: lp-power
 lp-power: lp-src
@@ -85,7 +85,7 @@ lp-power: lp-src
 	$(MAKE) --no-print-directory power POWER_LEVEL=ame_1200_lp
 	$(MAKE) --no-print-directory macro-activity POWER_LEVEL=ame_1200_lp POWER_GATE_LOG=build/gate_bench/test=workload.log
 
-# Everything of 2.1 that sign-off reads, with the checks of its own and their failure demonstrations
+# Everything of 2.2 that sign-off reads, with the checks of its own and their failure demonstrations
 lp-all:
 	$(MAKE) --no-print-directory lp-src
 	$(MAKE) --no-print-directory lp-gds lp-ir-memories lp-pictures lp-unit-picture
@@ -101,7 +101,7 @@ lp-model-check: lp-src
 lp-handoff-model-fails: lp-src
 	$(LP_MAKE) handoff-model-fails
 
-# The early sign-off of the placed layout of 2.1
+# The early sign-off of the placed layout of 2.2
 lp-signoff-early: lp-src
 	$(LP_MAKE) place
 	@mkdir -p $(SIGNOFF_OUT)
@@ -110,8 +110,8 @@ lp-signoff-early: lp-src
 	    echo $$? > $(SIGNOFF_OUT)/lp_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_early)
 
-# CI: the lock, design and bench of 2.1, its flow through global placement with the placed-design
-# check, equivalence of that netlist with the RTL of 2.1, and its early sign-off
+# CI: the lock, design and bench of 2.2, its flow through global placement with the placed-design
+# check, equivalence of that netlist with the RTL of 2.2, and its early sign-off
 lp-ci: lp-src
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/lp_ci.status
@@ -122,7 +122,7 @@ lp-ci: lp-src
 	$(LP_MAKE) equiv
 	$(MAKE) --no-print-directory lp-signoff-early
 
-# Slack by class of path on the routed layout of 2.1, at SS and FF in both modes, as for 2.0
+# Slack by class of path on the routed layout of 2.2, at SS and FF in both modes, as for 2.0
 lp-timing: $(LP_BUILD)/timing.txt
 
 $(LP_BUILD)/timing.txt: $(LP_BUILD)/handoff/ame_top.spef grade/timing.tcl flow/handoff_load.tcl
@@ -130,7 +130,7 @@ $(LP_BUILD)/timing.txt: $(LP_BUILD)/handoff/ame_top.spef grade/timing.tcl flow/h
 	@for run in $(GRADE_TIMING_RUNS); do \
 	    view=$${run%_*}; mode=$${run#*_}; \
 	    corner=$$( [ $$view = ss ] && echo slow || echo fast ); \
-	    HANDOFF_CORNER=$$corner HANDOFF_VIEW="2.1 $$(echo $$view | tr a-z A-Z)" HANDOFF_MODE=$$mode \
+	    HANDOFF_CORNER=$$corner HANDOFF_VIEW="2.2 $$(echo $$view | tr a-z A-Z)" HANDOFF_MODE=$$mode \
 	    HANDOFF_SDC=constraints/ame_1200/ame_$$mode.sdc HANDOFF_NETLIST=$(LP_BUILD)/final.v \
 	    HANDOFF_SPEF=$(LP_BUILD)/handoff/ame_top.spef GRADE_TIMING_REPORT=$(LP_BUILD)/timing_$$run.txt \
 	        $(PNR_RUN) grade/timing.tcl > $(LP_BUILD)/timing_$$run.log 2>&1 & \
@@ -149,7 +149,8 @@ CLOCK_SPLIT_GROUPS = u_ref_loader.b_first*/CLK u_ref_loader.u_quarter_decimator.
     u_cu_loader.full_store*/CLK u_datapath.u_interp_v.v1_sum*/CLK
 
 .PHONY: lp-clock-split
-lp-clock-split:
+lp-clock-split: lp21-src
+	$(LP21_MAKE) $(LP21_BUILD)/handoff/ame_top.spef
 	@for build in $(LP21_BUILD) $(LP_BUILD); do \
 	    for view in ss ff; do \
 	        corner=$$( [ $$view = ss ] && echo slow || echo fast ); \

@@ -12,8 +12,8 @@ VIEWS_DIR = views/2.2
 # half and quarter banks with the window fetch's half and quarter stores, gets a trunk node of its
 # own at the centre of the loader's registers there. Hung on the root's net, its leaf and gates
 # took 62 to 70 ps of wire at both corners, so the registers' mean at FF came out 7 ps later than
-# 1.x's. The memory branch starts from a BUFx12, which keeps the memories' lead at FF now that
-# the registers arrive earlier there.
+# 1.x's. The memory branch starts from a BUFx12, which brings the memories 5 ps earlier at SS and
+# 2 ps at FF for 0.8 ps more on the registers.
 export CTS_TRUNK_NODES = {north_east u_ref_loader.* 127 85 220 149}
 export CTS_MEMORY_ROOT_CELL = BUFx12_ASAP7_75t_L
 
