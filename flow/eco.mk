@@ -9,15 +9,30 @@ export ECO_OUTPUT
 eco: $(ECO_OUTPUT).gds
 
 $(eval $(call stage_inputs,eco,$(ECO_INPUT) flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN) \
-    $(if $(ECO_RECOVER_AREA),ECO_RECOVER_AREA ECO_RECOVER_MARGIN)))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN)))
 
 # Timing repair on the extracted layout, and a new route of what it changed
 $(ECO_OUTPUT).def: $(AME_BUILD)/eco.inputs
-	LOAD_DB=$(ECO_INPUT) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) \
-	    ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
+	LOAD_DB=$(ECO_INPUT) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/eco.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/eco.log | grep -v -E "^eco: (reg_)?clk "
+
+# Area recovery on the routed layout where the settings ask for it, ahead of the hold stages, so
+# that they mend any hold that it takes below the margin as sign-off times the ports
+ifneq ($(ECO_RECOVER_AREA),)
+$(eval $(call stage_inputs,area,$(AME_BUILD)/route.def flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_RECOVER_AREA ECO_RECOVER_MARGIN))
+
+$(AME_BUILD)/area.def: $(AME_BUILD)/area.inputs
+	mkdir -p $(AME_BUILD)/area
+	LOAD_DB=$(AME_BUILD)/route.odb ECO_OUTPUT=$(AME_BUILD)/area RESULTS_DIR=$(AME_BUILD)/area \
+	    ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl \
+	    > $(AME_BUILD)/area.log 2>&1 || (tail -20 $(AME_BUILD)/area.log; false)
+	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/area.log | grep -v -E "^eco: (reg_)?clk " | sed 's/^eco/area/'
+
+$(AME_BUILD)/area.odb: $(AME_BUILD)/area.def ;
+.PRECIOUS: $(AME_BUILD)/area.def $(AME_BUILD)/area.odb
+endif
 
 # GDS of the new layout, unless the flow's gds rule writes it
 ifneq ($(ECO_OUTPUT),$(AME_BUILD)/final)

@@ -2,6 +2,14 @@
 
 set start [clock seconds]
 set ::clock_tree_built 1
+
+# A stage that times the ports as sign-off does reads its constraints once the parasitics are in,
+# because a port budget counts from the register that is nearest the mean when they are read
+set late_sdc [expr {[info exists ::env(LOAD_SDC_AFTER_PARASITICS)] && $::env(LOAD_SDC_AFTER_PARASITICS) ne ""}]
+if {$late_sdc} {
+    set sdc_file $::env(SDC_FILE)
+    set ::env(SDC_FILE) /dev/null
+}
 source flow/load.tcl
 source flow/clock_report.tcl
 source flow/stage_report.tcl
@@ -59,6 +67,11 @@ proc total_wire_length {block} {
 extract_parasitics -ext_model_file $rules
 write_spef $results/eco_before.spef
 read_spef $results/eco_before.spef
+if {$late_sdc} {
+    set ::env(SDC_FILE) $sdc_file
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+}
 report_stage eco_before
 set wire_before [total_wire_length $block]
 set area_before [rsz::design_area]

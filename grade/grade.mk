@@ -36,16 +36,17 @@ $(GRADE_SRC)/applied: $(GRADE_BUILD)/src.inputs
 ifneq ($(GRADE_HOLD_STAGES),)
 hold_shift_sdc = $(SHIFT_SDC_FILE)
 hold_func_sdc = $(CONSTRAINTS_DIR)/ame_func.sdc
-hold_shift_input = $(AME_BUILD)/route
+hold_shift_input = $(if $(ECO_RECOVER_AREA),$(AME_BUILD)/area,$(AME_BUILD)/route)
 hold_func_input = $(AME_BUILD)/hold_shift
 
 $(foreach stage,$(GRADE_HOLD_STAGES),$(eval $(call stage_inputs,hold_$(stage),\
     $(hold_$(stage)_input).def flow/eco.tcl $(hold_$(stage)_sdc) $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME)))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME $(if $(HOLD_SDC_AFTER_PARASITICS),HOLD_SDC_AFTER_PARASITICS))))
 
 $(AME_BUILD)/hold_%.def: $(AME_BUILD)/hold_%.inputs
 	mkdir -p $(AME_BUILD)/hold_$*
 	LOAD_DB=$(hold_$*_input).odb LOAD_CORNERS=fast SDC_FILE=$(hold_$*_sdc) ECO_OUTPUT=$(AME_BUILD)/hold_$* \
+	    LOAD_SDC_AFTER_PARASITICS=$(HOLD_SDC_AFTER_PARASITICS) \
 	    RESULTS_DIR=$(AME_BUILD)/hold_$* $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/hold_$*.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/hold_$*.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/hold_$*.log | grep -v -E "^eco: (reg_)?clk " | sed 's/^eco/hold_$*/'

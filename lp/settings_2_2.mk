@@ -23,10 +23,17 @@ HANDOFF_MODEL_FIX = 1
 HANDOFF_SHIFT_VIEWS = 1
 HANDOFF_MODEL_CHECK = $(HANDOFF_DIR)/model_check.txt
 
-# Post-route stage: the router's power recovery took its change back on 2.1 and on 2.2, so it is
-# off. In its place the buffers and inverters that the repairs added for setup go one size down
-# where their paths keep four times the margin, by 35 um2. The far memories' smaller lead at FF
-# took 60 more hold buffers than 2.1, and with them the routed layout stood 0.05% over the 53%
+# Post-route stages: the router's power recovery took its change back on 2.1 and on 2.2, so it is
+# off. In its place the buffers and inverters that the repairs added for setup go one size down,
+# by 35 um2, in a stage of its own ahead of the hold stages, which time the ports at FF as
+# sign-off does and mend what it takes below the hold margin. The far memories' smaller lead at
+# FF took 60 more hold buffers than 2.1, and with them the routed layout stood 0.05% over the 53%
 # utilisation limit.
 ECO_RECOVER_POWER =
 ECO_RECOVER_AREA = 35
+
+# The hold stages read the sign-off constraints after the extracted parasitics, so that each port
+# budget counts from the register that sign-off takes. Read before them, the budgets of the
+# reference loader's inputs counted from another register, and the stages saw +4.9 ps of hold at
+# FF where sign-off's timing reads -0.7 ps (ref_data[15] to u_ref_loader.beat_count[5]).
+HOLD_SDC_AFTER_PARASITICS = 1
