@@ -443,9 +443,10 @@ split and the arrivals, and read each new run of the gate testbench.
        only, so a path can fall from 41 ps to just above the worst slack,
        and nothing fails a new miss after the new route.
      - medium
-     - The comment states the rule as made. Sign-off's slack check on the
-       final layout covers setup and hold in both modes; a per-path guard is
-       listed as open.
+     - The comment states the rule as made, and the recovery now runs ahead
+       of the hold stages, which time the ports at FF as sign-off does and
+       mend what it takes below the margin. A per-path guard is listed as
+       open.
      - ``signoff run signoff/ame_1200_lp.toml`` (slack, both modes, every
        corner); ``check-floorplan-final`` at 52.94%
    * - 50

@@ -1299,10 +1299,20 @@ Post-route stage
 With those delay cells the routed layout stood at 53.05% of the core, over
 the 53% limit. The router's power recovery took its change back on 2.1 and
 2.2, so it is off, and ``ECO_RECOVER_AREA`` takes the buffers and inverters
-that the repairs added for setup one size down instead, largest slack first,
-where their paths keep four times the 10 ps margin at both corners. A size
-that lowers the worst setup or hold slack, or breaks a limit, is taken back.
-It takes 1,850 cells down for 35 um2, and the changed nets are routed again.
+that the repairs added for setup one size down instead, largest slack first
+among those with four times the 10 ps margin at both corners. A size that
+lowers the worst setup or hold slack, or breaks a limit, is taken back. The
+recovery is a stage of its own between routing and the hold stages. It takes
+1,850 cells down for 35 um2, and the changed nets are routed again.
+
+The hold stages time hold at FF alone under the sign-off constraints. Up to
+2.1 they read the constraints before the extracted parasitics, so each port
+budget counted from the register nearest the mean without wires, which is
+not the register that sign-off takes. On 2.2 that hid a miss of -0.7 ps at
+FF from ``ref_data[15]`` to ``u_ref_loader.beat_count[5]``, which the stages
+saw at +4.9 ps. With ``HOLD_SDC_AFTER_PARASITICS`` they read the constraints
+after the parasitics, and the shift stage mends seven endpoints under the
+4.4 ps margin with two delay cells and two resized cells.
 
 Timing views
 ^^^^^^^^^^^^

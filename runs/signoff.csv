@@ -40,11 +40,11 @@ ame_1200_lp,core_area_um2,32559.2
 ame_1200_lp,die_area_um2,34168.8
 ame_1200_lp,excepted_endpoints,1744
 ame_1200_lp,exceptions,18
-ame_1200_lp,hold_slack_ns,0.00227
+ame_1200_lp,hold_slack_ns,0.002718
 ame_1200_lp,max_delays_ns,5.833
 ame_1200_lp,period_ns,0.833
 ame_1200_lp,power_mw,66.5478
-ame_1200_lp,setup_slack_ns,0.024162
+ame_1200_lp,setup_slack_ns,0.025823
 ame_1200_lp,synth_cells,47690
 ame_1200_lp,timed_endpoints,42360
 ame_1200_lp,wire_length_um,378233

@@ -44,10 +44,10 @@ set_timing_derate -late 1.10 -cell_check $memories
 # routed layout in ps, with the drivers above. Early and late are those of the register nearest
 # the mean. From an undriven clock pin, as at the top, the mean arrival is
 # 158.4 ps on clk and 93.1 ps on reg_clk.
-set clk_arrival_early 152.913
-set clk_arrival_late 175.343
-set reg_clk_arrival_early 90.009
-set reg_clk_arrival_late 104.076
+set clk_arrival_early 152.850
+set clk_arrival_late 175.328
+set reg_clk_arrival_early 89.703
+set reg_clk_arrival_late 104.373
 set core_edge {-clock clk}
 set register_edge {-clock reg_clk}
 

@@ -44,10 +44,10 @@ set_timing_derate -late 1.10 -cell_check $memories
 # routed layout in ps, with the drivers above. Early and late are those of the register nearest
 # the mean. From an undriven clock pin, as at the top, the mean arrival is
 # 248.6 ps on clk and 157.6 ps on reg_clk.
-set clk_arrival_early 241.372
-set clk_arrival_late 278.490
-set reg_clk_arrival_early 155.103
-set reg_clk_arrival_late 181.245
+set clk_arrival_early 241.469
+set clk_arrival_late 278.292
+set reg_clk_arrival_early 155.117
+set reg_clk_arrival_late 181.259
 set core_edge {-clock clk}
 set register_edge {-clock reg_clk}
 
