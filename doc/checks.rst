@@ -295,23 +295,61 @@ Release 2.1
      - ``handoff-fails`` of 1.0 (a view written at the wrong corner, budgets
        without a measured arrival)
 
-The arrival and model checks miss on 2.1 and are run by ``make lp-misses``,
-which fails with their figures, so that ``make lp-all`` still builds the
-views. The gate testbench reaches the gates by names inside the design, so
+The gate testbench reaches the gates by names inside the design, so
 sign-off's mutant runs, which flatten the design, can't build it; the
 memory clock check names nothing inside the design and runs as an extra
-bench of the sign-off of 2.1.
+bench of the sign-off of 2.1 and 2.2.
+
+Release 2.2
+-----------
+
+``make lp-checks`` runs the same checks on 2.2, and ``make signoff`` runs the
+arrival and model checks as checks that must pass
+(``SIGNOFF_LP_CHECKS``). 2.2 changes three of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - passes when
+     - shown failing by
+   * - gate testbench
+     - ``gate-bench``
+     - the checks of 2.1 in seventeen runs: those of 2.1, two in which CU
+       loader writes wait on SAD reads of the CU buffer in at least 200
+       cycles, two of scan shift and capture rounds with ``scan_en`` low,
+       and three four-state runs judged from the first edge in reset with no
+       gate enable unknown after it
+     - ``gate-bench-fails``: the two copies of 2.1, each of whose faults
+       every new run must name, and a third copy with three faults that only
+       the new runs reach, which must fail exactly those seven runs
+   * - timing models
+     - ``lp-model-check``
+     - each port's setup and hold slack through the 2.2 views of mode
+       ``func``, and each scan and clock port's through those of mode
+       ``shift``, lies within 5 ps of the flat timing, both ways
+     - ``lp-handoff-model-fails``: a 2.1-style view against the 2.2 flat
+       timing, and a shift view of the wrong corner
+   * - port-register arrival
+     - ``lp-arrival``
+     - as for 2.1, on the 2.2 layout
+     - ``lp-arrival-fails``
+
+The flat timing that the models are held to times each input of a gate
+alone, as sign-off's timer does, from 2.2 on (``HANDOFF_MODEL_FIX``).
 
 Rebuilt releases
 ----------------
 
 Release 1.1 is made on the rebuilt 1.0 layout, and later grades of the design
-share the flow scripts with 1.0, so every rebuild of 1.0 and 1.1 must give
-exactly the released files. ``views/release_digests.sha256`` holds the SHA-256
-digest of each of them: the final DEF, netlist and GDS of both releases, the
-flow's SPEF of 1.0, the traced chain records, and every hand-off view and
-timing report of both. ``scripts/release_digests.py`` wrote it from the build
-of the 1.1 release commit (``make release-digests``). It digests a GDS with
+share the flow scripts with 1.0, so every rebuild of 1.0, 1.1, 2.0 and 2.1
+must give exactly the released files. ``views/release_digests.sha256`` holds the SHA-256
+digest of each of them: the final DEF, netlist and GDS of each release, the
+flow's SPEF of 1.0, 2.0 and 2.1, the traced chain records, and every hand-off
+view and timing report, 67 files in all. ``scripts/release_digests.py`` wrote
+it from the builds of the release commits of 1.1, 2.0 and 2.1 (``make
+release-digests``). It digests a GDS with
 the time stamps of its library and structure records set to zero, and a SPEF
 without its ``*DATE`` line, because these carry the time of the run.
 
@@ -335,8 +373,9 @@ What the checks leave out
   the same late derate for every pin. It does not judge skew, which sign-off
   covers in its clock checks.
 - The Vt check counts cells, not area or leakage.
-- The gate testbench never sees a cycle in which the CU loader's write waits
-  on the SAD's read of the CU buffer, and runs only in two-state
-  simulation. The memory clock check finds a gate that passes an idle edge,
-  not one that drops an access, which the released testbench's results
-  catch.
+- The gate testbench takes the macro's own enable as the truth for its
+  gate, so a CU buffer enable that is high in extra cycles passes it. The
+  memory clock check finds a gate that passes an idle edge, not one that
+  drops an access, which the released testbench's results catch.
+- The digests of a rebuilt release are checked by ``make signoff`` only, not
+  by CI.
