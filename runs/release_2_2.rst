@@ -72,3 +72,43 @@ Own checks on the working tree
      - 17 runs passed
    * - ``make lp-timing``
      - cost loop at SS +39.2 ps (2.1: +42.7)
+
+CI alone
+--------
+
+``make ci`` from a fresh clone of 8d563c2, with ``build`` a link to an empty
+folder and an empty ``HOME``, with nothing else running on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - seconds
+   * - ``model-test-ci``, ``cases-check``
+     - 2, 7
+   * - ``signoff-ci`` (1.0: lock, design, bench, coverage, mutants)
+     - 297
+   * - ``eco-ci``
+     - 51
+   * - ``place``, ``check-placed``, ``check-placed-fails`` (1.0)
+     - 101, 3, 8
+   * - ``equiv``, ``equiv-fails`` (1.0)
+     - 34, 18
+   * - ``signoff-early`` (1.0)
+     - 207
+   * - ``check-floorplan``
+     - 9
+   * - ``grade-ci-bench``
+     - 43
+   * - ``gate-bench`` (17 runs)
+     - 70
+   * - ``lp-ci`` (2.2: lock, design, bench, placement with its checks,
+       equivalence, early sign-off)
+     - 423
+   * - total, 14 steps, PASS
+     - 1,273
+
+Against the 1,585 s of 2.1's CI, which ran beside a sign-off run, two
+failure demonstrations left CI for ``make signoff``, which runs the same
+targets on the same faults: ``gate-bench-fails`` (165 s with the new runs)
+and ``check-floorplan-fails`` (11 s).

@@ -168,8 +168,9 @@ Open, each with its reason:
   follows the macro's own enable.
 - The trunk node's box is given in microns, tuned to this placement, and its
   legalised place is not reported.
-- CI was not timed alone on the machine; the README gives the run that was
-  made.
+- CI takes 21 minutes alone, 1.2 minutes over the 20 of the plan. Its
+  largest steps each build or judge a different level, so nothing more was
+  found that it repeats.
 - Gate testbench outside the mutant run: sign-off's mutant runs flatten the
   design and can't build a bench that names the gates, so the gate
   testbench runs in CI and `make signoff` only; the macro clock check
@@ -214,7 +215,7 @@ GNU patch and Python 3 with NumPy do the rest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1, 2.0 and 2.2, the gate testbench, and for 1.0 and 2.2 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 14 steps (the failure demonstrations of the gate testbench and of the floorplan check run in `make signoff`); its time is given in record "Release 2.2" |
+| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases, `signoff --only lock,design,bench,coverage,mutants` for 1.0 and `lock,design,bench` for 1.1, 2.0 and 2.2, the gate testbench, and for 1.0 and 2.2 the flow through placement with the placed-design and floorplan checks, equivalence of the placed netlist with the RTL and the early sign-off; 14 steps (the failure demonstrations of the gate testbench and of the floorplan check run in `make signoff`) in 1,273 s (21 minutes) alone on the machine, from a fresh clone of 8d563c2 with an empty `HOME`; the longest steps are the 2.2 flow through placement with its checks, equivalence and early sign-off (423 s), the sign-off of 1.0's RTL checks (297 s) and the early sign-off of 1.0 (207 s) |
 | `make bench` | every testbench run in Verilator (1.0) |
 | `make place`, `make route`, `make gds` | the 1.0 flow into `build/ame/`, each stage rerun only when its inputs change; `make gds` includes the post-route ECO stage |
 | `make handoff` | the hand-off views of 1.0 |
