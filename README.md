@@ -18,21 +18,20 @@ metal-only ECO of release 1.0 at 943 ps (1.06 GHz).
 
 ![Routed layout of release 2.2](doc/layout.png)
 
-**Status: release 2.2 is signed off only when one `make signoff` from a fresh
-clone of its commit gives SIGNOFF PASS at every level and every own check
-passes.** That run is recorded in "Release 2.2" in `runs/` with its time and
-verdicts, level by level. Before it, on the working tree of the release
-layout, `signoff run signoff/ame_1200_lp.toml --only slack,electrical`
-passed every item, and every own target of 2.2 passed: the mean `clk`
+**Status: release 2.2 (commit bfae43d) is signed off.** One `make signoff`
+from a fresh clone of bfae43d rebuilt every release from an empty build
+folder and gave SIGNOFF PASS at every level (`ame`, `ame_eco`, `ame_1200` and
+`ame_1200_lp`, 31 checks passed each), with every own check of 2.2 passing,
+all 67 digests of 1.0, 1.1, 2.0 and 2.1 equal and all 14 parts passed, in
+142 minutes with at most 30.0 GiB in use (record "Release 2.2"). Its 2.2
+layout and views are byte-equal to those of the working tree. The mean `clk`
 arrival at the port registers is within 3.4 ps of 1.x at SS and FF
 (`make lp-arrival`), and the timing models of modes `func` and `shift` lie
 within 1.2 ps of the flat timing at every port (`make lp-model-check`).
-Releases 2.0 and 2.1 are not signed off again; `make signoff` rebuilds them
-and holds the rebuilds to their recorded digests.
 
 | release | what | commit | built by |
 | --- | --- | --- | --- |
-| 2.2 | the gated grade with the FF arrival and the timing models closed | the release record gives it | `make lp-all`, into `build/ame_1200_lp/` |
+| 2.2 | the gated grade with the FF arrival and the timing models closed | bfae43d | `make lp-all`, into `build/ame_1200_lp/` |
 | 2.1 | power recovery of the 1.2 GHz grade, 833 ps, not signed off | 7d3e4f1 | `make lp21-all`, into `build/ame_1200_lp_2_1/` |
 | 2.0 | 1.2 GHz grade of 1.1, 833 ps | 23ccbaf | `make grade-all`, into `build/ame_1200/` |
 | 1.1 | metal-only ECO of 1.0, `early_exit_off` | e70a02a | `make eco-all`, into `build/eco/` |
@@ -48,10 +47,10 @@ released layouts and views (`views/release_digests.sha256`, 67 files).
 
 ## Targets and measured results
 
-Figures of 2.2 come from the layout of the release commit in the working
-tree: slack from `signoff run signoff/ame_1200_lp.toml --only
-slack,electrical` (record "Release 2.2"), the other rows from the make target
-that they name. Figures of 2.1 are from its whole sign-off run with
+Figures of 2.2 are from the fresh-clone `make signoff` of bfae43d: slack,
+power, IR, coverage and mutants from its sign-off run of `ame_1200_lp`, the
+other rows from the make target that they name, run on the same layout
+(record "Release 2.2"). Figures of 2.1 are from its whole sign-off run with
 `--record` (record "Release 2.1"). The SRAMs have typical timing views only,
 so the timing, power and IR figures that rest on them are estimates.
 
@@ -61,7 +60,7 @@ so the timing, power and IR figures that rest on them are estimates.
 | hold slack, func, SS / TT / FF | at least 0 | +16.2 / +10.4 / +3.6 ps | +16.8 / +11.6 / +2.3 ps |
 | setup and hold, mode shift (100 MHz) | at least 0 | +678.0 ps setup at SS, +2.7 ps hold at FF | +674.4 ps, +2.3 ps |
 | cost loop | one cycle | one cycle, +39.2 ps setup at SS (`make lp-timing`) | +42.7 ps |
-| power at TT on the workload (`power_mw`) | at most 82.0 mW, and 2.2 within 1 mW of 2.1 | measured by the sign-off run and `make lp-power` of `make signoff` (record "Release 2.2") | 66.5 mW (66.4 mW own run) |
+| power at TT on the workload (`power_mw`) | at most 82.0 mW, and 2.2 within 1 mW of 2.1 | 66.6 mW (66.4 mW by `make lp-power`) | 66.5 mW (66.4 mW own run) |
 | CU cycles on the workload (`bench_cu_cycles`) | 20,207 | 20,207 (same RTL) | 20,207 |
 | mean `clk` arrival at the port registers, SS / FF | within 5 ps of 1.x's 256.9 / 160.7 ps | 259.9 / 164.1 ps (`make lp-arrival`) | 255.9 / 167.9 ps, FF missed |
 | clock insertion at SS, every flop and SRAM clock pin, gates included | at most 350 ps | latest 287.6 ps (`make lp-checks`) | latest 287.9 ps |
@@ -72,16 +71,26 @@ so the timing, power and IR figures that rest on them are estimates.
 | utilisation of the 1.0 core | at most 53% | 52.94% routed, 52.35% placed (`check-floorplan-final`, `check-floorplan`) | 52.92%, 52.3% |
 | placed cells | about 51,000, at most 96,000 | 53,872 with taps (`check-vt`) | 53,621 |
 | SLVT share | at most 35% of cells | 6.7% | 9.5% |
-| static IR drop, with the SRAM estimates | 2% per rail | 0.23% (1.6 mV), the placed layout of 2.1 | 0.23% |
-| router violations, DRC | none | 0 router violations | 0, 0, LVS clean |
-| coverage, mutants | 90% lines and branches; 85% and 70% | same RTL and benches as 2.1 | 98.7%, 97.9%; 93.3% and 85% |
+| static IR drop, with the SRAM estimates | 2% per rail | 0.20% (1.4 mV) | 0.23% (1.6 mV) |
+| clock skew, port registers from the mean | sign-off limits | 19.1 ps at most (FF, limit 41.7) | 13.2 ps |
+| router violations, DRC, LVS | none | 0, 0, clean | 0, 0, clean |
+| coverage, mutants | 90% lines and branches; 85% and 70% | 98.7%, 97.9%; 93.3% (28 of 30) and 85% (17 of 20) | same |
 | scan | eight chains | chains 0 to 6 of 1,326 stages on clk, chain 7 of 743 on reg_clk, shift simulated (`check-scan`) | same lengths |
 | gate testbench | every gate pulses in exactly its access or load cycles | 17 runs pass, with 264 and 322 CU buffer collision cycles, capture mode and three four-state runs; every run fails on a held-open gate (`make gate-bench`, `gate-bench-fails`) | 10 runs |
 
-The power of 2.2 by group, beside that of 2.1, is given in record "Release
-2.2" from the power run of the fresh-clone `make signoff`. The macro figures
+Power of 2.2 beside 2.1, from the project's power runs at TT on the workload
+(`make lp-power`, records "Release 2.1" and "Release 2.2"). The macro figures
 are estimates from the kit's typical-only model, which charges every clock
 edge whatever the chip enable.
+
+| group | 2.1 (mW) | 2.2 (mW) |
+| --- | --- | --- |
+| macros, kit model (clock pins and leakage) | 10.4 | 10.4 |
+| macros, fixed estimates of the limits | 38.5 | 38.5 |
+| clock network (buffers, inverters, gates) | 4.8 | 4.8 |
+| registers | 8.6 | 8.6 |
+| combinational | 4.1 | 4.1 |
+| total | 66.4 (sign-off 66.5) | 66.4 (sign-off 66.6) |
 
 The records "Release 2.2 clock tree" and "Release 2.1 clock tree" give how
 the tree was built and why. The placement by unit is
@@ -135,13 +144,11 @@ gated grade, and for 2.2 the two targets that 2.1 missed:
 - The 2.1 digests (17 files) join those of 1.0, 1.1 and 2.0, and 2.1
   rebuilds into a folder of its own.
 
-`signoff/pending` is empty and absent, because every check of sign-off that
-has run passes on every level.
+`signoff/pending` is empty and absent, because every check of sign-off
+passes on every level.
 
 Open, each with its reason:
 
-- The fresh-clone `make signoff` of the release commit decides whether 2.2
-  is signed off; until its record is in, it is not.
 - The SS arrival target is met on this placement by the latest branch, not
   by design: four gates of the CU loader took the trunk net that the node
   emptied, the gate taps' wire estimate missed by up to 16 ps there, and
@@ -193,8 +200,9 @@ Open, each with its reason:
 - Repeated code that the duplicates tool lists: the early exit off bench and
   the gate testbench repeat the released testbench's instance of the design,
   clocks and stream drivers, because that bench is released and keeps its
-  tasks inside its top module; `bench/gate_run.sh` repeats the run loop of
-  `bench/run.sh`; the source copy and timing rules of 2.1 and 2.2 in
+  tasks inside its top module, and the gate testbench's capture rounds
+  repeat the shift loop of its scan shift task; `bench/gate_run.sh` repeats
+  the run loop of `bench/run.sh`; the source copy and timing rules of 2.1 and 2.2 in
   `lp/lp.mk` repeat those of the grade and the ECO; the clock gate model of
   `scripts/cell_models.py` repeats the testbench's, on purpose.
 
