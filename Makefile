@@ -12,6 +12,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include compact/compact.mk
 include bench/gate.mk
 include bench/bench.mk
 include power/power.mk

@@ -513,3 +513,87 @@ views; every older view's digest; all 17 gate runs, with 264 and 322
 collision cycles and 106 to 155 capture cycles; the complete reroute after
 the area recovery; every step of the old ``make signoff`` in a part of the
 new one; and the summary's failure on a missing or skipped part.
+
+Review of release 3.0
+---------------------
+
+The plan of the compact derivative was reviewed before the job was filed by
+a reviewer who had the requirements, the plan, the locked limits of
+``ame_compact``, the released design and the kit's memory models. Rows 57 to
+60 are its findings, all taken into the plan before any RTL of 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 57
+     - The outline rule of 1.0 allows 12% of the scan netlist for repair,
+       hold cells, spares and the tree. 1.0 grew 8.7% at 943 ps, but 2.2
+       grew by 800 to 850 um2 (10.8 to 11.5%) at 833 ps, and the growth does
+       not shrink with the removed stores, which were gated flops behind a
+       word select that took no repair. A netlist of about 6,500 um2 with
+       12% would route at 53.2 to 53.5% in an outline fixed at freeze.
+     - high
+     - The allowance is 2.2's measured growth in square microns, the sides
+       are rounded up to the grid, and the routed layout aims at 52.5 to
+       53% (specification, section "Release 3.0", "Outline").
+     - the outline's derivation at RTL freeze; the floorplan check on the
+       placed and routed layouts; ``die_area_um2`` in the sign-off of
+       ``ame_compact``
+   * - 58
+     - A registered ``cu_ready`` that falls only when the FIFO is full
+       overruns it. A beat accepted at one edge pushes two full-level
+       segments one edge later, a half-level one the edge after and a
+       quarter-level one after that, and the stages do not stall. Row 3 of a
+       32-wide CU, where every segment is a read-modify-write, reaches seven
+       entries in a four-entry FIFO. Without 2.2's hold of ``cu_ready`` a
+       header taken right after a CU's last beat would load into the half
+       that is still being written.
+     - medium
+     - ``cu_ready`` is high only while the free entries cover every push
+       still due from accepted beats and the four of one more beat, and it
+       stays low from a CU's last beat until the CU is complete
+       (specification, "The segment FIFO and cu_ready").
+     - the loader tests ``collide`` (FIFO full while SAD reads wait) and
+       ``mid_header``; the released testbench's stall runs
+   * - 59
+     - ``cu_cycles`` moves, and a bound of at most 20,207 would hide it.
+       The workload's second CU's header waits for the first CU, which takes
+       at least 588 port cycles in 3.0 against about 150 to 200 in 2.2,
+       while its cost beat is set by its window and search. The CU stream
+       also falls from about one beat a cycle to one in 4.6.
+     - medium
+     - The specification says which counts hold (candidate cycles, window
+       to cost) and which moves, the trial measures ``cu_cycles`` and the
+       limits hold it exactly from RTL freeze. A project check holds each
+       CU's window-to-cost time to 2.2's. The interface and integration
+       notes give the new stream rate.
+     - ``bench_cu_cycles`` in the sign-off of ``ame_compact``;
+       ``make window-cost-check``
+   * - 60
+     - The 2.2 gate testbench names the loader's three store gates and
+       counts collisions from its write signal, and its build edits the CU
+       buffer's enable. 3.0 removes all of these, and the file must stay as
+       it is for 2.2's rebuild.
+     - low
+     - 3.0 has a gate testbench of its own in a new file, with its gate
+       list, a collision count of the loader's reads and writes that wait
+       on SAD reads, and its own held-open copies.
+     - ``make gate-compact-bench`` and ``make gate-compact-bench-fails``
+
+The reviewer found consistent: 588 accesses for a 32x32 CU (42 and 21 words
+for the shapes with a side of 16); about 735 cycles to load during a search
+and 600 alone; that the SAD stage's capture in the cycle after its read
+leaves the port to the loader in that cycle; a header in mid-CU at every
+row phase, which the in-order FIFO and the row-0 write clear; that no search
+waits on its CU; about 550 ps left on the paths from the CU buffer through a
+register back to it at 833 ps; channels of about 26.4 um beside 108.68 um of
+memories, and the west pin span; that a target of 256.9 ps at SS lands at
+about 161 to 162 ps at FF from 2.2's split of wire and cells; about 0.1 mW
+for the extra CU buffer accesses; about 47,600 cells against the ceiling of
+95,000; and the rest of the locked limits against ``ame_1200_lp``.

@@ -386,6 +386,31 @@ the clock arrival at the port registers, and new timing models, block
 constraints, netlist, SPEF, GDS and scan chains (integration notes, section
 "Release 2.1").
 
+Release 3.0
+^^^^^^^^^^^
+
+Release 3.0 builds the CU pyramid in the CU buffer itself, so the CU loader
+takes fewer beats a cycle. At its ports it is release 2.2, with these
+differences on the current-CU stream:
+
+- ``cu_ready`` falls whenever the loader's segment FIFO could not take every
+  segment of the beats that it has accepted and of one more beat. Over a
+  32x32 CU the stream runs at about one beat in 4.6 cycles, where 2.2 took
+  about one beat a cycle.
+- A CU is complete, and the next header can be taken, only when its last
+  word is written. The longest time from a CU's header to its completion,
+  with the SAD stage reading one cycle in five throughout and the next beat
+  always offered, is about 750 cycles for 32x32, 375 for 32x16 and 16x32 and
+  190 for 16x16 (measured figures in the specification, section "Release
+  3.0").
+- The workload's mean ``cu_cycles``, from header to cost beat, is lower than
+  in 2.2, because the second CU's header is taken later (specification,
+  section "Release 3.0"). The time from a window's first beat to its CU's
+  cost beat, every result beat and every candidate count are those of 2.2.
+
+The pins keep their edges, order and layers, but their positions follow the
+smaller outline (integration notes, section "Release 3.0").
+
 Configuration commit
 ^^^^^^^^^^^^^^^^^^^^
 

@@ -1369,6 +1369,219 @@ Targets
        66.5 mW
      - README, with the sign-off run that gave each figure
 
+Release 3.0: the compact derivative
+-----------------------------------
+
+Release 3.0 is release 2.2 with a smaller CU loader, laid out in a smaller
+outline. The 2.2 loader turns raster beats into 4x4 subblock words in flop
+stores (1,024 flops for the full level, 512 for the half and 256 for the
+quarter, with a 14-way word select): 2,602 flops in 9,241 cells. In 3.0 the
+loader builds each subblock word in the free half of the CU buffer by
+read-modify-write, and the stores, their word select and their three
+register gates go. The clock (833 ps), corners, derate, uncertainties, port
+budgets, function, ``ID``, register map, candidate cycles, pin edges, pin
+order and pin layers, the eight chains, the supplies and the macro gates of
+2.1 stay as in 2.2. The outline, the pin positions and the chain lengths
+change, and so does the workload's ``cu_cycles`` (see below). It takes the
+level ``ame_compact``.
+
+The change is one patch after the 2.1 patches, in ``compact/rtl/``, applied
+to a copy of the 2.2 source in ``build/ame_compact/src/``. ``rtl/``, ``tb/``,
+``model/`` and every released patch stay as released, and the released
+testbench runs on 3.0 unchanged.
+
+CU buffer words
+^^^^^^^^^^^^^^^
+
+The CU buffer keeps the word format and addresses of 1.0 (section
+"Memories"): one word a 4x4 subblock, row 0 in bits 31:0, half ``h`` at
+``128*h``, bases 0, 64 and 80 for the full, half and quarter levels. The SAD
+stage reads the present half and the loader the free half, and a read of the
+SAD stage always takes the port. The SAD stage captures its read data in the
+cycle after its read, so a loader access in that cycle does not disturb it.
+
+Segments
+^^^^^^^^
+
+A segment is one row of one word: 32 bits of samples, the word's address
+within the half (0 to 83) and the row within the word (0 to 3). The loader
+makes them from the stages of 2.2, none of which stalls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - source
+     - segments
+     - pushed at the edge after the beat's acceptance
+   * - full
+     - the accepted beat, one cycle later
+     - two a sample beat, one for each word that the beat covers
+     - first
+   * - half
+     - the first decimator, on every odd full row
+     - one for each beat of an odd row
+     - second
+   * - quarter
+     - the second decimator, on every odd half row, for each pair of half
+       segments
+     - one for every other half segment of an odd half row
+     - third
+
+Beats arrive rows top to bottom, so every word receives its row 0 first.
+
+The segment FIFO and cu_ready
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Segments wait in one FIFO of 16 entries in the order in which they are
+pushed, up to four at one edge (two full, one half and one quarter segment,
+in that order). ``cu_ready`` is a register, and the stages behind it do not
+stall, so the FIFO must have room for every segment that the beats already
+accepted can still push. At each edge the loader counts the free entries
+after the edge and the pushes still due from the beats accepted before it
+(at most seven: four from a beat accepted at that edge, two from the one
+before and one from the one before that), and sets ``cu_ready`` for the next
+cycle only if the free entries cover those pushes and the four of one more
+beat. The FIFO therefore never overflows, and a push is never refused.
+
+``cu_ready`` also stays low, as in 2.2, from a CU's last beat until that CU
+is complete, so that the next header never takes the half that is still
+being written, and while both halves hold a complete CU.
+
+Read-modify-write
+^^^^^^^^^^^^^^^^^
+
+The loader takes one access of the CU buffer in each cycle in which the SAD
+stage does not read. In such a cycle it does the first of these that
+applies:
+
+#. It writes back the older of the merged words that wait in its two merge
+   registers.
+#. With no merged word waiting, it takes the segment at the head of the
+   FIFO, unless a read of the same word is in flight (issued in the cycle
+   before, so its data is on the macro's output now). A row-0 segment is
+   written as a whole word with rows 1 to 3 zero. A segment of row 1, 2 or 3
+   reads its word.
+#. Otherwise it leaves the port idle.
+
+At the edge after a loader read, the word on the macro's output, with the
+segment's row put in place of the old one, goes into a free merge register.
+A read is issued only when both merge registers are empty, and at most one
+read is in flight, so two registers always suffice. A segment's word is
+therefore never read while an earlier read-modify-write of that word lies
+between its read and its write, and a row-0 write never passes one. The
+steady order is read, read, write, write: two segments of two words in four
+cycles.
+
+A CU is complete when its last beat has been accepted, every stage and the
+FIFO are empty, and no read or merged word is left. The loader then marks
+its half complete, as in 2.2.
+
+Accesses and load time
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every word takes exactly seven accesses: the row-0 write, and a read and a
+write for each of rows 1 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU
+     - beats
+     - words (full, half, quarter)
+     - segments
+     - accesses
+   * - 32x32
+     - 128
+     - 84 (64, 16, 4)
+     - 336
+     - 588
+   * - 32x16, 16x32
+     - 64
+     - 42 (32, 8, 2)
+     - 168
+     - 294
+   * - 16x16
+     - 32
+     - 21 (16, 4, 1)
+     - 84
+     - 147
+
+The loader is limited by its accesses, not by the beats. Alone, a 32x32 CU
+loads in about 600 cycles from its header, the accesses and a few cycles of
+pipeline. During a search the SAD stage takes at most one cycle in five (one
+read a subblock, five cycles a subblock at the full level and more at the
+coarse levels), so a 32x32 CU loads in about 750 cycles. The CU stream then
+runs at about one beat in 4.6 cycles, where 2.2 took about one a cycle. The
+measured times stand in the record "Release 3.0 trial synthesis".
+
+A CU's window takes at least 2,048 cycles to load (one beat of 8 samples a
+cycle for 128 x 128 samples), and the next CU loads during the search of the
+previous one, so a search never waits for its CU. The candidate cycles (320
+a full-level candidate) and the time from a window's first beat to its CU's
+cost beat are therefore those of 2.2.
+
+Why cu_cycles moves
+^^^^^^^^^^^^^^^^^^^
+
+``cu_cycles`` counts from a CU's header to its cost beat. A header is taken
+only when the previous CU is complete and a half is free. In 2.2 a CU was
+complete about 150 to 200 cycles after its header, and in 3.0 it takes at
+least 588 cycles. The workload's CUs after the first are set by their
+windows and searches, and their headers wait as before. The first CU of the
+workload has no search before it, so its header is taken at once in both
+releases, but the second CU's header waits for the first CU to complete.
+That header therefore comes about 400 cycles later, while its cost beat
+does not move, and the mean over the workload falls. The measured figure
+stands below, under "RTL freeze", and the limits hold it exactly.
+
+Header in mid-CU
+^^^^^^^^^^^^^^^^
+
+A header accepted before the last beat of the CU that is loading starts a
+new CU in the same half, as in 2.2. The segments of the lost CU that wait in
+the FIFO are still written, in order, before those of the new CU. The new
+CU's row-0 writes then clear every word that it uses, so nothing of the lost
+CU remains in them. The words that the new CU does not use are never read.
+
+Resets
+^^^^^^
+
+A core reset alone empties the beat and decimator stages, the FIFO, the read
+in flight and the merge registers, and marks both halves free, as in
+2.2. No access of the CU buffer is made in reset. From the first cycle after
+the reset ``cu_ready`` follows the rules above, and the loader drops sample
+beats until a header. A register reset alone does not touch the loader.
+
+Register gates
+^^^^^^^^^^^^^^
+
+The beat and header gates of 2.1 stay. The FIFO's 16 entries (656 flops)
+and the two merge registers (272 flops) hold their contents while the loader
+is idle, which is about 96% of a CU's time on the workload. Each of the two
+groups therefore gets a gate of its own, open at an edge at which the group
+loads or while the core is in reset, as every register gate of 2.1 is:
+``u_cu_loader.u_fifo_gate`` at an edge with a push, and
+``u_cu_loader.u_merge_gate`` at an edge at which read data is merged. The
+loader's gates of 2.2 for the three stores (``u_full_gate``, ``u_half_gate``
+and ``u_quarter_gate``) go with the stores. The CU buffer's own gate in its
+wrapper is unchanged and pulses at every edge that ends a cycle with an
+access.
+
+Outline
+^^^^^^^
+
+The outline follows the rule of 1.0 (section "Floorplan and clocking"), with
+its allowance taken from the grade. The scan netlist's standard cells, an
+allowance for repair, hold cells, spares and the clock tree, the taps and
+the nine memories fill 53% of a 3:2 core. The allowance is the growth from
+scan netlist to routed layout that 2.2 measured at 833 ps, in square
+microns, because the removed stores were gated flops behind a word select
+that took no repair, and 12% of the smaller netlist would route at 53.2 to
+53.5%. The sides are rounded up to the placement grid, and the die adds
+2.16 um each side. The routed layout must then land between 52.5% and 53%.
+The figures stand below, under "RTL freeze".
+
 RTL freeze
 ----------
 

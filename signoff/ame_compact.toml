@@ -1,0 +1,124 @@
+# Awka-AME release 3.0 sign-off configuration: the compact derivative of the gated 1.2 GHz grade
+include = "signoff/ame_compact.limits.toml"
+name = "ame_compact"
+design = "compact/design.json"
+
+[files]
+synth = "build/ame_compact/synth.v"
+def = "build/ame_compact/final.def"
+gds = "build/ame_compact/final.gds"
+
+# early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
+# commits around a window load
+[[extra_bench]]
+top = "ame_exit_off_tb"
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_exit_off_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=timed +case=mixed_a",
+    "+test=timed +case=mixed_b",
+    "+test=timed +case=mixed_c",
+    "+test=stalls +case=mixed_a +seed=1 +from=0 +count=8",
+    "+test=stalls +case=mixed_b +seed=2 +from=8 +count=8",
+    "+test=stalls +case=mixed_a +seed=3 +from=12 +count=8",
+    "+test=core_reset +case=mixed_a",
+    "+test=reg_reset +case=plain",
+    "+test=commit_load +case=plain +seed=1",
+    "+test=commit_load +case=plain +seed=2",
+]
+
+# each memory clocked only at an edge at which it is enabled, by a check bound into the memory
+# models, on the released runs that move every memory
+[[extra_bench]]
+top = "ame_macro_clock_tb"
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_macro_clock_tb.sv", "build/ame_compact/src/tb/ame_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=workload",
+    "+test=stalls +seed=1",
+    "+test=core_reset",
+    "+test=reg_reset",
+    "+test=config",
+]
+
+# sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ame_1200/ame_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ame_1200/ame_shift.sdc"]
+
+# macros with models written from their LEF and Liberty
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# scan added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset is sampled by a two-flop synchroniser of its own clock"
+
+# ports that the block ignores
+[[allow]]
+what = "unread_input"
+names = [
+    "ref_data[0]", "ref_data[1]", "ref_data[10]", "ref_data[16]", "ref_data[17]", "ref_data[26]",
+    "ref_data[27]", "ref_data[28]", "ref_data[29]", "ref_data[30]", "ref_data[31]", "ref_data[32]",
+    "ref_data[33]", "ref_data[42]", "ref_data[43]", "ref_data[44]", "ref_data[45]", "ref_data[46]",
+    "ref_data[47]", "ref_data[48]", "ref_data[49]", "ref_data[58]", "ref_data[59]", "ref_data[60]",
+    "ref_data[61]", "ref_data[62]", "ref_data[63]", "ref_data[64]", "ref_data[65]", "ref_data[74]",
+    "ref_data[75]", "ref_data[76]", "ref_data[77]", "ref_data[78]", "ref_data[79]", "ref_data[80]",
+    "ref_data[81]", "ref_data[90]", "ref_data[91]", "ref_data[92]", "ref_data[93]", "ref_data[94]",
+    "ref_data[95]", "ref_data[96]", "ref_data[97]", "ref_data[106]", "ref_data[107]", "ref_data[108]",
+    "ref_data[109]", "ref_data[110]", "ref_data[111]", "ref_data[112]", "ref_data[113]", "ref_data[122]",
+    "ref_data[123]", "ref_data[124]", "ref_data[125]", "ref_data[126]", "ref_data[127]", "cu_data[58]",
+    "cu_data[59]", "cu_data[60]", "cu_data[61]", "cu_data[62]", "cu_data[63]", "cu_data[64]",
+    "cu_data[65]", "cu_data[74]", "cu_data[75]", "cu_data[76]", "cu_data[77]", "cu_data[78]",
+    "cu_data[79]", "cu_data[112]", "cu_data[113]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]",
+    "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]",
+    "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+    "reg_wdata[31]",
+]
+reason = "the low two bits of each 10-bit sample, the spare bits of the stream lanes that the interface leaves unnamed, and the upper half of reg_wdata, which no register uses"
+
+# clock-domain crossings of the register block
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.config_req", "u_regs.config_ack", "u_regs.need", "u_regs.status_req", "u_regs.status_ack"]
+reason = "request, acknowledge and need of the four-phase configuration and status handshakes, each through ame_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed"]
+to = ["u_regs.snapshot"]
+reason = "the register side holds the committed copy while config_req is up; the core loads it behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_hold"]
+to = ["u_regs.status_copy"]
+reason = "the core holds the status and counters while status_req is up; the register side loads them behind the synchronised request"
+
+# registers that synthesis restructures
+[[retimed]]
+registers = ["u_datapath.u_interp_v.v1_sum", "u_datapath.u_interp_v.v1_carry", "u_datapath.u_interp_v.pred_data"]
+reason = "synthesis splits the vertical filter's carry-save total differently between the sum and carry registers, so their next states differ bit by bit while the total and pred_data do not; the equivalence target proves the whole netlist equal to the RTL"
