@@ -33,3 +33,23 @@ $(COMPACT_SRC)/applied: $(COMPACT_BUILD)/src.inputs
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-groute compact-route compact-gds compact-ir
 compact-synth compact-floorplan compact-place compact-cts compact-groute compact-route compact-gds compact-ir: compact-src
 	$(COMPACT_MAKE) $(subst compact-,,$@)
+
+# Every signal pin of the placed and routed layouts of 3.0 keeps the edge, place in order, layer
+# and shape of the 1.0 abstract
+.PHONY: compact-check-pins compact-check-pins-fails
+compact-check-pins:
+	$(PYTHON) scripts/check_pin_order.py $(COMPACT_BUILD)/placed.def views/ame_top.lef
+	@if [ -f $(COMPACT_BUILD)/final.def ]; then $(PYTHON) scripts/check_pin_order.py $(COMPACT_BUILD)/final.def views/ame_top.lef; fi
+
+# Swap the places of cu_data[0] and cu_data[1] in a copy of the placed layout, and fail unless the
+# check names the west edge's order
+compact-check-pins-fails:
+	sed -e 's/^\( *\)- cu_data\[0\] + NET cu_data\[0\] /\1- cu_data_swap + NET cu_data_swap /' \
+	    -e 's/^\( *\)- cu_data\[1\] + NET cu_data\[1\] /\1- cu_data[0] + NET cu_data[0] /' \
+	    -e 's/^\( *\)- cu_data_swap + NET cu_data_swap /\1- cu_data[1] + NET cu_data[1] /' \
+	    $(COMPACT_BUILD)/placed.def > $(COMPACT_BUILD)/swapped_pins.def
+	! cmp -s $(COMPACT_BUILD)/placed.def $(COMPACT_BUILD)/swapped_pins.def
+	! $(PYTHON) scripts/check_pin_order.py $(COMPACT_BUILD)/swapped_pins.def views/ame_top.lef > $(COMPACT_BUILD)/swapped_pins.log
+	@grep -q "FAIL, the west edge's order differs" $(COMPACT_BUILD)/swapped_pins.log \
+	    || { echo "compact-check-pins-fails: FAIL, the swapped pins were not reported"; exit 1; }
+	@echo "compact-check-pins-fails: PASS, the check named the west edge's order"

@@ -35,6 +35,17 @@ if {$name ne ""} {
     error "floorplan: pin $name has no END in $::env(FLOORPLAN_PINS_LEF)"
 }
 
+# Spread the released pins over a new outline, keeping their edges, order and layers. The pins
+# lie on the 48 nm tracks of M4 and M5.
+if {[info exists ::env(FLOORPLAN_PINS_SPREAD)] && $::env(FLOORPLAN_PINS_SPREAD) ne ""} {
+    source flow/floorplan_pins_spread.tcl
+    if {![regexp {\n  SIZE (\S+) BY (\S+) ;} $text -> released_width released_height]} {
+        error "floorplan: no SIZE in $::env(FLOORPLAN_PINS_LEF)"
+    }
+    set released [spread_pins $released [list 0 0 $released_width $released_height] $plan_die \
+        $plan_west_pins $plan_east_pins 0.048]
+}
+
 # Give each port the released layer and shape in place of any pin it has, keeping a pin that
 # the floorplan fixed as fixed
 set tech [ord::get_db_tech]

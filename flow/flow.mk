@@ -61,8 +61,8 @@ $(eval $(call stage_inputs,synth,$(AME_RTL) $(SYNTH_SCRIPT) $(SDC_SOURCES),\
     DESIGN_NAME SLOW_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS NUM_CORES DONT_USE_CELLS SDC_FILE \
     SYNTH_HIERARCHICAL VERILOG_TOP_PARAMS))
 $(eval $(call stage_inputs,floorplan,$(AME_BUILD)/synth.v flow/plan_floorplan.py flow/floorplan.tcl $(LOAD_FILES) \
-    $(if $(FLOORPLAN_PINS_LEF),$(FLOORPLAN_PINS_LEF) flow/floorplan_pins.tcl),\
-    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS) $(if $(CORE_SIZE),CORE_SIZE) $(if $(FLOORPLAN_PINS_LEF),FLOORPLAN_PINS_LEF)))
+    $(if $(FLOORPLAN_PINS_LEF),$(FLOORPLAN_PINS_LEF) flow/floorplan_pins.tcl) $(if $(FLOORPLAN_PINS_SPREAD),flow/floorplan_pins_spread.tcl),\
+    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS) $(if $(CORE_SIZE),CORE_SIZE) $(if $(FLOORPLAN_PINS_LEF),FLOORPLAN_PINS_LEF) $(if $(FLOORPLAN_PINS_SPREAD),FLOORPLAN_PINS_SPREAD)))
 $(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
