@@ -53,3 +53,64 @@ compact-check-pins-fails:
 	@grep -q "FAIL, the west edge's order differs" $(COMPACT_BUILD)/swapped_pins.log \
 	    || { echo "compact-check-pins-fails: FAIL, the swapped pins were not reported"; exit 1; }
 	@echo "compact-check-pins-fails: PASS, the check named the west edge's order"
+
+# Drop at each memory's supply pins at its power scaled to 1.2 GHz, on the first placed layout
+.PHONY: compact-ir-memories
+compact-ir-memories: compact-ir
+	$(PYTHON) grade/ir_memories.py $(COMPACT_BUILD)/ir.rpt $(COMPACT_BUILD)
+
+# Hand-off views, triage, pictures and equivalence of 3.0, by the rules of 1.0
+.PHONY: compact-handoff compact-handoff-views compact-equiv compact-triage compact-pictures compact-readme-picture \
+        compact-unit-picture
+compact-handoff compact-handoff-views compact-equiv compact-triage compact-pictures compact-readme-picture compact-unit-picture: compact-src
+	$(COMPACT_MAKE) $(subst compact-,,$@) TRIAGE_BUILD=$(COMPACT_BUILD)/triage
+
+# The project's own checks on the placed and routed layouts of 3.0, as on 2.2, with the pins held
+# to the edges and order of 1.0 in place of its places
+COMPACT_CHECKS = $(filter-out check-pins check-pins-fails,$(GRADE_CHECKS))
+.PHONY: compact-checks
+compact-checks: compact-src
+	$(COMPACT_MAKE) $(COMPACT_CHECKS) CHECK_BUILD=$(COMPACT_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
+	$(MAKE) --no-print-directory compact-check-pins compact-check-pins-fails
+
+# The mean clock arrival at the port registers within 5 ps of 1.x at SS and at FF
+COMPACT_ARRIVAL = $(foreach view,ss ff,--corner $(view) $(COMPACT_BUILD)/handoff/arrival_$(view).txt $(AME_BUILD)/handoff/arrival_$(view).txt)
+.PHONY: compact-arrival compact-model-check
+compact-arrival:
+	$(PYTHON) scripts/check_arrival.py $(COMPACT_ARRIVAL)
+
+# The views of both modes against the flat timing at 5 ps both ways
+compact-model-check: compact-src
+	$(COMPACT_MAKE) $(COMPACT_BUILD)/handoff/model_check.txt $(COMPACT_BUILD)/handoff/model_check_shift.txt
+
+# The early sign-off of the placed layout of 3.0
+.PHONY: compact-signoff-early compact-ci-bench compact-ci compact-all
+compact-signoff-early: compact-src
+	$(COMPACT_MAKE) place
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/compact_early.status
+	@{ signoff run signoff/ame_compact.toml --early $(COMPACT_BUILD)/placed.def --out $(SIGNOFF_OUT)/compact_early -j $(CI_JOBS); \
+	    echo $$? > $(SIGNOFF_OUT)/compact_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/compact_early.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/compact_early)
+
+# CI: the lock, design and bench of 3.0
+compact-ci-bench: compact-src
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/compact_ci.status
+	@{ signoff run signoff/ame_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/compact_ci -j $(CI_JOBS); \
+	    echo $$? > $(SIGNOFF_OUT)/compact_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/compact_ci.log
+	$(call signoff_verdict,$(SIGNOFF_OUT)/compact_ci)
+
+# CI: the flow of 3.0 through global placement with the placed-design, floorplan and pin checks,
+# equivalence of that netlist with the RTL of 3.0, and its early sign-off
+compact-ci: compact-src
+	$(COMPACT_MAKE) place check-placed check-floorplan
+	$(MAKE) --no-print-directory compact-check-pins compact-check-pins-fails
+	$(COMPACT_MAKE) equiv
+	$(MAKE) --no-print-directory compact-signoff-early
+
+# Everything of 3.0 that sign-off reads, with the checks of its own and their failure demonstrations
+compact-all:
+	$(MAKE) --no-print-directory compact-src
+	$(MAKE) --no-print-directory compact-gds compact-ir-memories compact-pictures compact-unit-picture
+	$(MAKE) --no-print-directory compact-handoff compact-checks compact-equiv
