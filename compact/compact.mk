@@ -14,8 +14,8 @@ compact-src: $(COMPACT_SRC)/applied
 $(COMPACT_BUILD)/src.inputs: FORCE $(LP_SRC)/applied $(COMPACT_PATCHES)
 	@mkdir -p $(COMPACT_BUILD)
 	@(cd $(LP_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
-	    sha256sum $(COMPACT_PATCHES) /dev/null) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "compact: sources changed"; fi
+	    sha256sum $(COMPACT_PATCHES) /dev/null) > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "compact: sources changed"; fi
 
 $(COMPACT_SRC)/applied: $(COMPACT_BUILD)/src.inputs
 	rm -rf $(COMPACT_SRC)
@@ -93,11 +93,11 @@ compact-signoff-early: compact-src
 	    echo $$? > $(SIGNOFF_OUT)/compact_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/compact_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/compact_early)
 
-# CI: the lock, design and bench of 3.0
+# CI: the lock, design and bench of 3.0, with coverage and mutants, since its loader is new RTL
 compact-ci-bench: compact-src
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/compact_ci.status
-	@{ signoff run signoff/ame_compact.toml --only lock,design,bench --out $(SIGNOFF_OUT)/compact_ci -j $(CI_JOBS); \
+	@{ signoff run signoff/ame_compact.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/compact_ci -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/compact_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/compact_ci.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/compact_ci)
 

@@ -23,8 +23,8 @@ $(ECO_BUILD):
 
 # The patched copy is made again only when a released file or a patch changes in content
 $(ECO_BUILD)/src.inputs: FORCE $(ECO_BASE_FILES) $(ECO_PATCHES) | $(ECO_BUILD)
-	@sha256sum $(ECO_BASE_FILES) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: sources changed"; fi
+	@sha256sum $(ECO_BASE_FILES) $(ECO_PATCHES) > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "eco: sources changed"; fi
 
 # Copy the released RTL, model, testbench and cases, then apply the patches in order
 $(ECO_SRC)/applied: $(ECO_BUILD)/src.inputs

@@ -14,8 +14,8 @@ grade-src: $(GRADE_SRC)/applied
 $(GRADE_BUILD)/src.inputs: FORCE $(ECO_SRC)/cases.done $(GRADE_PATCHES)
 	@mkdir -p $(GRADE_BUILD)
 	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
-	    sha256sum $(GRADE_PATCHES) /dev/null) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade: sources changed"; fi
+	    sha256sum $(GRADE_PATCHES) /dev/null) > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; echo "grade: sources changed"; fi
 
 # Copy the 1.1 copy, then apply the patches of the grade in order
 $(GRADE_SRC)/applied: $(GRADE_BUILD)/src.inputs

@@ -21,8 +21,8 @@ define lp_source
 $(1)/src.inputs: FORCE $(ECO_SRC)/cases.done $(LP_PATCHES)
 	@mkdir -p $(1)
 	@(cd $(ECO_SRC) && find rtl tb model tests design.json -type f | sort | xargs sha256sum; cd $(CURDIR); \
-	    sha256sum $(LP_PATCHES) /dev/null) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "lp: sources of $(1) changed"; fi
+	    sha256sum $(LP_PATCHES) /dev/null) > $$@.new.$$$$PPID
+	@if cmp -s $$@.new.$$$$PPID $$@; then rm $$@.new.$$$$PPID; else mv $$@.new.$$$$PPID $$@; echo "lp: sources of $(1) changed"; fi
 
 $(1)/src/applied: $(1)/src.inputs
 	rm -rf $(1)/src
@@ -110,14 +110,19 @@ lp-signoff-early: lp-src
 	    echo $$? > $(SIGNOFF_OUT)/lp_early.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_early.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_early)
 
-# CI: the lock, design and bench of 2.2, its flow through global placement with the placed-design
-# check, equivalence of that netlist with the RTL of 2.2, and its early sign-off
-lp-ci: lp-src
+# CI: the lock, design and bench of 2.2
+.PHONY: lp-ci-bench
+lp-ci-bench: lp-src
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/lp_ci.status
 	@{ signoff run signoff/ame_1200_lp.toml --only lock,design,bench --out $(SIGNOFF_OUT)/lp_ci -j $(CI_JOBS); \
 	    echo $$? > $(SIGNOFF_OUT)/lp_ci.status; } 2>&1 | tee $(SIGNOFF_OUT)/lp_ci.log
 	$(call signoff_verdict,$(SIGNOFF_OUT)/lp_ci)
+
+# The same, then the flow of 2.2 through global placement with the placed-design check,
+# equivalence of that netlist with the RTL of 2.2, and its early sign-off. CI ran it until 3.0
+# took its place.
+lp-ci: lp-ci-bench
 	$(LP_MAKE) place check-placed check-floorplan check-pins check-pins-fails
 	$(LP_MAKE) equiv
 	$(MAKE) --no-print-directory lp-signoff-early
