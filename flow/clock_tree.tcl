@@ -383,6 +383,36 @@ proc add_trunk_nodes {clock specs master} {
     }
 }
 
+# Find the box of each trunk node of a query from the placement: from the east side of the named
+# memory's halo to the core's east edge, and from the foot of the memory row's halos to the core's
+# top. Named after the west bank of the second window pair, the box holds the channel of that pair
+# and every channel east of it, where 2.2's box in microns found its leaf and six gates.
+proc trunk_node_boxes {queries} {
+    global block
+    set core [$block getCoreArea]
+    lassign [lmap value $::env(MACRO_PLACE_HALO) { ord::microns_to_dbu $value }] halo_x halo_y
+    set row_foot [$core yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set row_foot [expr {min($row_foot, [[$inst getBBox] yMin] - $halo_y)}]
+        }
+    }
+    set specs {}
+    foreach query $queries {
+        lassign $query name pattern memory
+        set inst [$block findInst $memory]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            error "cts: FAIL, node $name names $memory, which is no memory"
+        }
+        set box [lmap value [list [expr {[[$inst getBBox] xMax] + $halo_x}] $row_foot [$core xMax] [$core yMax]] {
+            ord::dbu_to_microns $value
+        }]
+        puts [format "cts: node %s box %.3f %.3f %.3f %.3f um, east of %s and above the memory row" $name {*}$box $memory]
+        lappend specs [list $name $pattern {*}$box]
+    }
+    return $specs
+}
+
 proc all_branch_sinks {clock} {
     set sinks {}
     foreach leaf $::clock_leaves($clock) {
@@ -467,14 +497,15 @@ proc pad_branch {input sinks target tolerance name} {
 }
 
 # Move each clock gate to the latest trunk net from which its branch still reaches its
-# registers by the target
-proc tap_gates {clock target} {
+# registers by the target. With a tolerance, the choices are then timed with every gate in place.
+proc tap_gates {clock target {tolerance ""}} {
     set nets [shared_nets $clock [lrange $::clock_trunk($clock) 0 end-[llength $::clock_leaves($clock)]]]
 
     # Keep the gates of the clocks named off the port's own net, whose load slows the whole trunk
     if {[info exists ::env(CTS_GATES_OFF_PORT)] && $clock in $::env(CTS_GATES_OFF_PORT)} {
         set nets [lrange $nets 1 end]
     }
+    set estimates [dict create]
     foreach gate $::clock_gates($clock) {
         if {[node_member $clock $gate]} {
             continue
@@ -491,6 +522,7 @@ proc tap_gates {clock target} {
             if {$driver ne ""} {
                 set time [expr {$time + 0.3 * [distance [centre_of $driver] [centre_of $gate]]}]
             }
+            dict lappend estimates $gate [list $net $time]
             if {$time <= $target && $time > $best_time} {
                 set best $net
                 set best_time $time
@@ -500,6 +532,52 @@ proc tap_gates {clock target} {
         puts [format "cts: %s on %s, its branch %.1f ps" [$gate getName] [$best getName] $branch]
     }
     clock_retime
+    if {$tolerance eq ""} {
+        return
+    }
+
+    # Time each gate's registers once every gate stands off the port's net. A gate that arrives
+    # later than the target by more than the tolerance tries the other nets that fit, latest
+    # first, then the rest, and keeps the first that serves or else the earliest. The estimate
+    # of the new wire missed by up to 35 ps where a gate moved far.
+    dict for {gate entries} $estimates {
+        set clock_pin [$gate findITerm CLK]
+        set sinks [lindex [clock_sinks [[$gate findITerm GCLK] getNet]] 0]
+        set original [$clock_pin getNet]
+        set mean [mean_arrival $sinks]
+        if {$mean <= $target + $tolerance} {
+            continue
+        }
+        set fitting {}
+        set others {}
+        foreach entry $entries {
+            if {[lindex $entry 0] eq $original} {
+                continue
+            } elseif {[lindex $entry 1] <= $target} {
+                lappend fitting $entry
+            } else {
+                lappend others $entry
+            }
+        }
+        set chosen $original
+        set chosen_mean $mean
+        foreach entry [concat [lsort -real -decreasing -index 1 $fitting] [lsort -real -index 1 $others]] {
+            $clock_pin connect [lindex $entry 0]
+            clock_retime
+            set moved [mean_arrival $sinks]
+            if {$moved < $chosen_mean} {
+                set chosen [lindex $entry 0]
+                set chosen_mean $moved
+            }
+            if {$moved <= $target + $tolerance} {
+                break
+            }
+        }
+        $clock_pin connect $chosen
+        clock_retime
+        puts [format "cts: %s from %s to %s, %.1f to %.1f ps at SS against %.1f" [$gate getName] [$original getName] \
+            [$chosen getName] $mean $chosen_mean $target]
+    }
 }
 
 proc leaf_input {net} {
@@ -577,9 +655,20 @@ proc balance_clock {clock tolerance advance} {
     if {[info exists ::env(CTS_RETAP_LEAVES)] && $clock in $::env(CTS_RETAP_LEAVES)} {
         retap_leaves $clock $tolerance
     }
+
+    # Take a target that the settings give for this clock as the least one, so that the
+    # registers' mean lands where the neighbours expect it rather than where the latest branch is
+    set least -1e9
+    if {[info exists ::env(CTS_BALANCE_TARGET)] && [dict exists $::env(CTS_BALANCE_TARGET) $clock]} {
+        set least [dict get $::env(CTS_BALANCE_TARGET) $clock]
+    }
     set branches [lmap leaf $::clock_leaves($clock) { leaf_input $leaf }]
-    set target [tcl::mathfunc::max {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
-    tap_gates $clock $target
+    set target [tcl::mathfunc::max $least {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
+    if {$least > -1e9} {
+        tap_gates $clock $target $tolerance
+    } else {
+        tap_gates $clock $target
+    }
     foreach gate $::clock_gates($clock) {
         lappend branches [$gate findITerm CLK]
     }
@@ -590,6 +679,17 @@ proc balance_clock {clock tolerance advance} {
     }
     foreach entry [lrange [lsort -real -decreasing -index 1 $latest] 0 4] {
         puts [format "cts: %s latest branch %s at %.1f ps at SS before balancing" $clock {*}$entry]
+    }
+    if {$least > -1e9} {
+        set latest_entry [lindex [lsort -real -decreasing -index 1 $latest] 0]
+        if {$least >= $target} {
+            set target $least
+            puts [format "cts: %s target %.1f ps at SS, set by the settings, %.1f ps after the latest branch %s" \
+                $clock $target [expr {$target - [lindex $latest_entry 1]}] [lindex $latest_entry 0]]
+        } else {
+            puts [format "cts: %s target %.1f ps at SS, set by the latest branch %s, %.1f ps over the settings' %.1f" \
+                $clock $target [lindex $latest_entry 0] [expr {$target - $least}] $least]
+        }
     }
     for {set round 0} {$round < 2} {incr round} {
         set pads 0

@@ -51,6 +51,9 @@ if {[info exists ::env(CTS_GATE_CELL)]} {
 if {[info exists ::env(CTS_TRUNK_NODES)]} {
     add_trunk_nodes clk $::env(CTS_TRUNK_NODES) [lindex $::env(CTS_TRUNK_CELLS) 1]
 }
+if {[info exists ::env(CTS_TRUNK_NODE_QUERY)] && $::env(CTS_TRUNK_NODE_QUERY) ne ""} {
+    add_trunk_nodes clk [trunk_node_boxes $::env(CTS_TRUNK_NODE_QUERY)] [lindex $::env(CTS_TRUNK_CELLS) 1]
+}
 detailed_placement
 
 # Build a tree under each leaf and each clock gate

@@ -44,7 +44,18 @@ CONSTRAINTS_DIR ?= constraints
 SDC_SOURCES ?= $(SDC_FILE) $(CONSTRAINTS_DIR)/ame_func.sdc
 
 LOAD_SETTINGS = DESIGN_NAME PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES \
-                LAYOUT_DONT_USE LAYOUT_DELAY_CELLS NUM_CORES SDC_FILE
+                LAYOUT_DONT_USE LAYOUT_DELAY_CELLS NUM_CORES SDC_FILE \
+                $(if $(FLOW_SEPARATE_INPUTS),FLOW_SEPARATE_INPUTS PNR_SEPARATE_INPUTS)
+
+# From release 3.0 every stage's timer takes each input of a gate alone, as sign-off's does, with
+# the router's own setting from tools/. Unset, the stages of 1.0 to 2.2 run as released.
+FLOW_SEPARATE_INPUTS ?=
+ifneq ($(FLOW_SEPARATE_INPUTS),)
+ifeq ($(strip $(PNR_SEPARATE_INPUTS)),)
+$(error FLOW_SEPARATE_INPUTS is set, but PNR_SEPARATE_INPUTS gives no timer setting)
+endif
+export FLOW_TIMER_SETTINGS = $(PNR_SEPARATE_INPUTS)
+endif
 LOAD_FILES = flow/load.tcl $(SDC_SOURCES)
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CELL_GROWTH PLACE_SITE MACRO_PLACE_HALO \
                      MACRO_PLACE_CHANNEL MACRO_CHANNEL_MAX MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAP_CELL_NAME \
@@ -62,7 +73,7 @@ $(eval $(call stage_inputs,synth,$(AME_RTL) $(SYNTH_SCRIPT) $(SDC_SOURCES),\
     SYNTH_HIERARCHICAL VERILOG_TOP_PARAMS))
 $(eval $(call stage_inputs,floorplan,$(AME_BUILD)/synth.v flow/plan_floorplan.py flow/floorplan.tcl $(LOAD_FILES) \
     $(if $(FLOORPLAN_PINS_LEF),$(FLOORPLAN_PINS_LEF) flow/floorplan_pins.tcl) $(if $(FLOORPLAN_PINS_SPREAD),flow/floorplan_pins_spread.tcl),\
-    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS) $(if $(CORE_SIZE),CORE_SIZE) $(if $(FLOORPLAN_PINS_LEF),FLOORPLAN_PINS_LEF) $(if $(FLOORPLAN_PINS_SPREAD),FLOORPLAN_PINS_SPREAD)))
+    $(LOAD_SETTINGS) $(FLOORPLAN_SETTINGS) $(if $(CORE_SIZE),CORE_SIZE) $(if $(CELL_GROWTH_UM2),CELL_GROWTH_UM2) $(if $(FLOORPLAN_PINS_LEF),FLOORPLAN_PINS_LEF) $(if $(FLOORPLAN_PINS_SPREAD),FLOORPLAN_PINS_SPREAD)))
 $(eval $(call stage_inputs,pdn,$(AME_BUILD)/floorplan.def $(PDN_TCL) flow/supply.tcl $(LOAD_FILES),\
     $(LOAD_SETTINGS)))
 $(eval $(call stage_inputs,scan,$(AME_BUILD)/pdn.def flow/scan_swap.tcl flow/trace.tcl flow/supply.tcl $(LOAD_FILES),\
@@ -73,7 +84,8 @@ $(eval $(call stage_inputs,cts,$(AME_BUILD)/placed.def flow/cts.tcl flow/clock_t
     flow/scan_common.tcl flow/trace.tcl $(REPORT_FILES) $(LOAD_FILES),\
     $(LOAD_SETTINGS) $(REPAIR_SETTINGS) $(CTS_SETTINGS) $(if $(SCAN_PINS_FIXED),SCAN_PINS_FIXED) $(if $(CTS_MEMORY_GATES),CTS_MEMORY_GATES) $(if $(CTS_GATES_OFF_PORT),CTS_GATES_OFF_PORT) $(if $(CTS_GATE_CELL),CTS_GATE_CELL) $(if $(CTS_RETAP_LEAVES),CTS_RETAP_LEAVES) \
     $(if $(CTS_MEMORY_ROOT_CELL),CTS_MEMORY_ROOT_CELL) $(if $(CTS_LEAF_REACH),CTS_LEAF_REACH) \
-    $(if $(CTS_TRUNK_NODES),CTS_TRUNK_NODES)))
+    $(if $(CTS_TRUNK_NODES),CTS_TRUNK_NODES) $(if $(CTS_TRUNK_NODE_QUERY),CTS_TRUNK_NODE_QUERY MACRO_PLACE_HALO) \
+    $(if $(CTS_BALANCE_TARGET),CTS_BALANCE_TARGET)))
 $(eval $(call stage_inputs,groute,$(AME_BUILD)/cts.def flow/groute.tcl flow/shift_hold.tcl $(SHIFT_SDC_FILE) \
     $(REPORT_FILES) $(LOAD_FILES),$(LOAD_SETTINGS) $(REPAIR_SETTINGS) SHIFT_SDC_FILE SHIFT_HOLD_SLACK_MARGIN))
 $(eval $(call stage_inputs,route,$(AME_BUILD)/groute.def flow/route.tcl $(REPORT_FILES) $(LOAD_FILES),\

@@ -27,6 +27,13 @@ if {[info exists ::env(LOAD_NETLIST)]} {
     read_db $::env(LOAD_DB)
 }
 
+# Apply the timer settings that a release asks for. From 3.0 every stage times a gate whose
+# inputs carry one signal input by input, as sign-off does.
+if {[info exists ::env(FLOW_TIMER_SETTINGS)] && $::env(FLOW_TIMER_SETTINGS) ne ""} {
+    eval $::env(FLOW_TIMER_SETTINGS)
+    puts "load: timer settings '$::env(FLOW_TIMER_SETTINGS)'"
+}
+
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)

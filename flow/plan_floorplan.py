@@ -34,6 +34,10 @@ def snap(value, step):
     return round(math.floor(value / step + 1e-9) * step, 4)
 
 
+def snap_up(value, step):
+    return round(math.ceil(value / step - 1e-9) * step, 4)
+
+
 def read_lef_cells(paths):
     cells = {}
     for path in paths:
@@ -102,15 +106,27 @@ def main():
     growth = float(setting("CELL_GROWTH"))
     tap = cells[setting("TAP_CELL_NAME")]
     tap_distance = float(setting("TAPCELL_DISTANCE"))
+
+    # An allowance in square microns, measured on an earlier layout, replaces the fraction. The
+    # sides are then rounded up to the grid, so that the estimate never exceeds the target.
+    growth_um2 = os.environ.get("CELL_GROWTH_UM2", "")
+    allowance = float(growth_um2) if growth_um2 else cell_area * growth
     tap_area = 0.0
     for _ in range(5):
-        core_area = (cell_area * (1 + growth) + tap_area + macro_area) / utilisation
+        core_area = (cell_area + allowance + tap_area + macro_area) / utilisation
         width = math.sqrt(core_area / aspect)
         rows = width * aspect / ROW_HEIGHT
         tap_area = rows * (width / (2 * tap_distance) + 2) * tap["width"] * tap["height"]
-    core_width = snap(width, SITE_WIDTH * 10)
-    core_height = snap(width * aspect, ROW_HEIGHT * 2)
-    print(f"plan: taps about {tap_area:.1f} um2, growth allowance {growth:.0%}")
+    if growth_um2:
+        core_width = snap_up(width, SITE_WIDTH * 10)
+        core_height = snap_up(core_width * aspect, ROW_HEIGHT * 2)
+        rows = core_height / ROW_HEIGHT
+        tap_area = rows * (core_width / (2 * tap_distance) + 2) * tap["width"] * tap["height"]
+        print(f"plan: taps about {tap_area:.1f} um2, growth allowance {allowance:.1f} um2")
+    else:
+        core_width = snap(width, SITE_WIDTH * 10)
+        core_height = snap(width * aspect, ROW_HEIGHT * 2)
+        print(f"plan: taps about {tap_area:.1f} um2, growth allowance {growth:.0%}")
     print(f"plan: core {core_width:.3f} x {core_height:.3f} um for {utilisation:.0%}")
 
     # Take the core of a released outline where one is given, since a later grade keeps its place
@@ -118,7 +134,7 @@ def main():
     if fixed_core:
         core_width, core_height = (float(value) for value in fixed_core.split())
         print(f"plan: core fixed at {core_width:.3f} x {core_height:.3f} um, "
-              f"{(cell_area * (1 + growth) + tap_area + macro_area) / (core_width * core_height):.1%} by the estimate")
+              f"{(cell_area + allowance + tap_area + macro_area) / (core_width * core_height):.1%} by the estimate")
 
     # Lay the memories along the north edge, west to east, pins facing the channels
     halo_x, halo_y = (float(x) for x in setting("MACRO_PLACE_HALO").split())
@@ -141,6 +157,11 @@ def main():
     margin = float(setting("CORE_MARGIN"))
     core = (margin, margin, margin + core_width, margin + core_height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
+    if growth_um2:
+        used = cell_area + allowance + tap_area + macro_area
+        print(f"plan: core {core_width:.3f} x {core_height:.3f} um, {core_width * core_height:.0f} um2, "
+              f"{used / (core_width * core_height):.2%} by the estimate")
+        print(f"plan: die {die[2]:.3f} x {die[3]:.3f} um, {die[2] * die[3]:.0f} um2")
     placements = {}
     x = core[0]
     for column in columns:
