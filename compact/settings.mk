@@ -5,3 +5,36 @@ include lp/settings_2_2.mk
 # Design
 AME_BUILD = build/ame_compact
 AME_RTL = $(sort $(wildcard $(AME_BUILD)/src/rtl/*.sv))
+
+# Floorplan: the outline follows the rule of 1.0 from the scan netlist, with the growth to the
+# routed layout that 2.2 measured at 833 ps in place of 12%. From the scan netlist to the final
+# layout of 2.2 the standard cells (spares included, taps and fill aside) went from 7,600.4 to
+# 8,226.4 um2. On the 2.2 netlist this allowance gives 2.2's own outline, which routed at 52.94%.
+# The sides are rounded up to the grid. CORE_SIZE stays empty until the outline is fixed at RTL
+# freeze.
+export CORE_SIZE =
+export CELL_GROWTH_UM2 = 626
+
+# Floorplan: every pin keeps the edge, order, layer and shape of the 1.0 abstract and is spread
+# over the new edges. Placed afresh by the placer on the smaller outline, the pins came out in
+# another order on all four edges. The scan pins stay where the spread puts them, since moving
+# them to the chain ends would break the south edge's order.
+export FLOORPLAN_PINS_SPREAD = 1
+
+# Clock tree: 2.2's node box in microns does not carry over. The north-east node takes its box from
+# the placement, east of the second window pair's west bank and above the memory row.
+CTS_TRUNK_NODES =
+unexport CTS_TRUNK_NODES
+export CTS_TRUNK_NODE_QUERY = {north_east u_ref_loader.* u_win_bank2.u_macro}
+
+# Clock tree: the branches are balanced to at least this target at SS, so that the port
+# registers' mean lands on 1.x's 256.9 ps. 2.2's routed mean came out 4.4 ps under its tree
+# target of 264.3 ps. The value stands until the tree stage of 3.0 sets it.
+export CTS_BALANCE_TARGET = clk 261.3
+
+# Timing: every stage's timer takes each input of a gate alone, as sign-off does, so that the
+# repairs see the slack that sign-off will
+FLOW_SEPARATE_INPUTS = 1
+
+# Hand-off views
+VIEWS_DIR = views/3.0
