@@ -10,9 +10,9 @@ AME_RTL = $(sort $(wildcard $(AME_BUILD)/src/rtl/*.sv))
 # routed layout that 2.2 measured at 833 ps in place of 12%. From the scan netlist to the final
 # layout of 2.2 the standard cells (spares included, taps and fill aside) went from 7,600.4 to
 # 8,226.4 um2. On the 2.2 netlist this allowance gives 2.2's own outline, which routed at 52.94%.
-# The sides are rounded up to the grid. CORE_SIZE stays empty until the outline is fixed at RTL
-# freeze.
-export CORE_SIZE =
+# The sides are rounded up to the grid. The outline was fixed at RTL freeze from the scan netlist
+# of that commit, 7,048.6 um2, and stays fixed.
+export CORE_SIZE = 217.620 145.260
 export CELL_GROWTH_UM2 = 626
 
 # Floorplan: every pin keeps the edge, order, layer and shape of the 1.0 abstract and is spread

@@ -1473,6 +1473,14 @@ between its read and its write, and a row-0 write never passes one. The
 steady order is read, read, write, write: two segments of two words in four
 cycles.
 
+Note that two segments of one word never stand next to each other in the
+FIFO. The segments of a beat and of the decimators cover other words, the
+rows of one word are a whole beat row apart, and after a header in mid-CU the
+lost CU's last full segment is an odd word while the new CU's first is word
+0. The interlock is therefore a guard that no input sequence reaches. To keep
+it off the CU buffer's enable, the loader compares the entry behind the head
+with the head one cycle early, which is the same test.
+
 A CU is complete when its last beat has been accepted, every stage and the
 FIFO are empty, and no read or merged word is left. The loader then marks
 its half complete, as in 2.2.
@@ -1513,7 +1521,29 @@ pipeline. During a search the SAD stage takes at most one cycle in five (one
 read a subblock, five cycles a subblock at the full level and more at the
 coarse levels), so a 32x32 CU loads in about 750 cycles. The CU stream then
 runs at about one beat in 4.6 cycles, where 2.2 took about one a cycle. The
-measured times stand in the record "Release 3.0 trial synthesis".
+measured times, from a header offered with every beat behind it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU
+     - accesses
+     - load alone
+     - load with the SAD stage reading one cycle in five
+   * - 32x32
+     - 588
+     - 592 cycles
+     - 739 cycles
+   * - 32x16, 16x32
+     - 294
+     - 298 and 299 cycles
+     - 372 and 373 cycles
+   * - 16x16
+     - 147
+     - 152 cycles
+     - 189 cycles
+
+The FIFO holds at most 15 entries.
 
 A CU's window takes at least 2,048 cycles to load (one beat of 8 samples a
 cycle for 128 x 128 samples), and the next CU loads during the search of the
@@ -1532,8 +1562,10 @@ windows and searches, and their headers wait as before. The first CU of the
 workload has no search before it, so its header is taken at once in both
 releases, but the second CU's header waits for the first CU to complete.
 That header therefore comes about 400 cycles later, while its cost beat
-does not move, and the mean over the workload falls. The measured figure
-stands below, under "RTL freeze", and the limits hold it exactly.
+does not move, and the mean over the workload falls. On the workload the
+second CU's count falls from 21,299 to 20,871 cycles, every other CU's stays
+as in 2.2, and ``cu_cycles`` falls from 20,207 to 20,136. Each CU's time from
+its window's first beat to its cost beat is that of 2.2.
 
 Header in mid-CU
 ^^^^^^^^^^^^^^^^
@@ -1549,7 +1581,9 @@ Resets
 
 A core reset alone empties the beat and decimator stages, the FIFO, the read
 in flight and the merge registers, and marks both halves free, as in
-2.2. No access of the CU buffer is made in reset. From the first cycle after
+2.2. From the first edge in reset no access of the CU buffer is made. An
+access decided at the edge before the reset reaches the loader still takes
+place, as in 2.2. From the first cycle after
 the reset ``cu_ready`` follows the rules above, and the loader drops sample
 beats until a header. A register reset alone does not touch the loader.
 
@@ -1557,8 +1591,9 @@ Register gates
 ^^^^^^^^^^^^^^
 
 The beat and header gates of 2.1 stay. The FIFO's 16 entries (656 flops)
-and the two merge registers (272 flops) hold their contents while the loader
-is idle, which is about 96% of a CU's time on the workload. Each of the two
+and the two merge registers (270 flops, 128 data and 7 address bits each)
+hold their contents while the loader is idle, which is about 96% of a CU's
+time on the workload. Each of the two
 groups therefore gets a gate of its own, open at an edge at which the group
 loads or while the core is in reset, as every register gate of 2.1 is:
 ``u_cu_loader.u_fifo_gate`` at an edge with a push, and
@@ -1566,7 +1601,10 @@ loads or while the core is in reset, as every register gate of 2.1 is:
 loader's gates of 2.2 for the three stores (``u_full_gate``, ``u_half_gate``
 and ``u_quarter_gate``) go with the stores. The CU buffer's own gate in its
 wrapper is unchanged and pulses at every edge that ends a cycle with an
-access.
+access. The second decimator's 32-bit pair store loads only with a half-level
+push, so it shares ``u_fifo_gate``. The read in flight and the early
+interlock compare (42 flops) load in most cycles of a load and stay on the
+free clock.
 
 Outline
 ^^^^^^^
@@ -1580,7 +1618,36 @@ microns, because the removed stores were gated flops behind a word select
 that took no repair, and 12% of the smaller netlist would route at 53.2 to
 53.5%. The sides are rounded up to the placement grid, and the die adds
 2.16 um each side. The routed layout must then land between 52.5% and 53%.
-The figures stand below, under "RTL freeze".
+
+2.2 grew from 7,600.4 um2 of standard cells in its scan netlist to 8,226.4
+um2 on its routed layout (spares included, taps and fill aside), by 626 um2
+or 8.2%. The plan's figure of 800 to 850 um2 set 2.1's routed area against
+1.0's scan netlist, two different netlists. The rule with 626 um2 returns
+2.2's own outline from 2.2's netlist, at 52.90% by the estimate against
+52.94% routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - um2
+   * - standard cells of the scan netlist at RTL freeze
+     - 7,048.6
+   * - growth to the routed layout, as 2.2
+     - 626.0
+   * - taps, estimated
+     - 99.7
+   * - nine memories
+     - 8,895.0
+   * - sum, at 53%
+     - 16,669.3, a core of 31,452
+   * - core, 217.2 x 144.8 um rounded up to 10 sites and 2 rows
+     - 217.620 x 145.260 um, 31,611
+   * - die, 2.16 um each side
+     - 221.940 x 149.580 um, 33,198
+
+The core is 52.73% full by the estimate, and the die is 2.8% smaller than
+2.2's 34,169 um2. The memory row leaves four channels of 27.2 um.
 
 RTL freeze
 ----------
