@@ -1649,6 +1649,25 @@ or 8.2%. The plan's figure of 800 to 850 um2 set 2.1's routed area against
 The core is 52.73% full by the estimate, and the die is 2.8% smaller than
 2.2's 34,169 um2. The memory row leaves four channels of 27.2 um.
 
+RTL freeze of 3.0
+^^^^^^^^^^^^^^^^^
+
+The RTL of 3.0 is frozen at the loader patch of commit 536a291
+(``compact/rtl/01_segment_loader.patch``), with the outline above: a core of
+217.620 x 145.260 um and a die of 221.940 x 149.580 um (33,198 um2). On the
+workload it gives ``full_candidate_cycles`` 320 and ``cu_cycles`` 20,136,
+which the limits of ``ame_compact`` are to hold exactly from now on. As for
+1.0, a later change of the 3.0 RTL needs a reason from a report, a review
+finding or a failing test, given in its commit message.
+
+The trial synthesis (record "Release 3.0 trial synthesis") gave 42,524 cells
+and 9,083 flops flat, against 47,699 and 10,029 for 2.2. The loader is 6,807
+cells and 1,656 flops, against the estimate of about 3,500 and 1,500. About
+1,800 of its cells are the FIFO's four-way input selects and about 1,270 the
+inverters behind flops that have only an inverted output. Standard-cell area
+fell by 483 um2, against the 750 um2 estimated, so the die is 2.8% smaller
+than 2.2's where about 5% was estimated.
+
 RTL freeze
 ----------
 
