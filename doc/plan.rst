@@ -1649,6 +1649,68 @@ or 8.2%. The plan's figure of 800 to 850 um2 set 2.1's routed area against
 The core is 52.73% full by the estimate, and the die is 2.8% smaller than
 2.2's 34,169 um2. The memory row leaves four channels of 27.2 um.
 
+Layout
+^^^^^^
+
+You build 3.0 with ``make compact-<stage>``, which runs the flow of 2.2 with
+``compact/settings.mk`` over the settings of 2.2. Every setting below is
+inert unless a release sets it, so 1.0 to 2.2 rebuild as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - 3.0
+     - effect
+   * - ``CELL_GROWTH_UM2``
+     - 626
+     - growth allowance in square microns in place of ``CELL_GROWTH``, with
+       the sides rounded up to 10 sites and 2 rows
+   * - ``CORE_SIZE``
+     - 217.620 145.260
+     - the outline fixed at RTL freeze
+   * - ``FLOORPLAN_PINS_SPREAD``
+     - 1
+     - the pins of the 1.0 abstract spread over the new edges
+   * - ``CTS_TRUNK_NODE_QUERY``
+     - ``north_east u_ref_loader.* u_win_bank2.u_macro``
+     - the box of the north-east trunk node, found from the placement
+   * - ``CTS_BALANCE_TARGET``
+     - ``clk 261.3``
+     - the least balancing target at SS
+   * - ``FLOW_SEPARATE_INPUTS``
+     - 1
+     - every stage's timer takes each input of a gate alone
+
+The memory row keeps the order, orientations and flush north placement of
+1.0, and its four channels are 27.2 um wide. Each pin keeps its edge, layer,
+shape and place in the order of its edge, and moves along the edge in
+proportion to the span that the rule of 1.0 gives that edge: the edge less
+2 um at each corner on the north and south, and on the west and east the
+side below the lowest memory that touches it. Placed afresh by the placer,
+the pins came out in another order on every edge, so the spread takes their
+places in place of the placer. ``scripts/check_pin_order.py`` holds each
+layout to the edges, order, layers and shapes of 1.0.
+
+The north-east node's box runs from the east side of the halo of
+``u_win_bank2`` to the core's east edge, and from the foot of the memory
+row's halos to the core's top. On 2.2's placement this rule finds the same
+leaf and six gates as 2.2's box in microns, with 1,179 loader registers.
+
+Every branch is balanced to the larger of the target and the latest branch,
+and the tree stage's log names which one set it. On 2.2 the port registers'
+routed mean came out 4.4 ps under the target at SS, and at FF it was 0.631
+times the SS figure, so a target of 261.3 ps aims at 256.9 ps at SS.
+
+Input by input, the flow's timer moved no worst figure of 2.2's routed
+layout. On the hand-off parasitics it reads +25.79 ps of setup at SS and
++4.35 ps of hold at FF under the sign-off constraints, against sign-off's
++25.8 and +3.6 ps. Below the worst, 6,339 setup ends and 5,639 hold ends
+gain up to 19.5 and 24.5 ps, and none loses. The remaining 0.75 ps of hold
+is at another end (``u_quarter_bank0.u_macro/wdata_in[15]``, +4.46 ps in
+the flow and +3.6 ps in sign-off), whose required time differs by 0.84 ps
+and was not traced.
+
 RTL freeze of 3.0
 ^^^^^^^^^^^^^^^^^
 
