@@ -29,3 +29,8 @@ grade 833 ps route scan pins fixed,0.023,0.000,0.005,0,0,
 release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
 2.1 833 ps signoff slack run 7 (memory taps on the trunk),0.021,0.000,0.001,0,0,
 2.1 833 ps route run 13 (memory branch; leaf reach 30 um),0.0185,0.000,0.0053,0,0,17230.3
+3.0 synth flat,-0.017,,,,,15100.8
+3.0 synth modules kept,-0.375,,,,,15104.7
+3.0 trial place on the 2.2 netlist in a 215.46 x 143.64 um core,,,,,,
+3.0 place,0.0081,0.000,-0.0117,,,
+3.0 cts (target 261.3 ps),0.0073,0.000,0.0046,,,
