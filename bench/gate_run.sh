@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Clock gate testbench runs of releases 2.1 and 2.2
+# Clock gate testbench runs of releases 2.1, 2.2 and 3.0
 set -u
 cd "$(dirname "$0")/.."
 
@@ -28,7 +28,12 @@ runs=(
   "+four_state +test=capture +seed=3"
 )
 period="+period_ns=${PERIOD_NS:-0.833}"
-gates=20
+
+# The bench, its top module and its gate count. Release 3.0 gives its own
+# bench, which includes parts of the 2.2 bench from GATE_INCLUDE.
+bench=${GATE_TB:-bench/ame_gate_tb.sv}
+top=${GATE_TOP:-ame_gate_tb}
+gates=${GATE_COUNT:-20}
 
 build=${GATE_BUILD:-build/gate_bench}
 src=${LP_SRC:-build/ame_1200_lp/src}
@@ -49,21 +54,24 @@ fi
 models="$(ls "$tb_src"/models/*.v "$tb_src"/models/*.sv 2>/dev/null) $tb_src/ICGx1_ASAP7_75t_R.sv"
 {
   echo "// written by bench/gate_run.sh"
-  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" bench/ame_gate_tb.sv
+  if [ -n "${GATE_INCLUDE:-}" ]; then
+    echo "+incdir+$GATE_INCLUDE"
+  fi
+  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" "$bench"
 } > "$build/files.f"
-missing=$(grep -v '^//' "$build/files.f" | while read -r file; do [ -f "$file" ] || echo "$file"; done)
+missing=$(grep -v -e '^//' -e '^+incdir+' "$build/files.f" | while read -r file; do [ -f "$file" ] || echo "$file"; done)
 if [ -n "$missing" ] || [ ! -f "$cases/workload/meta.hex" ]; then
   echo "missing sources or cases:" $missing
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-echo "sources: $(grep -vc '^//' "$build/files.f") files, list in $build/files.f, cases in $cases"
+echo "sources: $(grep -vc -e '^//' -e '^+incdir+' "$build/files.f") files, list in $build/files.f, cases in $cases"
 
 # Build once
 echo "building with Verilator into $build"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-     --top-module ame_gate_tb --Mdir "$build/obj" -o ame_gate_tb -f "$build/files.f" \
+     --top-module "$top" --Mdir "$build/obj" -o "$top" -f "$build/files.f" \
      > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed, log in $build/build.log"
@@ -92,8 +100,8 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   echo "# written by bench/gate_run.sh: $run +cases=$cases $period" > "$log"
   case "$run" in
-    *+four_state*) tools/check_sim.sh "$build/files.f" ame_gate_tb $run "+cases=$cases" $period >> "$log" 2>&1 ;;
-    *) "$build/obj/ame_gate_tb" $run "+cases=$cases" $period >> "$log" 2>&1 ;;
+    *+four_state*) tools/check_sim.sh "$build/files.f" "$top" $run "+cases=$cases" $period >> "$log" 2>&1 ;;
+    *) "$build/obj/$top" $run "+cases=$cases" $period >> "$log" 2>&1 ;;
   esac
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
