@@ -114,3 +114,14 @@ compact-all:
 	$(MAKE) --no-print-directory compact-src
 	$(MAKE) --no-print-directory compact-gds compact-ir-memories compact-pictures compact-unit-picture
 	$(MAKE) --no-print-directory compact-handoff compact-checks compact-equiv
+
+# Power of 3.0 on the workload, and each macro clock pin's activity in it held to the access share
+# that the 3.0 gate testbench counts on the same workload. The workload's CUs take 20,136 cycles
+# each on average in 3.0.
+COMPACT_CU_CYCLES = 20136
+.PHONY: compact-power
+compact-power: compact-src
+	$(MAKE) --no-print-directory gate-compact-bench
+	$(MAKE) --no-print-directory power POWER_LEVEL=ame_compact POWER_CU_CYCLES=$(COMPACT_CU_CYCLES)
+	$(MAKE) --no-print-directory macro-activity POWER_LEVEL=ame_compact POWER_CU_CYCLES=$(COMPACT_CU_CYCLES) \
+	    POWER_GATE_LOG=build/gate_compact/test=workload.log

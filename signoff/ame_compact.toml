@@ -41,6 +41,22 @@ plusargs = [
     "+test=config",
 ]
 
+# the loader of 3.0: the pyramid in the CU buffer after each CU of every shape, a header in mid-CU
+# at every row phase, each reset alone in mid-load, accesses waiting on SAD reads with the FIFO full,
+# and exactly seven accesses a word, by a check bound into the memory model
+[[extra_bench]]
+top = "ame_loader_tb"
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_loader_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=pyramid",
+    "+test=mid_header",
+    "+test=core_reset",
+    "+test=reg_reset",
+    "+test=collide +seed=1",
+    "+test=accesses +seed=2",
+]
+
 # sign-off modes
 [[mode]]
 name = "func"
