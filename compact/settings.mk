@@ -38,3 +38,6 @@ FLOW_SEPARATE_INPUTS = 1
 
 # Hand-off views
 VIEWS_DIR = views/3.0
+
+# Pictures: the first pass of 3.0 is kept with its records, and the README shows the released 2.2
+README_PICTURE = runs/layout_3_0.png
