@@ -256,6 +256,53 @@ another reference register of the port budgets than the block SDCs do: where
 it does, 7 to 27 registers lie within 0.01 ps of the mean, so the choice is
 a tie worth at most 0.3 ps of budget.
 
+Release 3.0
+-----------
+
+Release 3.0 is in progress. It is 2.2 with a smaller CU loader, which builds
+the CU pyramid in the CU buffer itself, in a smaller outline. ``make
+compact-all`` builds it into ``build/ame_compact``. At its ports it is 2.2:
+the pins keep the edges, order, layers and shapes of 1.0, ``clk`` runs at
+833 ps, and the register map, ``ID``, result beats, counters and candidate
+cycles are unchanged. This section gives the figures of its first full pass,
+which is not signed off.
+
+What you see differ from 2.2:
+
+- The outline is 221.940 x 149.580 um (33,198 um2) in place of 225.180 x
+  151.740 um, so the abstract is new. Each pin keeps its edge and its place
+  in the order of that edge and moves along the edge in proportion to its
+  span (specification, section "Release 3.0", "Layout"). Every pin stays on
+  M4 (west and east) or M5 (north and south) with the shape of 1.0.
+- The current-CU stream runs at about one beat in 4.6 cycles over a 32x32
+  CU, where 2.2 took about one a cycle, because ``cu_ready`` falls whenever
+  the loader's segment FIFO could not take one more beat. A CU is complete,
+  and the next header taken, at most about 739 cycles after its header for
+  32x32, 373 for 32x16 and 16x32 and 189 for 16x16, with the SAD stage
+  reading one cycle in five throughout. The search never waits for its CU,
+  because a window takes at least 2,048 cycles.
+- The workload's ``cu_cycles`` falls from 20,207 to 20,136, because the
+  second CU's header is taken 428 cycles later. Every CU's time from its
+  window's first beat to its cost beat is that of 2.2.
+- The chains have new lengths: chains 0 to 6 hold 1,190 and 1,191 flops,
+  chain 7 holds 743 as before.
+- The mean clock arrival at the port registers is within 5 ps of 1.x at SS
+  and FF, and the ``reg_clk`` registers now come within 2.3 ps (SS) and 4.6
+  ps (FF) of 1.x, where 2.2 was 21 and 16 ps later:
+
+======  ===========  ======================  ======================  ======================
+corner  clock        3.0 mean (ps)           1.x mean (ps)           2.2 mean (ps)
+======  ===========  ======================  ======================  ======================
+SS      ``clk``      252.6 (233.2 / 272.0)   256.9 (237.7 / 276.1)   259.9 (241.4 / 278.5)
+SS      ``reg_clk``  147.0 (135.7 / 158.8)   144.7 (131.5 / 157.8)   165.5 (155.1 / 181.2)
+FF      ``clk``      162.1 (150.0 / 174.3)   160.7 (149.2 / 172.1)   164.1 (152.9 / 175.3)
+FF      ``reg_clk``  85.2 (78.6 / 91.9)      80.6 (74.0 / 87.2)      97.0 (90.0 / 104.1)
+======  ===========  ======================  ======================  ======================
+
+The timing models of both modes lie within 0.73 ps of the flat timing at
+every port (``make compact-model-check``). The views of the first pass stay
+in the build folder. They are copied into ``views/3.0`` only at the release.
+
 Views
 -----
 
