@@ -339,6 +339,49 @@ arrival and model checks as checks that must pass
 The flat timing that the models are held to times each input of a gate
 alone, as sign-off's timer does, from 2.2 on (``HANDOFF_MODEL_FIX``).
 
+Release 3.0
+-----------
+
+Release 3.0 removes the CU loader gates that the 2.2 gate testbench names,
+so it has a gate testbench of its own. A second check holds the new loader
+to the window-to-cost times of 2.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - passes when
+     - shown failing by
+   * - gate testbench
+     - ``gate-compact-bench``
+     - the checks of 2.2, in its seventeen runs, on the eleven macro gates
+       and the eight register gates of 3.0 (``u_fifo_gate`` and
+       ``u_merge_gate`` in place of the three store gates), with at least 200
+       cycles in each collide run in which a loader access waits on a SAD read
+     - ``gate-compact-bench-fails``: four copies, each with one gate held
+       open (the quarter banks' read gates, ``low_half``'s gate,
+       ``u_fifo_gate``, ``u_merge_gate``) that every run must name, and a
+       fifth in which a merged word is written during a SAD read, which must
+       fail the two collide runs and no other
+   * - window-to-cost times
+     - ``window-cost-check``
+     - every CU of the workload takes exactly as many cycles from the first
+       beat of its window to its cost beat, at the ports, as in 2.2, with the
+       CUs matched in order and by sequence number and the same count in both
+     - ``window-cost-check-fails``: one CU's cost beat moved one cycle later
+       in a copy of the 3.0 log
+
+The window-to-cost check runs the released testbench unchanged on both
+source copies with a wrapper that reads only the ports, and
+``scripts/check_window_cost.py`` compares the two workload logs. It fails on
+a workload that did not pass, a line it cannot read, a cost beat without its
+window, a window without its cost beat and a different number of CUs. The
+header-to-cost times are printed beside the window-to-cost times but not
+judged, since 3.0 takes the second header later by design. The macro
+activity check reads the 3.0 gate testbench's workload log with
+``POWER_GATE_LOG=build/gate_compact/test=workload.log``.
+
 Rebuilt releases
 ----------------
 
@@ -379,3 +422,7 @@ What the checks leave out
   drops an access, which the released testbench's results catch.
 - The digests of a rebuilt release are checked by ``make signoff`` only, not
   by CI.
+- The window-to-cost check compares the workload alone, six CUs without a
+  stall, so a change that moves the search only under stalls or in another
+  case is not found. It pairs a cost beat with the oldest open window, which
+  holds only while no window is abandoned, as in the workload.

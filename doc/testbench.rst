@@ -927,3 +927,492 @@ run to fail.
 
 The memory clock check has no cycle in which a CU buffer write waits on a
 read, and the register gates are covered by the gate testbench alone.
+
+Clock gates of release 3.0
+--------------------------
+
+Release 3.0 removes the CU loader's three stores with their gates and gates
+its segment FIFO and its two merge registers instead. The 2.2 gate testbench
+names the removed gates and the write signal of the 2.2 loader, so it stays
+as it is for the rebuild of 2.2, and 3.0 has a gate testbench of its own
+(``bench/ame_gate_compact_tb.sv``, ``make gate-compact-bench``). It judges
+the eleven macro gates and eight register gates of 3.0 by the rules of 2.2,
+in the seventeen runs of 2.2.
+
+The 3.0 file holds only its gate list, the condition that each gate is
+judged against, and the term that counts collisions. The clocks,
+ports, checks, stream engine and runs are those of the 2.2 file.
+``bench/gate_compact_run.sh`` cuts the 2.2 file at the first and last line of
+its gate list into ``build/gate_compact/include/``, puts the 3.0 collision
+term in place of the 2.2 one, and runs ``bench/gate_run.sh`` with the 3.0
+bench (``GATE_TB``, ``GATE_TOP``, ``GATE_COUNT`` and ``GATE_INCLUDE``, which
+default to the 2.2 bench). The cut fails if a marker line is not found
+exactly once or the 2.2 term is still there. The logs go to
+``build/gate_compact/``, the build takes about 40 s and the runs about 26 s.
+To run only some entries, give part of their names, as for 2.2::
+
+    bench/gate_compact_run.sh collide four_state
+
+The gates of 2.2 that remain are judged as before. The two new ones are
+judged against the load conditions of their groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - group
+     - must pulse at an edge with
+   * - ``u_cu_loader.u_fifo_gate``
+     - ``fifo``, ``pair_hold``
+     - ``b_sample``, ``d1_valid`` or ``d2_valid`` high, or ``rst_n`` low
+   * - ``u_cu_loader.u_merge_gate``
+     - ``merge_word``, ``merge_addr``
+     - ``read_valid`` high, or ``rst_n`` low
+
+The loader has an access ready when a merged word waits to be written
+(``merge_waiting``) or the head segment of the FIFO can be taken
+(``head_valid`` high and ``read_clash`` low). A cycle in which it has one
+while ``cu_read`` is high is counted as a loader access that waits on a SAD
+read. A collide run still fails with fewer than 200 such cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - quarter
+     - half
+     - full
+     - total
+   * - ``+test=collide +seed=1 +passes=5``
+     - 228
+     - 121
+     - 1,661
+     - 2,010
+   * - ``+test=collide +seed=2 +case=exit_on``
+     - 477
+     - 443
+     - 1,484
+     - 2,404
+
+The capture runs have 39, 13 and 11 (four-state) such cycles, and the other
+runs none, because their CUs load while no search runs.
+
+The workload log has a ``GATE`` line for every gate, in the form of 2.2, so
+the macro activity check reads it with
+``POWER_GATE_LOG=build/gate_compact/test=workload.log``. The register gates'
+lines are left aside there. The CU buffer's gate pulses in 11,994 of the
+68,682 cycles (17.46%) against 9,852 (14.34%) in 2.2, because every word
+now takes seven accesses.
+
+``make gate-compact-bench-fails`` runs the whole list on five faulty copies
+of the 3.0 RTL. The first four hold one gate open each: the quarter banks'
+read gates, ``low_half``'s gate, ``u_fifo_gate`` and ``u_merge_gate``. Each
+of the seventeen runs must fail with a message that names the held gate and
+no other, for example::
+
+    BENCH FAIL: gate u_cu_loader.u_fifo_gate, cycle 15: expected no pulse, b_sample | d1_valid | d2_valid low and rst_n high, saw 1
+
+The fifth copy lets the loader write a merged word in a cycle in which the
+SAD stage reads, which only the collide runs reach. The two collide runs
+must fail with a result mismatch, and every other run must pass. The first
+collide run fails with ``result mismatch for case workload CU 0 seq 5``.
+
+Window-to-cost times
+--------------------
+
+In 3.0 the next CU's header waits for a longer load, so a CU's time from
+header to cost beat changes, but its time from the first beat of its window
+to its cost beat must be that of 2.2. The window-to-cost bench
+(``bench/ame_window_cost_tb.sv``) wraps the released testbench unchanged, as
+the memory clock check does, and watches its ports alone. It notes the cycle
+and ``window_seq`` of every first window beat that moves. At each cost beat
+that moves it takes the oldest window, checks that the beat's ``cu_seq`` is
+that window's ``window_seq``, and prints one line with cycles counted from
+the start of the run::
+
+    WINDOW_COST cu 2 seq 7 window 21773 cost 30379
+
+A cost beat without its window is printed as unpaired, and the last line
+counts the CUs timed, the unpaired beats and the windows left open.
+
+``make window-cost-check`` builds the bench on the 2.2 source copy and on the
+3.0 one, each with its own cases, runs ``+test=workload`` at 0.833 ns into
+``build/window_cost/2.2/`` and ``build/window_cost/3.0/``, and gives both
+logs to ``scripts/check_window_cost.py``. The script fails unless both
+workloads pass, every ``WINDOW_COST`` line parses, both logs time the same
+number of CUs with none unpaired and none open, and every CU, taken in order,
+has the same sequence number and the same window-to-cost time in both. It
+prints the header-to-cost times beside them for information.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CU
+     - seq
+     - window to cost, 2.2 and 3.0
+     - header to cost, 2.2
+     - header to cost, 3.0
+   * - 0
+     - 5
+     - 15,847
+     - 15,847
+     - 15,847
+   * - 1
+     - 6
+     - 5,616
+     - 21,299
+     - 20,871
+   * - 2
+     - 7
+     - 8,606
+     - 14,219
+     - 14,219
+   * - 3
+     - 8
+     - 8,403
+     - 17,006
+     - 17,006
+   * - 4
+     - 9
+     - 14,910
+     - 23,310
+     - 23,310
+   * - 5
+     - 10
+     - 14,653
+     - 29,560
+     - 29,560
+   * - mean (``cu_cycles``)
+     -
+     -
+     - 20,207
+     - 20,136
+
+Only CU 1 moves. Its header waits until CU 0 is complete, 428 cycles later
+than in 2.2, while its cost beat stays where its window and search put it.
+
+``make window-cost-check-fails`` moves the cost beat of CU 2 one cycle later
+in a copy of the 3.0 log and requires the script to fail on that CU alone.
+By hand the script was also seen to fail on a missing log, a failed
+workload, an unparsed line, an unpaired beat, a different sequence number
+and a different count of CUs.
+
+The check covers the six CUs of the workload without stalls. With stalls
+the time is free to differ, and the other runs are not compared.
+
+Release 3.0 loader tests
+------------------------
+
+In 3.0 the CU loader builds each subblock word in the free half of the CU
+buffer by read-modify-write. The loader testbench (``bench/ame_loader_tb.sv``,
+top module ``ame_loader_tb``) checks what this leaves in the buffer, how the
+loader shares the port with the SAD stage, and how it behaves through a
+header in mid-CU and through each reset alone. It was written from the
+specification (section "Release 3.0: the compact derivative", and the CU
+pyramid of sections "Decimation" and "Memories") and the interface document,
+before the loader's RTL was read. It drives the block at its ports, with the
+package and the port monitor of the released testbench from the 3.0 copy, so
+every rule of section "Checks in every run" applies. A probe is bound into
+every ``fakeram_256x128`` model, and only the instance whose path holds
+``u_cu_buffer`` reports. The bench reaches no other name inside the design,
+so sign-off can take it as an extra bench for coverage and mutants.
+
+Running the loader bench
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run it on the 3.0 copy from the project root::
+
+    make loader-bench                   # or bench/loader_run.sh
+    bench/loader_run.sh collide reset   # only the runs whose names hold these
+
+The script builds the bench once in Verilator at four threads (about 25 s),
+runs each entry at 0.833 ns, prints one line per run and ends with
+``N passed, M failed``. The six runs take about 6 s together. It fails,
+without running anything, when a source file or the ``shapes`` or
+``workload`` case is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``RTL``
+     - ``$COMPACT_SRC/rtl/*.sv``
+     - design sources, for example a faulty copy
+   * - ``COMPACT_SRC``
+     - ``build/ame_compact/src``
+     - source copy that gives the RTL, the models, the package, the monitor
+       and the cases
+   * - ``TB_SRC``, ``CASES``
+     - ``$COMPACT_SRC/tb``, ``$COMPACT_SRC/tests/cases/``
+     - where the testbench files and the cases are taken from
+   * - ``LOADER_BUILD``
+     - ``build/loader_bench``
+     - build folder, which also holds the log of each run
+   * - ``PERIOD_NS``
+     - 0.833
+     - period of ``clk``
+
+The runs take the released cases ``shapes`` (one CU of each shape) and
+``workload`` under the default configuration. ``+case=NAME`` replaces the
+case and ``+cases=DIR/`` the cases folder.
+
+How the bench follows the loader
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The probe copies the CU buffer's enable, write enable, address and write data
+to the bench in the middle of every cycle, so the bench sees each access
+before the edge that performs it. It can also take a snapshot of the model's
+contents. The bench opens a record at every header that moves, with the
+CU's pyramid computed from its sample beats by the rule of section
+"Decimation": the full level from bits 9:2 of each lane, and each coarser
+level the rounded mean of 2x2 blocks of the level above, one 4x4 subblock a
+word at bases 0, 64 and 80. A record's half is the half of its first write.
+
+The loader's accesses are told apart from the SAD stage's by half. A write
+always belongs to the CU that is loading. A read of the loading CU's half
+belongs to the loader until that CU is complete, and every other read is a
+SAD read.
+
+The bench also keeps the specification's segment model: a sample beat of
+row ``y`` that moves at one edge pushes two full-level segments at the next
+edge, a half-level one at the edge after for odd ``y``, and a quarter-level
+one at the edge after that for the odd beats of a row with ``y mod 4 = 3``.
+A segment leaves the FIFO at its row-0 write or at its read, and it is done
+at its write. The FIFO's entries and the pushes still due are therefore known
+after every edge.
+
+A CU is taken as complete when the next header moves after all its beats,
+because the interface lets that header in only once the CU's last word is
+written. The first SAD read of its half was not used, because the bench can
+tell it from a loader read only by counting the loader's accesses, which the
+pyramid check must not depend on. The last CU of a run is checked once the
+run is idle.
+
+Checks in every loader run
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - result beats
+     - Every result beat equals the model's, as in the released testbench.
+   * - no access in reset
+     - The CU buffer is not enabled at any edge whose previous edge found
+       the core in reset by the monitor's reset model, because the loader's
+       flops were reset at that edge.
+   * - writes
+     - Every write goes to the half of the CU that is loading, and no write
+       is made while no CU has been accepted since the last core reset.
+   * - probe
+     - Exactly one memory model has ``u_cu_buffer`` in its path.
+   * - watchdog
+     - A run fails when nothing moves for 100,000 cycles or it passes
+       1,500,000 cycles.
+
+Loader runs
+^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it does and checks
+   * - ``+test=pyramid``
+     - Streams the four shapes twice, in orders that put every shape once
+       in each half, at full rate. When a CU is complete, every word of its
+       shape in its half must equal the pyramid, and it must still do so just
+       before the next CU writes into that half. The run fails unless every
+       shape was checked in both halves.
+   * - ``+test=mid_header``
+     - Twelve CUs cut by the next header: a 32x32 CU after 1, 2, 3, 4, 6,
+       8, 12 and 16 full rows, which ends rows 0 to 3 of a word at the full
+       level (after 1 to 4 rows), at the half level (after 2, 4, 6 and 8) and
+       at the quarter level (after 4, 8, 12 and 16), then a 16x16 CU after 3
+       rows, a 32x16 CU after 6, a 16x32 CU after 12 and a 16x16 CU one beat
+       after 5 rows. The header follows the last beat at once, so the lost
+       CU's segments are still in the FIFO, except once after 300 idle
+       cycles. Each CU that follows is complete and searched, and its
+       pyramid and results must be exact.
+   * - ``+test=core_reset``
+     - Four core resets in a 32x32 load with the loader alone, each 0 to 3
+       cycles after a loader read, with at least 8 segments waiting, then one
+       during a search with the next CU loading. The CU source keeps
+       ``cu_valid`` high through the reset. After the even ones it offers the
+       rest of the lost CU first, which must be dropped, and after the odd
+       ones the next header is on the port at release. The reset must meet
+       waiting segments (it did in all five, four of them with a word read
+       and not yet written back), and the next CUs must be exact and give
+       their results.
+   * - ``+test=reg_reset``
+     - Two register resets in a 32x32 load with the loader alone and one
+       during a search with the next CU loading, with ``cu_valid`` held
+       high. A read of ``SEARCH`` in the first cycle after release must return
+       the default, and the CU that was loading must complete exactly and
+       give its result within 30,000 or 40,000 cycles.
+   * - ``+test=collide +seed=1``
+     - The workload twice. Each CU is held back until the search of the CU
+       before it reads a word of a chosen level (full, quarter, full, half in
+       turn), then all its beats are offered at once. The FIFO must never
+       hold more than its 16 entries or fewer than none, no word may be read
+       twice before its write, and ``cu_ready`` may be high after an edge
+       only while the entries free after that edge cover the pushes still due
+       and the four of one more beat. It counts the SAD reads in which
+       segments were waiting and the cycles in which ``cu_ready`` was low in
+       mid-CU during a search, and fails below 200 of either.
+   * - ``+test=accesses +seed=2``
+     - The four shapes and one more 16x16 CU, held back as in ``collide``.
+       Every word of every CU must take exactly seven loader accesses in the
+       order write, read, write, read, write, read, write, and the write of
+       row ``k`` must have rows ``k + 1`` to 3 zero. A loader access to a word
+       that the shape does not use fails, and so does a header taken before
+       the CU before it has all its words. Every other enable cycle must be a
+       SAD read of the CU in search, of one of its words, after the CU and its
+       window are complete, and never in the cycle after another SAD read,
+       which the specification leaves to the loader. At
+       the end the enable cycles must equal the loader's accesses (seven a
+       word) and the SAD reads.
+
+The sample values are left to the runs that check the pyramid, so that the
+accesses run judges the order and count of accesses alone.
+
+Measured on 3.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - figure
+   * - ``collide``
+     - 680 SAD reads with segments waiting, 4,155 cycles of ``cu_ready`` low
+       in mid-CU (3,468 during a search), 2,856 loader writes and 2,142
+       reads, at most 15 FIFO entries held, and 0 entries to spare at the
+       tightest ``cu_ready``
+   * - ``accesses``
+     - 6,947 enable cycles: 1,470 loader accesses and 5,477 SAD reads (172
+       quarter, 371 half, 4,934 full)
+   * - ``accesses``, header to complete
+     - 16x16 alone 150 cycles, 16x32 in a full level 365, 32x16 in a half
+       level 319, 32x32 in a quarter level 630
+
+On the 2.2 source copy (``COMPACT_SRC=build/ame_1200_lp/src``), which writes
+each word once from its stores, ``pyramid`` and ``mid_header`` pass. The
+reset runs fail because no loader read is ever seen in mid-load, ``collide``
+fails on the FIFO rule, which 2.2 does not follow, and ``accesses`` fails at
+the first row-0 write, whose rows 1 to 3 are not zero.
+
+Faults that the loader runs were seen to catch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make loader-bench-fails`` plants one fault in each of six copies of the 3.0
+RTL under ``build/loader_bad/``, runs the whole list on each, and fails
+unless the run that the fault was planted for fails with the named symptom.
+The table gives the runs that failed. The released ``workload`` run passes on
+every copy. The released ``shapes`` run fails only on the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted for
+     - runs that fail
+     - first message of the run planted for
+   * - the decimators round half down (``+ 1`` for ``+ 2``), windows
+       included
+     - ``pyramid``
+     - all but ``collide``
+     - ``pyramid: CU 0 (16x16, seq 0) in half 0 has 5 wrong words``
+   * - a header in mid-CU neither restarts the position nor takes the new
+       shape
+     - ``mid_header``
+     - ``mid_header``
+     - ``pyramid: CU 0 (16x16, seq 1) in half 0 has 21 wrong words``
+   * - the merge registers keep their valid bits through a core reset
+     - ``core_reset``
+     - ``core_reset``
+     - ``CU buffer write of half 0 word 68 at edge 23906, with the core in
+       reset since the edge before``
+   * - the loader also reset by the register reset
+     - ``reg_reset``
+     - ``reg_reset``
+     - ``register reset in a load: 1 results missing 30000 cycles later``
+   * - the room rule counts a pop in every cycle
+     - ``collide``
+     - ``collide``
+     - ``FIFO: cu_ready high after edge 332 with 3 of 16 entries free and 0
+       pushes due``
+   * - the CU buffer also enabled in the cycle after each loader read
+     - ``accesses``
+     - ``accesses``, ``collide``
+     - ``accesses: read at edge 459 is access 8 of CU 0 (16x16, seq 0) word
+       13 (full subblock 13), after its last``
+
+A wrong sample value fails every run that checks a pyramid, so the rounding
+fault is not confined to its run. The room fault shows in the first CU of
+``collide``, with the loader alone, but only ``collide`` judges the rule, and
+the results and pyramids of the other runs stay exact on it. ``collide``
+also catches the extra enable, because the extra read takes a segment out of
+the FIFO's count.
+
+Every other check was seen to fail once while the bench was written, in
+scratch copies that are not kept: nine more one-line faults in the 3.0 RTL and
+eight perturbed copies of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - check that failed
+   * - ``u_cu_buffer`` renamed in the top level
+     - probe: 0 memory models with ``u_cu_buffer`` in their path
+   * - word 83 written with the other half's address bit
+     - writes, in ``pyramid`` and ``accesses``
+   * - sample beats taken without a header
+     - writes: ``CU buffer write of half 0 word 0 at edge 483 with no CU
+       loading``, in ``core_reset``
+   * - a CU never marked complete
+     - watchdog, in ``pyramid``
+   * - row-0 segments also read
+     - ``accesses``: access 2 of word 0 is a write, expected a read
+   * - the quarter word of a 16-wide CU written at 81
+     - ``accesses``: write to word 81, unused by 16x16, and ``pyramid``
+   * - a CU marked complete with segments still in the FIFO
+     - ``pyramid`` (7 wrong words when the next header was taken),
+       ``mid_header``, ``core_reset`` and ``collide``, but not ``accesses``,
+       whose next CU waits for a search
+   * - the SAD stage's address with the loading half's bit
+     - ``accesses``: an eighth access of a word
+   * - the bench corrupts a checked word before the next CU's first write
+     - ``pyramid``: wrong words until the first write of the next CU
+   * - the bench resets the core after the load has ended
+     - ``core_reset``: no segment was waiting when the reset acted
+   * - the first version of ``collide``, which offered two CUs in one
+       search, and the bench's ``cu_ready`` floor raised to 20,000
+     - the two floors of ``collide`` (68 waiting SAD reads against 200, and
+       3,468 cycles against 20,000)
+   * - the bench's SAD read rules inverted or tightened, and its sum of
+       enable cycles off by one
+     - each of the four SAD read rules and the sum in ``accesses``
+
+What the loader runs do not check
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+- The order of the SAD stage's reads within a search, and an extra enable of
+  a present-half word that is not next to another SAD read. The specification
+  gives neither the order nor an exact count of the SAD reads.
+- That ``cu_ready`` rises as soon as the room rule allows, and the load
+  times, which the specification gives only as about 600 and 750 cycles for
+  32x32. The runs print them.
+- A waiting SAD read is counted whenever segments wait, also in the rare
+  cycle in which the head waits on a read of its own word.
+- The loader's wait on a read of the same word (the hazard of section
+  "Read-modify-write"). With that term removed every run passes, because two
+  adjacent segments in the FIFO never share a word in these runs.
+- Completion with a merged word still waiting. With that term removed every
+  run passes, because the last write-backs land before the next header can
+  change the loading half.
+- Stalls on the streams, noise in the spare bits, the four-state simulator,
+  a register reset during a commit, and both resets together.
