@@ -15,6 +15,8 @@ include lp/lp.mk
 include compact/compact.mk
 include bench/gate.mk
 include bench/bench.mk
+include bench/gate_compact.mk
+include bench/loader.mk
 include power/power.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
@@ -52,8 +54,22 @@ CI_OUT ?= build
 SIGNOFF_OUT ?= build/signoff
 CI_JOBS ?= 8
 CI_CASES = $(CI_OUT)/cases
-CI_STEPS = model-test-ci cases-check signoff-ci eco-ci place check-placed check-placed-fails equiv equiv-fails signoff-early \
-           check-floorplan grade-ci-bench gate-bench lp-ci
+CI_LOGS = $(CI_OUT)/ci
+
+# The patched copies of every release are made first, alone, and then three lanes run side by
+# side, each step after the other within its lane: the flow of 1.0 and the benches of 1.1, 2.0 and
+# 2.1 at 4 threads, the flow of 3.0 and its own benches at 8, and the sign-off bench runs of 1.0,
+# 2.2 and 3.0 at 4. A lane stops at its first failure.
+CI_FIRST = model-test-ci cases-check ci-sources
+CI_LANES = base compact benches
+CI_LANE_base = place check-placed check-placed-fails equiv equiv-fails signoff-early check-floorplan eco-ci grade-ci-bench \
+               gate-bench
+CI_LANE_compact = compact-ci loader-bench gate-compact-bench window-cost-check
+CI_LANE_benches = signoff-ci lp-ci-bench compact-ci-bench
+CI_THREADS_base = 4
+CI_THREADS_compact = 8
+CI_THREADS_benches = 4
+CI_STEPS = $(CI_FIRST) $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 
 # Two failure demonstrations stay out of CI because make signoff runs the same targets on the same
 # scripts and planted faults, and a check needs to be seen failing once. gate-bench-fails builds and
@@ -61,28 +77,48 @@ CI_STEPS = model-test-ci cases-check signoff-ci eco-ci place check-placed check-
 # it in lp-all. check-floorplan-fails runs on the 2.0 and 2.2 layouts in make signoff, with the same
 # six faults from tests/cases/break_floorplan.py.
 
-.PHONY: model-test-ci cases-check signoff-early
+# Run step $(1) at $(2) threads into its own log, and append its verdict and time to $(3)
+define ci_step
+start=$$(date +%s); \
+echo "ci: ==== $(1) started"; \
+if $(MAKE) --no-print-directory $(1) NUM_CORES=$(2) CI_JOBS=$(2) > $(CI_LOGS)/$(1).log 2>&1; then result=passed; \
+else result=FAILED; tail -30 $(CI_LOGS)/$(1).log | sed 's/^/$(1): /'; fi; \
+seconds=$$(( $$(date +%s) - start )); \
+printf '%-24s %-7s %5d s\n' $(1) $$result $$seconds >> $(3); \
+echo "ci: ==== $(1) $$result in $$seconds s"; \
+[ $$result = passed ]
+endef
 
-# Run every step in order, stop at the first that fails, and time each
+.PHONY: ci ci-sources
+
+# The patched sources of 1.1, 2.0, 2.1, 2.2 and 3.0, which the lanes then only read
+ci-sources:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory eco-cases grade-src lp21-src lp-src compact-src
+
 ci:
-	@mkdir -p $(CI_OUT)
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
 	@rm -f $(CI_OUT)/ci_times.txt
 	@total=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	    echo "ci: ==== $$step"; \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; fi; \
-	    seconds=$$(( $$(date +%s) - start )); \
-	    printf '%-24s %-7s %5d s\n' $$step $$result $$seconds >> $(CI_OUT)/ci_times.txt; \
-	    echo "ci: ==== $$step $$result in $$seconds s"; \
-	    if [ $$result = FAILED ]; then break; fi; \
+	for step in $(CI_FIRST); do \
+	    $(call ci_step,$$step,8,$(CI_LOGS)/times_first.txt) || break; \
 	done; \
+	if [ $$(grep -c passed $(CI_LOGS)/times_first.txt) = $(words $(CI_FIRST)) ]; then \
+	    $(foreach lane,$(CI_LANES),( for step in $(CI_LANE_$(lane)); do \
+	        $(call ci_step,$$step,$(CI_THREADS_$(lane)),$(CI_LOGS)/times_$(lane).txt) || break; \
+	    done ) & ) \
+	    wait; \
+	fi; \
+	cat $(CI_LOGS)/times_*.txt > $(CI_OUT)/ci_times.txt; \
 	echo "ci: summary"; \
 	cat $(CI_OUT)/ci_times.txt; \
 	echo "ci: total $$(( $$(date +%s) - total )) s"; \
 	if grep -q FAILED $(CI_OUT)/ci_times.txt; then echo "ci: FAIL"; exit 1; fi; \
 	if [ $$(wc -l < $(CI_OUT)/ci_times.txt) -ne $(words $(CI_STEPS)) ]; then echo "ci: FAIL, steps missing"; exit 1; fi; \
 	echo "ci: PASS, $(words $(CI_STEPS)) steps"
+
+.PHONY: model-test-ci cases-check signoff-early
 
 # Demand the summary line of the unit tests with no failure
 model-test-ci:
@@ -199,10 +235,12 @@ release-digests-fails: $(DIGEST_INPUTS)
 # The parts run side by side as their inputs allow, each into its own log and status file.
 SIGNOFF_LOGS = $(SIGNOFF_OUT)/make
 SIGNOFF_PARTS_AT_ONCE ?= 6
-SIGNOFF_LEVELS = ame ame_eco ame_1200 ame_1200_lp
-SIGNOFF_PARTS = sources build-ame layout-grade layout-lp build-eco build-grade build-lp checks-lp build-lp21 digests \
+SIGNOFF_LEVELS = ame ame_eco ame_1200 ame_1200_lp ame_compact
+SIGNOFF_PARTS = sources build-ame layout-grade layout-lp layout-compact build-eco build-grade build-lp checks-lp build-lp21 \
+                build-compact checks-compact digests \
                 $(SIGNOFF_LEVELS:%=run-%)
-SIGNOFF_CLEAN = $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP21_BUILD) $(LP_BUILD) $(CHECK_BUILD) build/power $(SIGNOFF_LOGS)
+SIGNOFF_CLEAN = $(AME_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP21_BUILD) $(LP_BUILD) $(COMPACT_BUILD) $(CHECK_BUILD) build/power \
+                $(SIGNOFF_LOGS)
 
 # Two sign-off runs at 5 cores each, beside one build part, fill the 15 cores. A run can hold a 6.5 GB
 # proof beside four timing sessions of 2.4 GB each, so two runs stay under about 35 GB of the 48 GiB.
@@ -210,6 +248,10 @@ SIGNOFF_JOBS ?= 5
 
 # The own checks of 2.2 that must pass; lp/lp.mk can name others
 SIGNOFF_LP_CHECKS ?= lp-model-check lp-arrival
+
+# The own checks of 3.0 beyond those of compact-all, with their failure demonstrations
+SIGNOFF_COMPACT_CHECKS ?= compact-model-check compact-arrival loader-bench loader-bench-fails gate-compact-bench \
+                          gate-compact-bench-fails window-cost-check window-cost-check-fails compact-power
 
 # Each part runs its own steps one after the other, and stops at the first that fails
 SIGNOFF_SUBMAKE = $(MAKE) -j1 -S --no-print-directory
@@ -249,9 +291,9 @@ echo "$$verdict $$start $$(date +%s) $$status" > $(SIGNOFF_LOGS)/$(1).status; \
 echo "signoff: $(1) $$verdict after $$(( ($$(date +%s) - start) / 60 )) min"
 endef
 
-# Patched copies of the source for 1.1, 2.0, 2.1 and 2.2
+# Patched copies of the source for 1.1, 2.0, 2.1, 2.2 and 3.0
 signoff-sources:
-	+$(call signoff_part,sources,,$(SIGNOFF_SUBMAKE) eco-src && $(SIGNOFF_SUBMAKE) eco-cases grade-src lp21-src lp-src)
+	+$(call signoff_part,sources,,$(SIGNOFF_SUBMAKE) ci-sources)
 
 # Release 1.0: layout, pictures, views and own checks
 signoff-build-ame:
@@ -264,6 +306,9 @@ signoff-layout-grade: signoff-sources
 
 signoff-layout-lp: signoff-sources
 	+$(call signoff_part,layout-lp,sources,$(LP_MAKE) -j1 -S gds)
+
+signoff-layout-compact: signoff-sources
+	+$(call signoff_part,layout-compact,sources,$(COMPACT_MAKE) -j1 -S gds)
 
 # Every make that reads the patched 1.1 copy rewrites that copy's input record, and two at once can
 # clobber it, so the parts that read it run one after the other: 1.1, 2.0, 2.2, its checks, 2.1.
@@ -283,6 +328,15 @@ signoff-checks-lp: signoff-build-lp signoff-build-ame
 signoff-build-lp21: signoff-sources signoff-checks-lp
 	+$(call signoff_part,build-lp21,sources,$(SIGNOFF_SUBMAKE) lp21-all)
 
+# Release 3.0 after the 2.1 rebuild, which ends the parts that read the 1.1 copy, and its own
+# checks once 1.0's and 2.2's views stand, since the arrivals and the window-to-cost times are held
+# to theirs
+signoff-build-compact: signoff-layout-compact signoff-build-lp21
+	+$(call signoff_part,build-compact,layout-compact,$(SIGNOFF_SUBMAKE) compact-all)
+
+signoff-checks-compact: signoff-build-compact signoff-build-ame signoff-build-lp
+	+$(call signoff_part,checks-compact,build-compact build-ame build-lp,$(SIGNOFF_SUBMAKE) -k $(SIGNOFF_COMPACT_CHECKS))
+
 # The rebuilt 1.0 to 2.2 against their recorded digests, and the comparison failing once.
 # It needs 1.0 and 1.1 whole, because make would build their files again, and reads those of 2.0,
 # 2.1 and 2.2 as they are, so that a missing one fails the comparison.
@@ -296,11 +350,13 @@ signoff_needs_ame = build-ame
 signoff_needs_ame_eco = build-eco build-ame
 signoff_needs_ame_1200 = build-grade build-ame
 signoff_needs_ame_1200_lp = build-lp build-ame
+signoff_needs_ame_compact = build-compact
 
 signoff-run-ame: signoff-build-ame
 signoff-run-ame_eco: signoff-build-eco
 signoff-run-ame_1200: signoff-build-grade signoff-run-ame
 signoff-run-ame_1200_lp: signoff-checks-lp signoff-run-ame_eco
+signoff-run-ame_compact: signoff-checks-compact signoff-run-ame_1200
 
 # A run passes on exit 0 with a last line of SIGNOFF PASS
 $(SIGNOFF_LEVELS:%=signoff-run-%): signoff-run-%:
