@@ -41,3 +41,10 @@ VIEWS_DIR = views/3.0
 
 # Pictures: the first pass of 3.0 is kept with its records, and the README shows the released 2.2
 README_PICTURE = runs/layout_3_0.png
+
+# Post-route hold stages: sign-off read -0.2 ps of hold at FF from the quarter loader's output
+# register to u_quarter_bank1's write data, where these stages read +4.9 ps. Sign-off's
+# extraction puts the register file's gated write clock 3 ps later and the launch 1 ps earlier
+# than the flow's extraction does, and the timers differ by 0.7 ps more, 5.1 ps in all against
+# the margin of 4.4 ps. The hold stages keep 6.0 ps.
+HOLD_STAGE_MARGIN = 6.0

@@ -31,7 +31,8 @@ $(GRADE_SRC)/applied: $(GRADE_BUILD)/src.inputs
 	touch $@
 
 # Hold repair at FF alone on the routed layout, in each mode under the sign-off constraints, ahead of
-# the post-route stage of 1.0. With one corner loaded, a port's budget counts from the reference
+# the post-route stage of 1.0. HOLD_STAGE_MARGIN, where a release sets it, replaces the hold margin
+# in these stages alone. With one corner loaded, a port's budget counts from the reference
 # register that sign-off takes at that corner; with both loaded it counts from one that suits both.
 ifneq ($(GRADE_HOLD_STAGES),)
 hold_shift_sdc = $(SHIFT_SDC_FILE)
@@ -41,12 +42,13 @@ hold_func_input = $(AME_BUILD)/hold_shift
 
 $(foreach stage,$(GRADE_HOLD_STAGES),$(eval $(call stage_inputs,hold_$(stage),\
     $(hold_$(stage)_input).def flow/eco.tcl $(hold_$(stage)_sdc) $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME $(if $(HOLD_SDC_AFTER_PARASITICS),HOLD_SDC_AFTER_PARASITICS))))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME $(if $(HOLD_SDC_AFTER_PARASITICS),HOLD_SDC_AFTER_PARASITICS) \
+    $(if $(HOLD_STAGE_MARGIN),HOLD_STAGE_MARGIN))))
 
 $(AME_BUILD)/hold_%.def: $(AME_BUILD)/hold_%.inputs
 	mkdir -p $(AME_BUILD)/hold_$*
 	LOAD_DB=$(hold_$*_input).odb LOAD_CORNERS=fast SDC_FILE=$(hold_$*_sdc) ECO_OUTPUT=$(AME_BUILD)/hold_$* \
-	    LOAD_SDC_AFTER_PARASITICS=$(HOLD_SDC_AFTER_PARASITICS) \
+	    LOAD_SDC_AFTER_PARASITICS=$(HOLD_SDC_AFTER_PARASITICS) $(if $(HOLD_STAGE_MARGIN),HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN)) \
 	    RESULTS_DIR=$(AME_BUILD)/hold_$* $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/hold_$*.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/hold_$*.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/hold_$*.log | grep -v -E "^eco: (reg_)?clk " | sed 's/^eco/hold_$*/'
