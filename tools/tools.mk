@@ -14,7 +14,8 @@ PNR_RUN = $(PNR) -exit
 export PNR_HOLD_OPTIONS = -hold_missed_only
 
 # The router's timer takes inputs of one gate that carry one signal as switching together, which
-# makes early paths faster than sign-off's timer has them. The views of 2.2 time each input alone.
+# makes early paths faster than sign-off's timer has them. The views of 2.2 and every layout stage of
+# 3.0 time each input alone.
 PNR_SEPARATE_INPUTS = set_joint_inputs 0
 
 # Pictures and checks that read a DEF
