@@ -125,3 +125,8 @@ compact-power: compact-src
 	$(MAKE) --no-print-directory power POWER_LEVEL=ame_compact POWER_CU_CYCLES=$(COMPACT_CU_CYCLES)
 	$(MAKE) --no-print-directory macro-activity POWER_LEVEL=ame_compact POWER_CU_CYCLES=$(COMPACT_CU_CYCLES) \
 	    POWER_GATE_LOG=build/gate_compact/test=workload.log
+
+# Slack by class of path on the routed layout of 3.0, at SS and FF in both modes, as for 2.2
+.PHONY: compact-timing
+compact-timing: $(COMPACT_BUILD)/timing.txt
+$(eval $(call class_timing,$(COMPACT_BUILD),3.0))

@@ -130,22 +130,27 @@ lp-ci: lp-ci-bench
 # Slack by class of path on the routed layout of 2.2, at SS and FF in both modes, as for 2.0
 lp-timing: $(LP_BUILD)/timing.txt
 
-$(LP_BUILD)/timing.txt: $(LP_BUILD)/handoff/ame_top.spef grade/timing.tcl flow/handoff_load.tcl
-	@rm -f $(LP_BUILD)/timing_*.txt
-	@for run in $(GRADE_TIMING_RUNS); do \
-	    view=$${run%_*}; mode=$${run#*_}; \
-	    corner=$$( [ $$view = ss ] && echo slow || echo fast ); \
-	    HANDOFF_CORNER=$$corner HANDOFF_VIEW="2.2 $$(echo $$view | tr a-z A-Z)" HANDOFF_MODE=$$mode \
-	    HANDOFF_SDC=constraints/ame_1200/ame_$$mode.sdc HANDOFF_NETLIST=$(LP_BUILD)/final.v \
-	    HANDOFF_SPEF=$(LP_BUILD)/handoff/ame_top.spef GRADE_TIMING_REPORT=$(LP_BUILD)/timing_$$run.txt \
-	        $(PNR_RUN) grade/timing.tcl > $(LP_BUILD)/timing_$$run.log 2>&1 & \
+# Slack by class of path of the routed layout in $(1), labelled $(2), at SS and FF in both modes,
+# one timing session for each
+define class_timing
+$(1)/timing.txt: $(1)/handoff/ame_top.spef grade/timing.tcl flow/handoff_load.tcl
+	@rm -f $(1)/timing_*.txt
+	@for run in $$(GRADE_TIMING_RUNS); do \
+	    view=$$$${run%_*}; mode=$$$${run#*_}; \
+	    corner=$$$$( [ $$$$view = ss ] && echo slow || echo fast ); \
+	    HANDOFF_CORNER=$$$$corner HANDOFF_VIEW="$(2) $$$$(echo $$$$view | tr a-z A-Z)" HANDOFF_MODE=$$$$mode \
+	    HANDOFF_SDC=constraints/ame_1200/ame_$$$$mode.sdc HANDOFF_NETLIST=$(1)/final.v \
+	    HANDOFF_SPEF=$(1)/handoff/ame_top.spef GRADE_TIMING_REPORT=$(1)/timing_$$$$run.txt \
+	        $$(PNR_RUN) grade/timing.tcl > $(1)/timing_$$$$run.log 2>&1 & \
 	done; wait
-	@for run in $(GRADE_TIMING_RUNS); do \
-	    grep -q " end$$" $(LP_BUILD)/timing_$$run.txt 2>/dev/null \
-	        || { echo "lp-timing: FAIL, no whole report for $$run"; tail -5 $(LP_BUILD)/timing_$$run.log; exit 1; }; \
+	@for run in $$(GRADE_TIMING_RUNS); do \
+	    grep -q " end$$$$" $(1)/timing_$$$$run.txt 2>/dev/null \
+	        || { echo "timing: FAIL, no whole report for $$$$run"; tail -5 $(1)/timing_$$$$run.log; exit 1; }; \
 	done
-	@cat $(LP_BUILD)/timing_*.txt > $@
-	@cat $@
+	@cat $(1)/timing_*.txt > $$@
+	@cat $$@
+endef
+$(eval $(call class_timing,$(LP_BUILD),2.2))
 
 # Clock paths of 2.1 and 2.2 split into wire and cells at SS and FF, one register of each group:
 # the north-east corner's leaf and gates, and three branches elsewhere
