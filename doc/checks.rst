@@ -342,6 +342,18 @@ alone, as sign-off's timer does, from 2.2 on (``HANDOFF_MODEL_FIX``).
 Release 3.0
 -----------
 
+``make compact-checks`` runs the checks of 2.2 on the placed and routed
+layouts of 3.0, with one change: the pins of 3.0 keep the edges, order,
+layers and shapes of 1.0 but not its places, so ``compact-check-pins``
+(``scripts/check_pin_order.py``) holds each signal pin to its released edge,
+layer and shape, to its place in the order along that edge, and to at least
+48 nm from its neighbours, in place of ``check-pins``. It is shown failing
+by ``compact-check-pins-fails``, which swaps the places of ``cu_data[0]`` and
+``cu_data[1]`` in a copy of the placed layout. ``make compact-arrival`` and
+``make compact-model-check`` hold 3.0 to the arrival and model targets of
+2.2, and ``make compact-power`` measures its power and macro activity at its
+own ``cu_cycles`` of 20,136.
+
 Release 3.0 removes the CU loader gates that the 2.2 gate testbench names,
 so it has a gate testbench of its own. A second check holds the new loader
 to the window-to-cost times of 2.2.
