@@ -34,3 +34,6 @@ release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
 3.0 trial place on the 2.2 netlist in a 215.46 x 143.64 um core,,,,,,
 3.0 place,0.0081,0.000,-0.0117,,,
 3.0 cts (target 261.3 ps),0.0073,0.000,0.0046,,,
+3.0 route (flow figures),0.0137,0.000,0.0049,0,0,16638.0
+3.0 signoff first run (hold margin 4.4 ps),0.0180,0.000,-0.0002,0,0,
+3.0 signoff after the hold stages at 6.0 ps,0.0180,0.000,0.0040,0,0,
