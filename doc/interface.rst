@@ -400,9 +400,8 @@ differences on the current-CU stream:
 - A CU is complete, and the next header can be taken, only when its last
   word is written. The longest time from a CU's header to its completion,
   with the SAD stage reading one cycle in five throughout and the next beat
-  always offered, is about 750 cycles for 32x32, 375 for 32x16 and 16x32 and
-  190 for 16x16 (measured figures in the specification, section "Release
-  3.0").
+  always offered, is 739 cycles for 32x32, 373 for 32x16 and 16x32 and 189
+  for 16x16. Without SAD reads it is 592, 299 and 152 cycles.
 - The workload's mean ``cu_cycles``, from header to cost beat, is lower than
   in 2.2, because the second CU's header is taken later (specification,
   section "Release 3.0"). The time from a window's first beat to its CU's
