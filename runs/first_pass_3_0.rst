@@ -179,6 +179,40 @@ for 2.2's 167 mW. The worst drop is 1.03% on VDD and 1.00% on VSS, against
 nearer every cell in the smaller die. Every memory's supply pins stay within
 0.23% at their scaled power.
 
+CI alone
+--------
+
+``bash .ci/run`` from a fresh clone of commit 31a3307, with ``build`` a link to
+an empty folder, an empty ``HOME`` and nothing else running on the machine,
+passed in about 15 minutes: ``make ci`` took 932 s for 20 steps. The three
+lanes start together after the serial steps; the sign-off lane sets the
+total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps, seconds
+     - lane total
+   * - serial, before the lanes
+     - ``model-test-ci`` 1, ``cases-check`` 2, ``ci-sources`` 5
+     - 8 s
+   * - 1.0 flow, 4 threads
+     - ``place`` 67, ``check-placed`` 2, ``check-placed-fails`` 6, ``equiv`` 20,
+       ``equiv-fails`` 11, ``signoff-early`` 162, ``check-floorplan`` 3,
+       ``eco-ci`` 30, ``grade-ci-bench`` 22, ``gate-bench`` 36
+     - 359 s
+   * - 3.0 flow, 8 threads
+     - ``compact-ci`` 225 (through global placement, with the placed-design,
+       floorplan and pin checks, equivalence and early sign-off),
+       ``loader-bench`` 25, ``gate-compact-bench`` 38, ``window-cost-check`` 33
+     - 321 s
+   * - sign-off, 4 threads
+     - ``signoff-ci`` 351 (1.0: lock, design, bench, coverage, mutants),
+       ``lp-ci-bench`` 30 (2.2: lock, design, bench), ``compact-ci-bench`` 543
+       (3.0: lock, design, bench, coverage, mutants)
+     - 924 s
+
 What was not run
 ----------------
 

@@ -235,7 +235,7 @@ GNU patch and Python 3 with NumPy do the rest.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases and the patched sources of every release, then three lanes side by side: the flow of 1.0 through placement with the placed-design and floorplan checks, equivalence and early sign-off, with the bench checks of 1.1 and 2.0 and the 2.2 gate testbench, at 4 threads; the flow of 3.0 through placement with the placed-design, floorplan and pin checks, equivalence and early sign-off, with the loader tests, the 3.0 gate testbench and the window-to-cost check, at 8 threads; and `signoff --only lock,design,bench,coverage,mutants` for 1.0 and 3.0 and `lock,design,bench` for 2.2, at 4 threads; the lanes were not yet timed alone from a fresh clone |
+| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases and the patched sources of every release, then three lanes side by side: the flow of 1.0 through placement with the placed-design and floorplan checks, equivalence and early sign-off, with the bench checks of 1.1 and 2.0 and the 2.2 gate testbench, at 4 threads; the flow of 3.0 through placement with the placed-design, floorplan and pin checks, equivalence and early sign-off, with the loader tests, the 3.0 gate testbench and the window-to-cost check, at 8 threads; and `signoff --only lock,design,bench,coverage,mutants` for 1.0 and 3.0 and `lock,design,bench` for 2.2, at 4 threads. Alone from a fresh clone of 31a3307 with an empty `HOME`, `.ci/run` passed in about 15 minutes, 932 s in `make ci`, set by the sign-off lane (record "Release 3.0 first full pass", section "CI alone") |
 | `make bench` | every testbench run in Verilator (1.0) |
 | `make place`, `make route`, `make gds` | the 1.0 flow into `build/ame/`, each stage rerun only when its inputs change; `make gds` includes the post-route ECO stage |
 | `make handoff` | the hand-off views of 1.0 |
