@@ -162,7 +162,12 @@ targets named, run on the same layout. 2.2's are those of its release.
    * - coverage, mutants
      - 98.7% and 97.9%; 93.3% and 85%
      - the same
-     -
+     - not worse. The five survivors (two of the 30 drawn from all the logic,
+       three of the 20 from the control logic) lie in the level sequencer
+       and the vertical interpolator, whose RTL is as released, and are the
+       ones that the testbench guide explains. Every mutant drawn in the
+       CU loader, its FIFO included, was caught (five, in the sign-off lane
+       of the CI run of 31a3307 below).
    * - router violations, DRC, LVS
      - 0, 0, clean
      - 0, 0, clean
