@@ -218,11 +218,41 @@ total.
        (3.0: lock, design, bench, coverage, mutants)
      - 924 s
 
+Fresh clone
+-----------
+
+``make signoff`` from a fresh clone of commit 31a3307, with ``build`` a link
+to an empty folder, on a machine that held none of the earlier builds, rebuilt
+every release and 3.0 from committed files and passed all 18 parts in 84
+minutes, with at most 29.5 GiB in use. The summary that it wrote::
+
+   part                 verdict  start  min  note
+   build-compact        passed   09:47    4
+   checks-compact       passed   09:51   12
+   digests              passed   09:47    2
+   run-ame              passed   09:16   24  SIGNOFF PASS ame: 31 passed; not applicable: frozen, antenna, levels
+   run-ame_eco          passed   09:19   24  SIGNOFF PASS ame_eco: 31 passed; not applicable: antenna, levels, faults
+   run-ame_1200         passed   09:40   26  SIGNOFF PASS ame_1200: 31 passed; not applicable: antenna, levels, faults
+   run-ame_1200_lp      passed   09:43   27  SIGNOFF PASS ame_1200_lp: 31 passed; not applicable: antenna, levels, faults
+   run-ame_compact      passed   10:07   29  SIGNOFF PASS ame_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   wall time: 84 min, from 09:11 to 10:35
+   memory in use: peak 29.5 GiB at 09:47, from 168 samples
+   signoff: PASS, all 18 parts passed
+
+The eleven build and check parts not shown passed as well. The digests part
+found all 88 files of 1.0 to 2.2 equal to their recorded digests, and saw its
+comparison fail on a changed DEF. The sign-off run of ``ame_compact`` gave the
+same figures as the first full pass above (setup +17.993 ps, hold +4.045 ps,
+power 66.348 mW, die 33,198 um2, ``bench_cu_cycles`` 20,136). Its ``record``
+check now passes against the rows of ``runs/signoff.csv``, which makes 29
+checks passed where the first run with ``--record`` had 28. The own checks of
+3.0 passed in the checks part, each failure demonstration included: model
+check, arrival, loader tests, gate testbench, window-to-cost and power.
+
 What was not run
 ----------------
 
 The views of the first pass stay in the build folder and are not committed to
-``views/3.0``, since the outline is not yet locked. ``make signoff`` was not
-run whole from a fresh clone: a fresh clone of commit 003d01b built the parts
-that the digests and the own checks of 3.0 need (record below, section
-"Fresh clone").
+``views/3.0``, because the outline is not yet locked. There are no digests of
+3.0 yet, so the fresh clone's layout was compared with the first pass through
+its sign-off figures only, not byte by byte.

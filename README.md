@@ -33,7 +33,13 @@ freeze (commit 06145d4): a core of 217.620 x 145.260 um and a die of
 33,198 um2, 2.8% under 2.2's. Its first full pass (the layout of commit
 c2a513f, recorded in commit 086627b) routed at 52.63% and gave SIGNOFF PASS
 for `ame_compact`, 28 checks passed, with every own check of 2.2 passing on
-it. The outline is not yet among the locked limits, so 3.0 is not released.
+it. One `make signoff` from a fresh clone of 31a3307, on a machine with
+none of the earlier builds, rebuilt every release and 3.0 from committed
+files in 84 minutes: SIGNOFF PASS at all five levels (`ame_compact` 29
+checks passed, with the first pass's figures), all 88 digests equal and
+all 18 parts passed (record "Release 3.0 first full pass", section "Fresh
+clone"). The outline is not yet among the locked limits, so 3.0 is not
+released.
 Its figures stand in the table below and in the record "Release 3.0 first
 full pass".
 
@@ -200,10 +206,8 @@ Open, each with its reason:
   loader's own signals, and it passes a CU buffer enable that is high in
   extra cycles; the loader tests' `accesses` run catches that one. The
   window-to-cost check covers the workload's six CUs only.
-- `make signoff` was not run whole from a fresh clone of a 3.0 commit. A
-  fresh clone of 003d01b built the parts that the digests and the own
-  checks of 3.0 need; their result is in the record "Release 3.0 first full
-  pass".
+- 3.0 has no digests yet, so the fresh clone's 3.0 layout was held to the
+  first pass by its sign-off figures only, not byte by byte.
 - From 2.2 and still open: the gate testbenches stay outside the mutant
   run, eight holding groups stay ungated, the macro power figures are
   estimates, the LEF has no antenna data, and the equivalence proof's run
