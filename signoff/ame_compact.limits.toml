@@ -2,7 +2,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size about 47,500 placed cells, with the CU loader's staging stores removed
+# about 48,700 placed cells at the first full pass, with the CU loader's staging stores removed
 cells = 95000
 
 [limits]
@@ -93,7 +93,14 @@ max = 0
 figure = "power_mw"
 max = 67.6
 
-# every cycle count of 1.1: mean cycles a CU on the workload, no search waiting on its CU
+# the outline fixed at RTL freeze: 3:2 core of 217.620 x 145.260 um, die 221.940 x 149.580 um
+[[goal]]
+figure = "die_area_um2"
+min = 33197.0
+max = 33199.0
+
+# mean cycles a CU on the workload, measured at RTL freeze with the CU built in the CU buffer
 [[goal]]
 figure = "bench_cu_cycles"
-max = 20207
+min = 20136
+max = 20136
