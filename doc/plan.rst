@@ -1385,8 +1385,10 @@ order and pin layers, the eight chains, the supplies and the macro gates of
 change, and so does the workload's ``cu_cycles`` (see below). It takes the
 level ``ame_compact``.
 
-The change is one patch after the 2.1 patches, in ``compact/rtl/``, applied
-to a copy of the 2.2 source in ``build/ame_compact/src/``. ``rtl/``, ``tb/``,
+The change is two patches after the 2.1 patches, in ``compact/rtl/``, applied
+in order to a copy of the 2.2 source in ``build/ame_compact/src/``: the
+loader, and the removal of its interlock after RTL freeze (section
+"Read-modify-write"). ``rtl/``, ``tb/``,
 ``model/`` and every released patch stay as released, and the released
 testbench runs on 3.0 unchanged.
 
@@ -1458,10 +1460,8 @@ applies:
 #. It writes back the older of the merged words that wait in its two merge
    registers.
 #. With no merged word waiting, it takes the segment at the head of the
-   FIFO, unless a read of the same word is in flight (issued in the cycle
-   before, so its data is on the macro's output now). A row-0 segment is
-   written as a whole word with rows 1 to 3 zero. A segment of row 1, 2 or 3
-   reads its word.
+   FIFO. A row-0 segment is written as a whole word with rows 1 to 3 zero. A
+   segment of row 1, 2 or 3 reads its word.
 #. Otherwise it leaves the port idle.
 
 At the edge after a loader read, the word on the macro's output, with the
@@ -1473,13 +1473,22 @@ between its read and its write, and a row-0 write never passes one. The
 steady order is read, read, write, write: two segments of two words in four
 cycles.
 
-Note that two segments of one word never stand next to each other in the
-FIFO. The segments of a beat and of the decimators cover other words, the
-rows of one word are a whole beat row apart, and after a header in mid-CU the
-lost CU's last full segment is an odd word while the new CU's first is word
-0. The interlock is therefore a guard that no input sequence reaches. To keep
-it off the CU buffer's enable, the loader compares the entry behind the head
-with the head one cycle early, which is the same test.
+Only the head taken in the cycle after a read can meet that read in flight,
+because a merged word then waits and holds the FIFO until it is written. That
+head never names the word being read, because two segments of one word never
+stand next to each other in the FIFO. The segments of a beat and of the
+decimators cover other words, the rows of one word are a whole beat row
+apart, and after a header in mid-CU the lost CU's last full segment is an odd
+word while the new CU's first is word 0. The loader therefore has no
+interlock. The loader testbench asserts on every loader and released run that
+no two segments pushed one after the other name the same word (testbench
+guide, section "Loader checks").
+
+The RTL frozen for 3.0 still held an interlock that made the head wait on a
+read of its own word, with an early compare of the entry behind the head. No
+input sequence reaches it, so it served no function and no test could
+exercise it, and it was removed after freeze (review row 62) by the second
+patch. The outline stays as frozen.
 
 A CU is complete when its last beat has been accepted, every stage and the
 FIFO are empty, and no read or merged word is left. The loader then marks
@@ -1602,9 +1611,8 @@ loader's gates of 2.2 for the three stores (``u_full_gate``, ``u_half_gate``
 and ``u_quarter_gate``) go with the stores. The CU buffer's own gate in its
 wrapper is unchanged and pulses at every edge that ends a cycle with an
 access. The second decimator's 32-bit pair store loads only with a half-level
-push, so it shares ``u_fifo_gate``. The read in flight and the early
-interlock compare (42 flops) load in most cycles of a load and stay on the
-free clock.
+push, so it shares ``u_fifo_gate``. The copy of the head for the read in
+flight (41 flops) loads at every edge and stays on the free clock.
 
 Outline
 ^^^^^^^
@@ -1723,10 +1731,11 @@ which the limits of ``ame_compact`` are to hold exactly from now on. As for
 finding or a failing test, given in its commit message.
 
 The trial synthesis (record "Release 3.0 trial synthesis") gave 42,524 cells
-and 9,083 flops flat, against 47,699 and 10,029 for 2.2. The loader is 6,807
-cells and 1,656 flops, against the estimate of about 3,500 and 1,500. About
-1,800 of its cells are the FIFO's four-way input selects and about 1,270 the
-inverters behind flops that have only an inverted output. Standard-cell area
+and 9,083 flops flat, against 47,699 and 10,029 for 2.2. The loader's planned size
+is corrected to the measured 6,807 cells and 1,656 flops. The estimate of
+about 3,500 cells and 1,500 flops left out the FIFO's four-way input selects
+(about 1,800 cells) and the inverter that each of the kit's flops needs behind
+its inverted output (about 1,270 cells). Standard-cell area
 fell by 483 um2, against the 750 um2 estimated, so the die is 2.8% smaller
 than 2.2's where about 5% was estimated.
 
