@@ -112,12 +112,12 @@ module ame_gate_compact_tb;
   assign gate_enable[18] = dut.u_cu_loader.read_valid | ~dut.u_cu_loader.rst_n;
 
   // A loader access waits on a SAD read when the SAD stage takes the port
-  // while the loader has a merged word to write or a head segment that it
-  // could take
+  // while the loader has a merged word to write or a segment at the head of
+  // its FIFO
   logic loader_ready;
   logic loader_waits;
 
-  assign loader_ready = dut.u_cu_loader.merge_waiting | (dut.u_cu_loader.head_valid & ~dut.u_cu_loader.read_clash);
+  assign loader_ready = dut.u_cu_loader.merge_waiting | dut.u_cu_loader.head_valid;
   assign loader_waits = loader_ready & dut.u_cu_loader.cu_read;
 
   // checks, stream engine and runs of the 2.2 gate testbench

@@ -970,10 +970,10 @@ judged against the load conditions of their groups.
      - ``read_valid`` high, or ``rst_n`` low
 
 The loader has an access ready when a merged word waits to be written
-(``merge_waiting``) or the head segment of the FIFO can be taken
-(``head_valid`` high and ``read_clash`` low). A cycle in which it has one
-while ``cu_read`` is high is counted as a loader access that waits on a SAD
-read. A collide run still fails with fewer than 200 such cycles.
+(``merge_waiting``) or the FIFO holds a head segment (``head_valid``). A
+cycle in which it has one while ``cu_read`` is high is counted as a loader
+access that waits on a SAD read. A collide run still fails with fewer than
+200 such cycles.
 
 .. list-table::
    :header-rows: 1
