@@ -151,6 +151,47 @@ proc gather_outliers {regions reach} {
     return $kept
 }
 
+# Move every sink whose register name matches one of the patterns to the region that holds most
+# of them. A one-cycle path whose registers the halving spreads over several leaves otherwise
+# takes the difference that balancing leaves between those leaves as skew.
+proc gather_group {clock regions patterns} {
+    set counts [lmap region $regions {
+        llength [lsearch -all -inline -not [lmap sink $region { group_member [lindex $sink 0] $patterns }] 0]
+    }]
+    set total [tcl::mathop::+ {*}$counts]
+    if {$total == 0} {
+        error "cts: FAIL, no register of $clock on the trunk matches the leaf group $patterns"
+    }
+    set chosen [lsearch -exact $counts [tcl::mathfunc::max {*}$counts]]
+    set kept {}
+    set moved {}
+    foreach region $regions {
+        set stay {}
+        foreach sink $region {
+            if {[group_member [lindex $sink 0] $patterns]} {
+                lappend moved $sink
+            } else {
+                lappend stay $sink
+            }
+        }
+        lappend kept $stay
+    }
+    lset kept $chosen [concat [lindex $kept $chosen] $moved]
+    puts [format "cts: %s leaf group of %d registers on region %d, %d of them moved from %d other regions" $clock $total \
+        $chosen [expr {$total - [lindex $counts $chosen]}] [expr {[llength [lsearch -all -not $counts 0]] - 1}]]
+    return $kept
+}
+
+proc group_member {iterm patterns} {
+    set name [[$iterm getInst] getName]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Build a trunk from a clock port: a root buffer beside the pin, then one level for each
 # fanout, each node splitting its sinks across the longer side of its region. A leaf
 # buffer stands at the centroid of its region's sinks and every node above at the centre
@@ -189,6 +230,11 @@ proc build_trunk {clock fanouts masters} {
     # whose median is nearest, so that no leaf spans a sparse corner for a few far registers
     if {[info exists ::env(CTS_LEAF_REACH)] && $clock in [lindex $::env(CTS_LEAF_REACH) 0]} {
         set regions [gather_outliers $regions [ord::microns_to_dbu [lindex $::env(CTS_LEAF_REACH) 1]]]
+    }
+
+    # Put each group of registers that the settings name on the one leaf that holds most of them
+    if {[info exists ::env(CTS_LEAF_GROUPS)] && [dict exists $::env(CTS_LEAF_GROUPS) $clock]} {
+        set regions [gather_group $clock $regions [dict get $::env(CTS_LEAF_GROUPS) $clock]]
     }
 
     # Place nodes bottom up: leaves at their centroids, the rest at the centre of their children
