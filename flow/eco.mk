@@ -21,12 +21,14 @@ $(ECO_OUTPUT).def: $(AME_BUILD)/eco.inputs
 # that they mend any hold that it takes below the margin as sign-off times the ports
 ifneq ($(ECO_RECOVER_AREA),)
 $(eval $(call stage_inputs,area,$(AME_BUILD)/route.def flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_RECOVER_AREA ECO_RECOVER_MARGIN))
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_RECOVER_AREA ECO_RECOVER_MARGIN \
+    $(if $(ECO_RECOVER_AREA_FLOOR),ECO_RECOVER_AREA_FLOOR)))
 
 $(AME_BUILD)/area.def: $(AME_BUILD)/area.inputs
 	mkdir -p $(AME_BUILD)/area
 	LOAD_DB=$(AME_BUILD)/route.odb ECO_OUTPUT=$(AME_BUILD)/area RESULTS_DIR=$(AME_BUILD)/area \
-	    ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl \
+	    ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
+	    $(if $(ECO_RECOVER_AREA_FLOOR),ECO_RECOVER_AREA_FLOOR=$(ECO_RECOVER_AREA_FLOOR)) $(PNR_RUN) flow/eco.tcl \
 	    > $(AME_BUILD)/area.log 2>&1 || (tail -20 $(AME_BUILD)/area.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/area.log | grep -v -E "^eco: (reg_)?clk " | sed 's/^eco/area/'
 

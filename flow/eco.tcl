@@ -128,7 +128,9 @@ if {$recover > 0} {
 
 # Take the buffers and inverters that earlier repairs added for setup one size down, largest slack
 # first among those with four times the margin at both corners, until the area goal (um2) is met.
-# Each size that lowers the worst setup or hold slack, or breaks a limit, is taken back.
+# Each size that lowers the worst setup or hold slack, or breaks a limit, is taken back. Where the
+# settings give a floor (ps), so is each size that leaves its own setup slack under the floor, since
+# a path far above the worst slack could otherwise be taken down to it one inverter after another.
 proc smaller_size {master} {
     if {![regexp {^(BUF|INV)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind drive suffix library]} {
         return ""
@@ -143,6 +145,7 @@ proc smaller_size {master} {
 
 if {$recover_area > 0} {
     set margin $::env(ECO_RECOVER_MARGIN)
+    set floor [expr {[info exists ::env(ECO_RECOVER_AREA_FLOOR)] ? $::env(ECO_RECOVER_AREA_FLOOR) : ""}]
     set worst_setup [sta::worst_slack_cmd max]
     set worst_hold [sta::worst_slack_cmd min]
     set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
@@ -173,7 +176,13 @@ if {$recover_area > 0} {
         $inst swapMaster [$db findMaster $smaller]
         set new_master [$inst getMaster]
         set limits_now [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-        if {[sta::worst_slack_cmd max] < $worst_setup || [sta::worst_slack_cmd min] < $worst_hold || $limits_now > $limits} {
+        set below_floor 0
+        if {$floor ne ""} {
+            set own [get_property [get_pins [$inst getName]/Y] slack_max]
+            set below_floor [expr {[string is double -strict $own] && $own < $floor}]
+        }
+        if {[sta::worst_slack_cmd max] < $worst_setup || [sta::worst_slack_cmd min] < $worst_hold || $limits_now > $limits \
+                || $below_floor} {
             $inst swapMaster $master
             incr taken
             continue
