@@ -28,9 +28,16 @@ unexport CTS_TRUNK_NODES
 export CTS_TRUNK_NODE_QUERY = {north_east u_ref_loader.* u_win_bank2.u_macro}
 
 # Clock tree: the branches are balanced to at least this target at SS, so that the port
-# registers' mean lands on 1.x's 256.9 ps. 2.2's routed mean came out 4.4 ps under its tree
-# target of 264.3 ps. The value stands until the tree stage of 3.0 sets it.
-export CTS_BALANCE_TARGET = clk 261.3
+# registers' mean lands near 1.x's 256.9 ps at SS and 160.7 ps at FF. The delay buffers come in
+# steps of about 23 ps, so the registers' mean does not follow the target step for step: at
+# 263.3 ps six branches took one more buffer, and the mean at the tree rose 4.8 ps at SS and
+# 2.4 ps at FF, too near the FF limit after routing. At 262.3 ps the routed mean came 2.2 ps
+# under 1.x at SS and 1.8 ps over at FF.
+export CTS_BALANCE_TARGET = clk 262.3
+
+# Clock tree: the ends of the cost loop stay on one leaf. Cut by the halving over seven leaves,
+# the best-vector registers took a leaf that balancing left 16 ps earlier than the running cost's.
+export CTS_LEAF_GROUPS = clk {u_datapath.u_sad_cost.running* u_datapath.u_sad_cost.best_*}
 
 # Timing: every stage's timer takes each input of a gate alone, as sign-off does, so that the
 # repairs see the slack that sign-off will
@@ -48,3 +55,8 @@ README_PICTURE = runs/layout_3_0.png
 # than the flow's extraction does, and the timers differ by 0.7 ps more, 5.1 ps in all against
 # the margin of 4.4 ps. The hold stages keep 6.0 ps.
 HOLD_STAGE_MARGIN = 6.0
+
+# Post-route area recovery: no inverter or buffer goes a size down where that leaves its own
+# setup slack under four times the recovery margin. Held only to the worst slack of the layout,
+# the recovery took the cost loop from +53.7 to +8.1 ps on the flow's extraction.
+ECO_RECOVER_AREA_FLOOR = 40

@@ -1676,8 +1676,15 @@ inert unless a release sets it, so 1.0 to 2.2 rebuild as released.
      - ``north_east u_ref_loader.* u_win_bank2.u_macro``
      - the box of the north-east trunk node, found from the placement
    * - ``CTS_BALANCE_TARGET``
-     - ``clk 261.3``
+     - ``clk 262.3``
      - the least balancing target at SS
+   * - ``CTS_LEAF_GROUPS``
+     - ``clk {u_datapath.u_sad_cost.running* u_datapath.u_sad_cost.best_*}``
+     - register groups kept whole on the leaf that holds most of each
+   * - ``ECO_RECOVER_AREA_FLOOR``
+     - 40
+     - the setup slack in ps under which the area recovery takes no cell a
+       size down
    * - ``FLOW_SEPARATE_INPUTS``
      - 1
      - every stage's timer takes each input of a gate alone
@@ -1700,7 +1707,10 @@ leaf and six gates as 2.2's box in microns, with 1,179 loader registers.
 Every branch is balanced to the larger of the target and the latest branch,
 and the tree stage's log names which one set it. On 2.2 the port registers'
 routed mean came out 4.4 ps under the target at SS, and at FF it was 0.631
-times the SS figure, so a target of 261.3 ps aims at 256.9 ps at SS.
+times the SS figure, so a target of 261.3 ps aims at 256.9 ps at SS. The
+first pass routed 8.7 ps under that target, and the closure pass set it to
+262.3 ps, which routed at 254.7 ps at SS and 162.5 ps at FF (record "Release
+3.0 clock tree").
 
 Input by input, the flow's timer moved no worst figure of 2.2's routed
 layout. On the hand-off parasitics it reads +25.79 ps of setup at SS and
