@@ -86,3 +86,170 @@ came out at 292.5 ps at SS and 185.5 ps at FF. The leaves stood 38 ps later
 before balancing than in 2.2. That netlist does not fit the smaller core,
 and on the 3.0 netlist at 52.2% placed the latest branch stands at 260.2 ps,
 so the cause was not pursued further.
+
+Closure pass: cost loop and arrival target
+------------------------------------------
+
+The first pass left the cost loop at +28.0 ps of setup at SS against +39.2 ps
+in 2.2, and the port registers' routed mean 4.3 ps under 1.x at SS. Both come
+from how the leaves are balanced. Each leaf is padded with delay buffers of
+about 23 ps at SS against a tolerance of 4 ps, and a buffer is kept only where
+it brings the leaf nearer the target, so a leaf can end up to 11 ps on either
+side of it. On the first pass the sixteen leaves stood 249.8 to 266.8 ps at
+SS.
+
+The 104 end registers of the cost loop (``running`` and ``best_*`` of
+``u_sad_cost``) lie across x 92 to 162 um, and the halving of the trunk cut
+them over seven leaves. The running cost and the loop's launch registers sat on
+``clk_trunk_1_3``, padded to 265.9 ps, and most best-vector registers on
+``clk_trunk_1_9`` at 249.9 ps, 11.4 ps under the target, where one more buffer
+would have overshot further. Neither leaf is gated or hangs on the north-east
+node, so the gate placement and the node query played no part. The rebuilt
+2.2 layout has the loop on seven leaves too, balanced by the same steps,
+whose remainders happened to leave six of them at 264.3 to 268.8 ps at SS
+and only ``clk_trunk_1_12`` (28 of the registers) at 254.3 ps.
+
+The fix keeps the loop's ends on one leaf. ``CTS_LEAF_GROUPS`` names register
+groups by query, and each group goes whole into the leaf region that already
+holds most of it, before the leaf buffers are placed. 3.0 names the ends that
+the class timing of the cost loop uses::
+
+   cts: clk leaf group of 104 registers on region 3, 65 of them moved from 6 other regions
+   cts: clk target 262.3 ps at SS, set by the settings, 2.6 ps after the latest branch clk_trunk_1_15
+   cts: clk branch clk_trunk_1_3, 304 registers at 262.1 ps at SS, 159.5 at FF
+
+The target first went up by 2 ps to 263.3 ps, as the first pass suggested. The
+registers' mean at the tree then rose by 4.8 ps at SS and 2.4 ps at FF,
+because six branches that had stood 10 to 16 ps under 261.3 ps now took one
+more buffer. From the first pass's fall from the tree to the route (4.9 ps at
+SS, 3.0 ps at FF) FF would have landed about 3.7 ps over 1.x, so the target
+was set to 262.3 ps instead. That run was routed and is the one in the table.
+
+Routed, the loop's own paths gained about 20 ps, but the class figure at first
+read only +2.1 ps. The post-route area recovery takes inverters a size down on
+any path whose slack is above four times its margin, and holds only the worst
+slack of the whole layout, so it took the loop from +53.7 ps after routing to
++8.1 ps, both on the flow's extraction, one inverter after another
+(``rebuffer3914`` and ``rebuffer3916`` to INVx1). With a floor of 40 ps
+(``ECO_RECOVER_AREA_FLOOR``) a size that leaves its own slack under the floor
+is taken back: 171 of 1,855 swaps were, for 30.3 um2 recovered against 32.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass, tree
+     - closure, tree
+     - first pass, routed
+     - closure, routed
+   * - cost loop setup at SS, worst path
+     - +38.8 ps
+     - +57.6 ps
+     - +28.0 ps
+     - +29.4 ps
+   * - launch late / capture early at SS (ps)
+     - 284.9 / 232.1
+     - 284.3 / 243.0
+     - 284.7 / 234.2
+     - 273.8 / 238.0
+   * - launch late / capture early at FF, worst path (ps)
+     - 184.1 / 140.4
+     - 187.7 / 150.0
+     - 176.9 / 138.6
+     - 179.9 / 145.8
+   * - mean of ``running`` / ``best_*``, SS
+     - 265.7 / 257.9 ps
+     - 261.4 / 262.2 ps
+     - 264.8 / 255.8 ps
+     - 256.0 / 256.6 ps
+   * - mean of ``running`` / ``best_*``, FF
+     - 163.3 / 157.7 ps
+     - 159.1 / 160.3 ps
+     - 163.7 / 157.3 ps
+     - 155.9 / 157.0 ps
+   * - loop setup at SS from ``cost_first`` / ``cost_rate`` / ``running``
+     -
+     -
+     - +28.0 / +30.8 / +49.7 ps
+     - +50.9 / +69.1 / +69.2 ps
+   * - port registers' mean, SS / FF (against 1.x)
+     - 257.5 / 165.1 ps
+     - 260.8 / 166.6 ps
+     - 252.6 / 162.1 ps (-4.3 / +1.4)
+     - 254.7 / 162.5 ps (-2.2 / +1.8)
+   * - insertion at SS, spread, latest late
+     - 245.1 to 268.1 ps, 286.9 ps
+     - 250.5 to 267.5 ps, 286.9 ps
+     - 239.5 to 268.7 ps, 287.2 ps
+     - 245.4 to 264.6 ps, 283.0 ps
+   * - memories ahead of the mean, SS
+     - 40.1 to 62.8 ps
+     - 43.6 to 66.1 ps
+     - 46.8 to 70.2 ps
+     - 45.9 to 70.5 ps
+   * - memories ahead of the mean, FF
+     - 21.7 to 42.0 ps
+     - 23.3 to 43.5 ps
+     - 27.0 to 47.7 ps
+     - 25.0 to 46.9 ps
+   * - delay buffers of the balance
+     - 56 and 8
+     - 60 and 9
+     -
+     -
+   * - hand-off setup SS, hold SS / FF
+     -
+     -
+     - +17.9, +14.1 / +5.0 ps
+     - +19.5, +13.5 / +2.7 ps
+   * - SLVT, routed utilisation, router violations
+     -
+     -
+     - 12.7%, 52.63%, 0
+     - 12.1%, 52.64%, 0
+
+The tree-stage figures come from the flow's placement estimate (the loop from
+``report_checks`` on ``cts.odb``, the rest from ``report_clock_trees`` after
+repair and sign-off's mean at the port registers). The routed loop figures
+come from ``make compact-timing`` and the same query on the hand-off netlist
+and parasitics, the port registers from ``make compact-handoff``, the latest
+clock pin from ``check-insertion``, SLVT from ``check-vt`` and utilisation
+from ``check-floorplan-final``.
+
+The loop's ends now arrive within 1.2 ps of each other at both corners. The
+worst path of the class is no longer inside the loop but its input from
+``cost_sad``, whose registers are placed at x 24 to 43 um, far west of the
+loop, on ``clk_trunk_1_5``. That leaf took one more buffer at the new
+target (250.4 to 265.1 ps at SS at the tree), so the path lost the early
+launch that had left it at +30.2 ps on the first pass.
+
+The group and the node come from queries, so a new synthesis keeps them,
+and the tree stage stops where the query finds no register
+(``cts: FAIL, no register of clk on the trunk matches the leaf group``, seen
+with a pattern that names none). The target does not carry over as safely:
+because of the buffer steps, the registers' mean on a new placement can land
+a few ps from where it did here, so read the mean at the port registers at
+the tree stage before routing.
+
+Some figures are slightly worse:
+
+- Hold at FF in the hand-off timing fell from +5.0 to +2.7 ps at
+  ``u_quarter_bank0``'s write data, the end whose extraction difference sets
+  the hold stages' margin. The clock moved by 0.3 ps between launch and
+  capture there, and the hold stages met their 6.0 ps margin on the flow's
+  extraction in both runs.
+- Hold at SS fell from +14.1 to +13.5 ps, on a scan link
+  (``u_interp_v.v1_last`` to ``pred_tag[0]``).
+- Timed with the typical libraries on the hand-off parasitics, setup at TT
+  went from +128.1 to +127.3 ps at ``ref_valid`` into
+  ``u_ref_loader.beat_count[8]``, whose budget counts from the registers'
+  mean, now 2.1 ps later. Hold at TT went from +8.6 to +8.4 ps on the scan
+  link into ``u_cu_loader.fields[1][21]``.
+- Routed utilisation rose by 0.01%, from the 2.4 um2 that the floor kept from
+  the recovery and five more delay buffers.
+
+Sign-off was not run on this layout, so its own figures (TT on its
+extraction, the skew at the port registers) are not known. The FF branch
+split of ``make lp-clock-split`` was not run. With the flow changes above,
+the 1.0 and 2.2 layouts were rebuilt from synthesis and all 17 and 21 of
+their files equal the recorded digests.
