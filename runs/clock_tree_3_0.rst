@@ -245,6 +245,10 @@ Some figures are slightly worse:
   ``u_ref_loader.beat_count[8]``, whose budget counts from the registers'
   mean, now 2.1 ps later. Hold at TT went from +8.6 to +8.4 ps on the scan
   link into ``u_cu_loader.fields[1][21]``.
+- The memories' smallest routed lead on the registers' mean fell from 46.8 to
+  45.9 ps at SS and from 27.0 to 25.0 ps at FF. The memory taps are padded by
+  the same buffer steps to 60 ps ahead of the target, and the far banks'
+  taps came out 1 to 2 ps later against the registers.
 - Routed utilisation rose by 0.01%, from the 2.4 um2 that the floor kept from
   the recovery and five more delay buffers.
 
