@@ -248,7 +248,7 @@ Some figures are slightly worse:
 - The memories' smallest routed lead on the registers' mean fell from 46.8 to
   45.9 ps at SS and from 27.0 to 25.0 ps at FF. The memory taps are padded by
   the same buffer steps to 60 ps ahead of the target, and the far banks'
-  taps came out 1 to 2 ps later against the registers.
+  taps came out 1 to 2.5 ps later against the registers.
 - Routed utilisation rose by 0.01%, from the 2.4 um2 that the floor kept from
   the recovery and five more delay buffers.
 
