@@ -23,7 +23,8 @@ cases=${CASES:-$src/tests/cases/}
 mkdir -p "$build"
 
 # Collect sources: the design, the macro and cell models, the released
-# testbench's package and port monitor, then this bench
+# testbench's package and port monitor, then this bench and the checks
+# bound into the loader
 if [ -z "${RTL:-}" ]; then
   RTL="$(ls "$src"/rtl/*.sv 2>/dev/null)"
 fi
@@ -35,7 +36,8 @@ fi
 models="$(ls "$tb_src"/models/*.sv 2>/dev/null) $tb_src/ICGx1_ASAP7_75t_R.sv"
 {
   echo "// written by bench/loader_run.sh"
-  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" bench/ame_loader_tb.sv
+  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" bench/ame_loader_tb.sv \
+    bench/ame_loader_check.sv
 } > "$build/files.f"
 missing=$(grep -v '^//' "$build/files.f" | while read -r file; do [ -f "$file" ] || echo "$file"; done)
 for name in shapes workload; do
