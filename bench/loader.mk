@@ -21,6 +21,10 @@ loader-bench: compact-src
 # - extra_enable: the CU buffer also enabled in the cycle after each loader
 #   read, which reads the head's word again when nothing else takes the port
 # - reg_domain: the loader also reset by the register reset
+# - complete_early: a CU marked complete while its last merged word still
+#   waits to be written
+# - push_twice: the high full segment pushed with the low one's word, so one
+#   word is named by two adjacent FIFO entries
 LOADER_SED_rounding = "s/+ 10'd2) >> 2);/+ 10'd1) >> 2);/"
 LOADER_FILE_rounding = ame_decimator.sv
 LOADER_SED_mid_restart = '/^      if (header_accept) begin$$/{N;s/if (header_accept) begin\n        load_width32/if (header_accept \&\& !loading) begin\n        load_width32/}'
@@ -30,6 +34,8 @@ LOADER_LINES_room = 2
 LOADER_SED_extra_enable = 's/assign buffer_ce = cu_read | write_merged | take_head;/assign buffer_ce = cu_read | write_merged | take_head | read_valid;/'
 LOADER_SED_reg_domain = '/ame_cu_loader u_cu_loader (/,/);/s/(core_rst_n),/(core_rst_n \& regs_rst_n),/'
 LOADER_FILE_reg_domain = ame_top.sv
+LOADER_SED_complete_early = 's/^\(  assign written_out = .*\) & ~merge_waiting;$$/\1;/'
+LOADER_SED_push_twice = "s/assign full_high.addr = full_low.addr | 7'd1;/assign full_high.addr = full_low.addr;/"
 loader_file = $(or $(LOADER_FILE_$(1)),ame_cu_loader.sv)
 loader_lines = $(or $(LOADER_LINES_$(1)),1)
 
@@ -69,4 +75,8 @@ loader-bench-fails: compact-src
 	$(call loader_caught,extra_enable,test=accesses$(loader_comma)seed=2,accesses: )
 	$(call loader_fault,reg_domain)
 	$(call loader_caught,reg_domain,test=reg_reset,register reset .*results missing)
+	$(call loader_fault,complete_early)
+	$(call loader_caught,complete_early,test=pyramid,loader completion: half [01] marked complete while the loader held its CU)
+	$(call loader_fault,push_twice)
+	$(call loader_caught,push_twice,test=pyramid,loader FIFO: adjacent segments name word)
 	@echo "loader-bench-fails: PASS, each fault failed the run that it was planted for"
