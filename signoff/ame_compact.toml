@@ -8,11 +8,13 @@ synth = "build/ame_compact/synth.v"
 def = "build/ame_compact/final.def"
 gds = "build/ame_compact/final.gds"
 
+# Every bench of 3.0 also runs the completion and FIFO order checks bound into the loader
+
 # early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
 # commits around a window load
 [[extra_bench]]
 top = "ame_exit_off_tb"
-files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_exit_off_tb.sv"]
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_exit_off_tb.sv", "bench/ame_loader_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=timed +case=mixed_a",
@@ -31,7 +33,7 @@ plusargs = [
 # models, on the released runs that move every memory
 [[extra_bench]]
 top = "ame_macro_clock_tb"
-files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_macro_clock_tb.sv", "build/ame_compact/src/tb/ame_tb.sv"]
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_macro_clock_tb.sv", "build/ame_compact/src/tb/ame_tb.sv", "bench/ame_loader_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=workload",
@@ -46,7 +48,7 @@ plusargs = [
 # and exactly seven accesses a word, by a check bound into the memory model
 [[extra_bench]]
 top = "ame_loader_tb"
-files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_loader_tb.sv"]
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "bench/ame_loader_tb.sv", "bench/ame_loader_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
     "+test=pyramid",
