@@ -62,6 +62,6 @@ if [ -z "$gates" ]; then
   exit 1
 fi
 
-# Run the list of 2.2 on the 3.0 bench
-GATE_TB=$bench GATE_TOP=ame_gate_compact_tb GATE_COUNT=$gates GATE_INCLUDE=$include GATE_BUILD=$build LP_SRC=$src \
+# Run the list of 2.2 on the 3.0 bench, with the checks bound into the loader
+GATE_TB=$bench GATE_CHECKS=bench/ame_loader_check.sv GATE_TOP=ame_gate_compact_tb GATE_COUNT=$gates GATE_INCLUDE=$include GATE_BUILD=$build LP_SRC=$src \
   exec bench/gate_run.sh "$@"

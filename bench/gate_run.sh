@@ -42,7 +42,8 @@ cases=${CASES:-$src/tests/cases/}
 mkdir -p "$build"
 
 # Collect sources: the design, the macro and cell models, the released
-# testbench's package and port monitor, then this bench
+# testbench's package and port monitor, then this bench and any checks that
+# the release binds into its design (GATE_CHECKS)
 if [ -z "${RTL:-}" ]; then
   RTL="$(ls "$src"/rtl/*.sv 2>/dev/null)"
 fi
@@ -57,7 +58,7 @@ models="$(ls "$tb_src"/models/*.v "$tb_src"/models/*.sv 2>/dev/null) $tb_src/ICG
   if [ -n "${GATE_INCLUDE:-}" ]; then
     echo "+incdir+$GATE_INCLUDE"
   fi
-  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" "$bench"
+  printf '%s\n' $RTL $models "$tb_src/ame_tb_pkg.sv" "$tb_src/ame_tb_monitor.sv" "$bench" ${GATE_CHECKS:-}
 } > "$build/files.f"
 missing=$(grep -v -e '^//' -e '^+incdir+' "$build/files.f" | while read -r file; do [ -f "$file" ] || echo "$file"; done)
 if [ -n "$missing" ] || [ ! -f "$cases/workload/meta.hex" ]; then
