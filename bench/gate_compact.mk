@@ -47,7 +47,8 @@ endef
 
 # After the four held gates, a fifth copy lets a merged word be written while the SAD stage reads,
 # which only a loader access that waits on a read can show. The collide runs must fail on it with a
-# result mismatch and every other run must pass.
+# result mismatch, or first with the loader's completion check, which sees the merged word never
+# written back, and every other run must pass.
 gate-compact-bench-fails: compact-src
 	$(call gate_compact_held,macro)
 	$(call gate_compact_held,register)
@@ -68,7 +69,7 @@ gate-compact-bench-fails: compact-src
 	@grep -E "^(test|four_state)" $(GATE_COMPACT_BAD)/reach/run.log | while read -r run verdict rest; do \
 	    case "$$run" in test=collide*) want=FAIL ;; *) want=PASS ;; esac; \
 	    [ "$$verdict" = "$$want" ] || { echo "gate-compact-bench-fails: FAIL, $$run gave $$verdict on the reach copy"; exit 1; }; \
-	    [ $$want = PASS ] || grep -q "BENCH FAIL: result mismatch" "$(GATE_COMPACT_BAD)/reach/build/$$run.log" \
+	    [ $$want = PASS ] || grep -qE "BENCH FAIL: (result mismatch|loader completion: )" "$(GATE_COMPACT_BAD)/reach/build/$$run.log" \
 	        || { echo "gate-compact-bench-fails: FAIL, $$run did not see the write that met a read"; exit 1; }; \
 	done
 	@grep -qE "^test=collide" $(GATE_COMPACT_BAD)/reach/run.log \
