@@ -1014,8 +1014,15 @@ no other, for example::
 
 The fifth copy lets the loader write a merged word in a cycle in which the
 SAD stage reads, which only the collide runs reach. The two collide runs
-must fail with a result mismatch, and every other run must pass. The first
-collide run fails with ``result mismatch for case workload CU 0 seq 5``.
+must fail, and every other run must pass. The first collide run failed with
+``result mismatch for case workload CU 0 seq 5`` until the loader checks
+(section "Loader checks") were bound in. Both now fail earlier on the
+completion check, because the write-back went to the SAD stage's address
+and the word it belonged to still waits in the checker's ledger::
+
+    BENCH FAIL: loader completion: half 1 marked complete while the loader held its CU (0 beats due, 6 FIFO entries, 0 reads in flight, 4 merged words, pushes 000)
+
+The make target accepts either message.
 
 Window-to-cost times
 --------------------
@@ -1115,7 +1122,8 @@ package and the port monitor of the released testbench from the 3.0 copy, so
 every rule of section "Checks in every run" applies. A probe is bound into
 every ``fakeram_256x128`` model, and only the instance whose path holds
 ``u_cu_buffer`` reports. The bench reaches no other name inside the design,
-so sign-off can take it as an extra bench for coverage and mutants.
+so sign-off can take it as an extra bench for coverage and mutants. The
+loader checks (see below) are bound into the loader beside it.
 
 Running the loader bench
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1213,6 +1221,54 @@ Checks in every loader run
      - A run fails when nothing moves for 100,000 cycles or it passes
        1,500,000 cycles.
 
+Loader checks
+^^^^^^^^^^^^^
+
+Two rules of section "Read-modify-write" of the specification can't be seen
+at the block's ports, so ``bench/ame_loader_check.sv`` binds a checker into
+``ame_cu_loader``. It is compiled into every loader run, the released
+testbench of 3.0 (the ``bench`` files of ``compact/design.json``), each extra
+bench of ``signoff/ame_compact.toml`` and every run of the 3.0 gate
+testbench, so it also runs in the four-state simulator. It reads the loader's
+stream port and CU buffer port, the valid bits of the beat and decimator
+stages (``b_sample``, ``d1_valid`` and ``d2_valid``), the segments that they
+push and the two ``complete`` bits. It names no signal of the interlock that
+the first loader patch held, so it ran unchanged before and after the second
+patch removed it.
+
+The checker keeps its own ledger of what the loader holds: the beats still
+due of the CU in load (from its header's shape), the FIFO entries (pushes
+less head segments taken), the read in flight and the merged words waiting.
+A loader access is a CU buffer enable without ``cu_read``. A loader write
+while a merged word waits is that word's write-back, and every other loader
+access takes the head segment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - completion
+     - At the edge at which a half becomes complete, the loader holds nothing
+       of its CU: no beat due, no FIFO entry, no read in flight, no merged
+       word and no stage output still to push. A loader write never goes to a
+       half that is marked complete.
+   * - FIFO order
+     - Two segments pushed one after the other never name the same word. At
+       one edge the order is full low, full high, half, quarter, and the last
+       segment of one edge is paired with the first of the next. That pair
+       matters most: with one entry left, the segment pushed at the edge at
+       which the head is taken is the next head.
+
+Neither rule was checked before. The released runs can't see a CU marked
+complete one write-back early, because no search starts before that write
+lands, and two segments of one word in a row only made the interlock wait. A
+failure stops the run with one of these messages::
+
+    BENCH FAIL: loader completion: half 0 marked complete while the loader held its CU (0 beats due, 0 FIFO entries, 0 reads in flight, 1 merged words, pushes 000)
+    BENCH FAIL: loader completion: write of word 0 into half 0, which is marked complete
+    BENCH FAIL: loader FIFO: adjacent segments name word 0, rows 0 and 0
+
 Loader runs
 ^^^^^^^^^^^
 
@@ -1307,11 +1363,14 @@ the first row-0 write, whose rows 1 to 3 are not zero.
 Faults that the loader runs were seen to catch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``make loader-bench-fails`` plants one fault in each of six copies of the 3.0
+``make loader-bench-fails`` plants one fault in each of eight copies of the 3.0
 RTL under ``build/loader_bad/``, runs the whole list on each, and fails
 unless the run that the fault was planted for fails with the named symptom.
-The table gives the runs that failed. The released ``workload`` run passes on
-every copy. The released ``shapes`` run fails only on the first.
+The table gives the runs that failed. With the loader checks bound in, the
+released ``workload`` run passes on the first five copies and the released
+``shapes`` run fails only on the first. Every released run fails on the last
+three, with the completion check's message on the extra enable and with each
+check's own message on its fault.
 
 .. list-table::
    :header-rows: 1
@@ -1346,19 +1405,34 @@ every copy. The released ``shapes`` run fails only on the first.
        pushes due``
    * - the CU buffer also enabled in the cycle after each loader read
      - ``accesses``
-     - ``accesses``, ``collide``
+     - all but ``reg_reset``
      - ``accesses: read at edge 459 is access 8 of CU 0 (16x16, seq 0) word
        13 (full subblock 13), after its last``
+   * - a half marked complete while its last merged word waits
+       (``written_out`` without ``~merge_waiting``)
+     - ``pyramid``
+     - all six
+     - ``loader completion: half 0 marked complete while the loader held its
+       CU (0 beats due, 0 FIFO entries, 0 reads in flight, 1 merged words,
+       pushes 000)``
+   * - the high full segment pushed with the low one's word
+     - ``pyramid``
+     - all six
+     - ``loader FIFO: adjacent segments name word 0, rows 0 and 0``
 
 A wrong sample value fails every run that checks a pyramid, so the rounding
 fault is not confined to its run. The room fault shows in the first CU of
 ``collide``, with the loader alone, but only ``collide`` judges the rule, and
 the results and pyramids of the other runs stay exact on it. ``collide``
 also catches the extra enable, because the extra read takes a segment out of
-the FIFO's count.
+the FIFO's count, and so does the completion check in ``pyramid``,
+``mid_header`` and ``core_reset``, whose ledger counts the extra read as a
+head taken. The two faults of the loader checks fail every run at the first
+CU, with their own messages, and so does every run of the 3.0 gate
+testbench, the four-state runs included.
 
 Every other check was seen to fail once while the bench was written, in
-scratch copies that are not kept: nine more one-line faults in the 3.0 RTL and
+scratch copies that are not kept: ten more one-line faults in the 3.0 RTL and
 eight perturbed copies of the bench.
 
 .. list-table::
@@ -1385,6 +1459,9 @@ eight perturbed copies of the bench.
        whose next CU waits for a search
    * - the SAD stage's address with the loading half's bit
      - ``accesses``: an eighth access of a word
+   * - the loader's writes and reads sent to the other half
+     - completion: ``loader completion: write of word 0 into half 0, which
+       is marked complete``, in ``pyramid``, ``mid_header`` and ``collide``
    * - the bench corrupts a checked word before the next CU's first write
      - ``pyramid``: wrong words until the first write of the next CU
    * - the bench resets the core after the load has ended
@@ -1406,13 +1483,8 @@ What the loader runs do not check
 - That ``cu_ready`` rises as soon as the room rule allows, and the load
   times, which the specification gives only as about 600 and 750 cycles for
   32x32. The runs print them.
-- A waiting SAD read is counted whenever segments wait, also in the rare
-  cycle in which the head waits on a read of its own word.
-- The loader's wait on a read of the same word (the hazard of section
-  "Read-modify-write"). With that term removed every run passes, because two
-  adjacent segments in the FIFO never share a word in these runs.
-- Completion with a merged word still waiting. With that term removed every
-  run passes, because the last write-backs land before the next header can
-  change the loading half.
+- A waiting SAD read is counted whenever segments wait.
+- A head that names the word of the read in flight. The FIFO order check
+  shows on every run that it can't occur, but no run makes it occur.
 - Stalls on the streams, noise in the spare bits, the four-state simulator,
   a register reset during a commit, and both resets together.
