@@ -55,8 +55,7 @@
   "files": [
    "build/ame_compact/src/tb/ame_tb_pkg.sv",
    "build/ame_compact/src/tb/ame_tb_monitor.sv",
-   "build/ame_compact/src/tb/ame_tb.sv",
-   "bench/ame_loader_check.sv"
+   "build/ame_compact/src/tb/ame_tb.sv"
   ],
   "inc": [],
   "data": [

@@ -8,7 +8,8 @@ synth = "build/ame_compact/synth.v"
 def = "build/ame_compact/final.def"
 gds = "build/ame_compact/final.gds"
 
-# Every bench of 3.0 also runs the completion and FIFO order checks bound into the loader
+# Every extra bench of 3.0 also runs the completion and FIFO order checks bound into the loader.
+# They stay out of the design's own bench, which must not reach inside the design.
 
 # early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
 # commits around a window load
@@ -57,6 +58,22 @@ plusargs = [
     "+test=reg_reset",
     "+test=collide +seed=1",
     "+test=accesses +seed=2",
+]
+
+# the released runs that the macro clock bench leaves out, with the loader checks
+[[extra_bench]]
+top = "ame_tb"
+files = ["build/ame_compact/src/tb/ame_tb_pkg.sv", "build/ame_compact/src/tb/ame_tb_monitor.sv", "build/ame_compact/src/tb/ame_tb.sv", "bench/ame_loader_check.sv"]
+timescale = "1ns/1ps"
+defines = ['AME_CASES="build/ame_compact/src/tests/cases/"']
+plusargs = [
+    "+test=regs",
+    "+test=shapes",
+    "+test=edges",
+    "+test=limits",
+    "+test=rotation",
+    "+test=framing",
+    "+test=stalls +seed=2 +case=shapes",
 ]
 
 # sign-off modes
