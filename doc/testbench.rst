@@ -1226,10 +1226,13 @@ Loader checks
 
 Two rules of section "Read-modify-write" of the specification can't be seen
 at the block's ports, so ``bench/ame_loader_check.sv`` binds a checker into
-``ame_cu_loader``. It is compiled into every loader run, the released
-testbench of 3.0 (the ``bench`` files of ``compact/design.json``), each extra
-bench of ``signoff/ame_compact.toml`` and every run of the 3.0 gate
-testbench, so it also runs in the four-state simulator. It reads the loader's
+``ame_cu_loader``. It is compiled into every loader run, each extra bench of
+``signoff/ame_compact.toml`` and every run of the 3.0 gate testbench, so it
+also runs in the four-state simulator. Sign-off's design check fails a bench
+of the design's own that reaches inside the design, so the released
+testbench in ``compact/design.json`` runs without it. Every released run
+still runs with it as an extra bench: five in the memory clock check and the
+other seven in an extra bench of ``ame_tb`` itself. It reads the loader's
 stream port and CU buffer port, the valid bits of the beat and decimator
 stages (``b_sample``, ``d1_valid`` and ``d2_valid``), the segments that they
 push and the two ``complete`` bits. It names no signal of the interlock that
