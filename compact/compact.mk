@@ -130,3 +130,12 @@ compact-power: compact-src
 .PHONY: compact-timing
 compact-timing: $(COMPACT_BUILD)/timing.txt
 $(eval $(call class_timing,$(COMPACT_BUILD),3.0))
+
+# The hold stages' margin against the difference between their hold slack and sign-off's over every
+# end of both modes at FF, on the final layout, with the report in the build folder
+.PHONY: compact-hold-margin compact-hold-margin-fails
+compact-hold-margin: compact-src
+	$(COMPACT_MAKE) hold-margin-check
+
+compact-hold-margin-fails: compact-src
+	$(COMPACT_MAKE) hold-margin-check-fails

@@ -51,3 +51,56 @@ eco-trial-layout:
 	@grep -E "^groute(_before_repair)?: [a-z0-9]+ |GRT-0096|Total " $(AME_BUILD)/groute.log
 	LOAD_DB=$(AME_BUILD)/groute.odb $(PNR_RUN) flow/route.tcl > $(AME_BUILD)/route.log 2>&1 || (tail -20 $(AME_BUILD)/route.log; false)
 	@grep -E "^route: [a-z0-9]+ |DRT-9903" $(AME_BUILD)/route.log
+
+# Hold slack of every end at FF in both modes, as the post-route stages read it (the router's timer
+# on the final parasitics) and as sign-off reads it (OpenROAD's timer on parasitics extracted as
+# sign-off extracts them), and the hold stages' margin held to the worst difference and an allowance
+HOLD_MARGIN_DIR = $(AME_BUILD)/hold_margin
+HOLD_MARGIN_SPEF ?= $(HOLD_MARGIN_DIR)/signoff_rules.spef
+HOLD_MARGIN_ALLOWANCE ?= 1.0
+HOLD_MARGIN_THREADS ?= 4
+HOLD_MARGIN_MODES = func:$(CONSTRAINTS_DIR)/ame_func.sdc shift:$(SHIFT_SDC_FILE)
+hold_margin_env = HANDOFF_CORNER=fast HANDOFF_NETLIST=$(ECO_OUTPUT).v NUM_CORES=$(HOLD_MARGIN_THREADS)
+hold_margin_runs = $(foreach mode,$(HOLD_MARGIN_MODES),--run $(word 1,$(subst :, ,$(mode))) \
+    $(HOLD_MARGIN_DIR)/flow_$(word 1,$(subst :, ,$(mode))).tsv $(HOLD_MARGIN_DIR)/signoff_$(word 1,$(subst :, ,$(mode))).tsv)
+
+.PHONY: hold-margin-check hold-margin-check-fails
+hold-margin-check: $(ECO_OUTPUT).def
+	@mkdir -p $(HOLD_MARGIN_DIR)
+	@rm -f $(HOLD_MARGIN_DIR)/*.tsv $(HOLD_MARGIN_DIR)/report.txt
+	@if [ "$(HOLD_MARGIN_SPEF)" = "$(HOLD_MARGIN_DIR)/signoff_rules.spef" ]; then \
+	    echo "hold_margin: extracting $(ECO_OUTPUT).def as sign-off does"; \
+	    HANDOFF_DEF=$(ECO_OUTPUT).def HANDOFF_SPEF=$(HOLD_MARGIN_SPEF) $(OPENROAD) -no_splash -threads $(HOLD_MARGIN_THREADS) \
+	        -exit flow/handoff_extract.tcl > $(HOLD_MARGIN_DIR)/extract.log 2>&1 || { tail -5 $(HOLD_MARGIN_DIR)/extract.log; exit 1; }; \
+	fi
+	@for run in $(HOLD_MARGIN_MODES); do \
+	    mode=$${run%%:*}; sdc=$${run#*:}; \
+	    echo "hold_margin: timing mode $$mode at FF in the flow's timer and in sign-off's"; \
+	    $(hold_margin_env) HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(ECO_OUTPUT).spef HANDOFF_TIMER_SETTINGS="$(FLOW_TIMER_SETTINGS)" \
+	        HOLD_SLACKS=$(HOLD_MARGIN_DIR)/flow_$$mode.tsv $(PNR_RUN) flow/hold_slacks.tcl > $(HOLD_MARGIN_DIR)/flow_$$mode.log 2>&1 \
+	        || { tail -5 $(HOLD_MARGIN_DIR)/flow_$$mode.log; exit 1; }; \
+	    $(hold_margin_env) HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(HOLD_MARGIN_SPEF) HOLD_SLACKS=$(HOLD_MARGIN_DIR)/signoff_$$mode.tsv \
+	        $(OPENROAD) -no_splash -threads $(HOLD_MARGIN_THREADS) -exit flow/hold_slacks.tcl > $(HOLD_MARGIN_DIR)/signoff_$$mode.log 2>&1 \
+	        || { tail -5 $(HOLD_MARGIN_DIR)/signoff_$$mode.log; exit 1; }; \
+	done
+	@$(PYTHON) scripts/hold_margin.py $(hold_margin_runs) --margin $(or $(HOLD_STAGE_MARGIN),$(HOLD_SLACK_MARGIN)) \
+	    --allowance $(HOLD_MARGIN_ALLOWANCE) > $(HOLD_MARGIN_DIR)/report.txt 2>&1; status=$$?; cat $(HOLD_MARGIN_DIR)/report.txt; exit $$status
+
+# Scale the capacitance of a memory's clock tap net in a copy of sign-off's parasitics, and fail
+# unless the check then fails at that memory
+hold-margin-check-fails: $(ECO_OUTPUT).def
+	test -f $(HOLD_MARGIN_DIR)/flow_func.tsv -a -f $(HOLD_MARGIN_SPEF) || { echo "hold-margin-check-fails: FAIL, run hold-margin-check first"; exit 1; }
+	$(PYTHON) tests/cases/break_spef.py $(HOLD_MARGIN_SPEF) u_quarter_bank1_u_macro_clock_tap_net 400 $(HOLD_MARGIN_DIR)/broken.spef
+	$(hold_margin_env) HANDOFF_SDC=$(CONSTRAINTS_DIR)/ame_func.sdc HANDOFF_SPEF=$(HOLD_MARGIN_DIR)/broken.spef \
+	    HOLD_SLACKS=$(HOLD_MARGIN_DIR)/broken_func.tsv $(OPENROAD) -no_splash -threads $(HOLD_MARGIN_THREADS) \
+	    -exit flow/hold_slacks.tcl > $(HOLD_MARGIN_DIR)/broken_func.log 2>&1
+	! $(PYTHON) scripts/hold_margin.py --run func $(HOLD_MARGIN_DIR)/flow_func.tsv $(HOLD_MARGIN_DIR)/broken_func.tsv \
+	    --margin $(or $(HOLD_STAGE_MARGIN),$(HOLD_SLACK_MARGIN)) --allowance $(HOLD_MARGIN_ALLOWANCE) > $(HOLD_MARGIN_DIR)/broken.txt 2>&1
+	@grep -q "u_quarter_bank1.u_macro/" $(HOLD_MARGIN_DIR)/broken.txt && grep -q "hold_margin: FAIL" $(HOLD_MARGIN_DIR)/broken.txt \
+	    || { echo "hold-margin-check-fails: FAIL, the scaled net was not reported"; cat $(HOLD_MARGIN_DIR)/broken.txt; exit 1; }
+	! $(PYTHON) scripts/hold_margin.py --run func $(HOLD_MARGIN_DIR)/missing.tsv $(HOLD_MARGIN_DIR)/broken_func.tsv \
+	    --margin 6 --allowance 1 > $(HOLD_MARGIN_DIR)/missing.txt 2>&1
+	@grep -q "hold_margin: FAIL, cannot read" $(HOLD_MARGIN_DIR)/missing.txt \
+	    || { echo "hold-margin-check-fails: FAIL, a missing file was not reported"; exit 1; }
+	@grep "u_quarter_bank1\|FAIL" $(HOLD_MARGIN_DIR)/broken.txt | head -4
+	@echo "hold-margin-check-fails: PASS, the check failed on the scaled net and on a missing file"
