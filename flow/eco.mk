@@ -4,28 +4,43 @@ ECO_INPUT ?= $(AME_BUILD)/route.odb
 ECO_OUTPUT ?= $(AME_BUILD)/eco
 export ECO_OUTPUT
 
+# Where a release asks for it, each post-route stage times its input on parasitics extracted from
+# its DEF as sign-off extracts them, by the script of the hand-off views, in place of the router's
+# own extraction. The router's extractor splits every wire into pieces of 50 ohms at most and
+# reads other capacitance than sign-off's on the long clock trunks, which put the gated write
+# clock of a register file 3.8 ps apart at FF.
+ifneq ($(ECO_SIGNOFF_PARASITICS),)
+eco_extract_files = flow/handoff_extract.tcl
+eco_extract = HANDOFF_DEF=$(1) HANDOFF_SPEF=$(2) $(OPENROAD) -no_splash -threads $(NUM_CORES) -exit flow/handoff_extract.tcl \
+    > $(2:.spef=.log) 2>&1 || (tail -20 $(2:.spef=.log); false)
+eco_parasitics = ECO_PARASITICS=$(1)
+endif
+
 .PHONY: eco eco-trial-layout
 
 eco: $(ECO_OUTPUT).gds
 
-$(eval $(call stage_inputs,eco,$(ECO_INPUT) flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN)))
+$(eval $(call stage_inputs,eco,$(ECO_INPUT) flow/eco.tcl $(eco_extract_files) $(REPORT_FILES) $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_INPUT ECO_OUTPUT $(if $(ECO_RECOVER_POWER),ECO_RECOVER_POWER ECO_RECOVER_MARGIN) \
+    $(if $(ECO_SIGNOFF_PARASITICS),ECO_SIGNOFF_PARASITICS)))
 
 # Timing repair on the extracted layout, and a new route of what it changed
 $(ECO_OUTPUT).def: $(AME_BUILD)/eco.inputs
-	LOAD_DB=$(ECO_INPUT) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
+	$(call eco_extract,$(ECO_INPUT:.odb=.def),$(AME_BUILD)/eco_parasitics.spef)
+	LOAD_DB=$(ECO_INPUT) $(call eco_parasitics,$(AME_BUILD)/eco_parasitics.spef) ECO_RECOVER_POWER=$(ECO_RECOVER_POWER) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/eco.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/eco.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/eco.log | grep -v -E "^eco: (reg_)?clk "
 
 # Area recovery on the routed layout where the settings ask for it, ahead of the hold stages, so
 # that they mend any hold that it takes below the margin as sign-off times the ports
 ifneq ($(ECO_RECOVER_AREA),)
-$(eval $(call stage_inputs,area,$(AME_BUILD)/route.def flow/eco.tcl $(REPORT_FILES) $(LOAD_FILES),\
-    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_RECOVER_AREA ECO_RECOVER_MARGIN))
+$(eval $(call stage_inputs,area,$(AME_BUILD)/route.def flow/eco.tcl $(eco_extract_files) $(REPORT_FILES) $(LOAD_FILES),\
+    $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME ECO_RECOVER_AREA ECO_RECOVER_MARGIN $(if $(ECO_SIGNOFF_PARASITICS),ECO_SIGNOFF_PARASITICS)))
 
 $(AME_BUILD)/area.def: $(AME_BUILD)/area.inputs
 	mkdir -p $(AME_BUILD)/area
-	LOAD_DB=$(AME_BUILD)/route.odb ECO_OUTPUT=$(AME_BUILD)/area RESULTS_DIR=$(AME_BUILD)/area \
+	$(call eco_extract,$(AME_BUILD)/route.def,$(AME_BUILD)/area/parasitics.spef)
+	LOAD_DB=$(AME_BUILD)/route.odb $(call eco_parasitics,$(AME_BUILD)/area/parasitics.spef) ECO_OUTPUT=$(AME_BUILD)/area RESULTS_DIR=$(AME_BUILD)/area \
 	    ECO_RECOVER_AREA=$(ECO_RECOVER_AREA) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) $(PNR_RUN) flow/eco.tcl \
 	    > $(AME_BUILD)/area.log 2>&1 || (tail -20 $(AME_BUILD)/area.log; false)
 	@grep -E "^eco(_before)?: |DRT-9903" $(AME_BUILD)/area.log | grep -v -E "^eco: (reg_)?clk " | sed 's/^eco/area/'

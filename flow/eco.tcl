@@ -63,9 +63,13 @@ proc total_wire_length {block} {
     return [expr {$length / double([$block getDbUnitsPerMicron])}]
 }
 
-# Time the routed layout on extracted wires
-extract_parasitics -ext_model_file $rules
-write_spef $results/eco_before.spef
+# Time the routed layout on extracted wires, or on the parasitics that the stage is given
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    file copy -force $::env(ECO_PARASITICS) $results/eco_before.spef
+} else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $results/eco_before.spef
+}
 read_spef $results/eco_before.spef
 if {$late_sdc} {
     set ::env(SDC_FILE) $sdc_file

@@ -41,13 +41,14 @@ hold_shift_input = $(if $(ECO_RECOVER_AREA),$(AME_BUILD)/area,$(AME_BUILD)/route
 hold_func_input = $(AME_BUILD)/hold_shift
 
 $(foreach stage,$(GRADE_HOLD_STAGES),$(eval $(call stage_inputs,hold_$(stage),\
-    $(hold_$(stage)_input).def flow/eco.tcl $(hold_$(stage)_sdc) $(REPORT_FILES) $(LOAD_FILES),\
+    $(hold_$(stage)_input).def flow/eco.tcl $(eco_extract_files) $(hold_$(stage)_sdc) $(REPORT_FILES) $(LOAD_FILES),\
     $(LOAD_SETTINGS) $(REPAIR_SETTINGS) FILL_CELLS TAP_CELL_NAME $(if $(HOLD_SDC_AFTER_PARASITICS),HOLD_SDC_AFTER_PARASITICS) \
-    $(if $(HOLD_STAGE_MARGIN),HOLD_STAGE_MARGIN))))
+    $(if $(HOLD_STAGE_MARGIN),HOLD_STAGE_MARGIN) $(if $(ECO_SIGNOFF_PARASITICS),ECO_SIGNOFF_PARASITICS))))
 
 $(AME_BUILD)/hold_%.def: $(AME_BUILD)/hold_%.inputs
 	mkdir -p $(AME_BUILD)/hold_$*
-	LOAD_DB=$(hold_$*_input).odb LOAD_CORNERS=fast SDC_FILE=$(hold_$*_sdc) ECO_OUTPUT=$(AME_BUILD)/hold_$* \
+	$(call eco_extract,$(hold_$*_input).def,$(AME_BUILD)/hold_$*/parasitics.spef)
+	LOAD_DB=$(hold_$*_input).odb $(call eco_parasitics,$(AME_BUILD)/hold_$*/parasitics.spef) LOAD_CORNERS=fast SDC_FILE=$(hold_$*_sdc) ECO_OUTPUT=$(AME_BUILD)/hold_$* \
 	    LOAD_SDC_AFTER_PARASITICS=$(HOLD_SDC_AFTER_PARASITICS) $(if $(HOLD_STAGE_MARGIN),HOLD_SLACK_MARGIN=$(HOLD_STAGE_MARGIN)) \
 	    RESULTS_DIR=$(AME_BUILD)/hold_$* $(PNR_RUN) flow/eco.tcl > $(AME_BUILD)/hold_$*.log 2>&1 \
 	    || (tail -20 $(AME_BUILD)/hold_$*.log; false)
