@@ -42,9 +42,15 @@ VIEWS_DIR = views/3.0
 # Pictures: the first pass of 3.0 is kept with its records, and the README shows the released 2.2
 README_PICTURE = runs/layout_3_0.png
 
-# Post-route hold stages: sign-off read -0.2 ps of hold at FF from the quarter loader's output
-# register to u_quarter_bank1's write data, where these stages read +4.9 ps. Sign-off's
-# extraction puts the register file's gated write clock 3 ps later and the launch 1 ps earlier
-# than the flow's extraction does, and the timers differ by 0.7 ps more, 5.1 ps in all against
-# the margin of 4.4 ps. The hold stages keep 6.0 ps.
-HOLD_STAGE_MARGIN = 6.0
+# Post-route stages: each times its input on parasitics extracted from its DEF as sign-off extracts
+# them. The router's own extraction read the quarter bank's gated write clock 3.8 ps earlier at FF
+# than sign-off's, from the capacitance and the pieces of the memory trunk's long M7 and M6 wires
+# and of the gate's short net into the macro pin, and over every hold end of both modes at FF it
+# read up to 8.7 ps more slack than sign-off (runs/hold_margin_3_0.rst).
+ECO_SIGNOFF_PARASITICS = 1
+
+# Post-route hold stages: on those parasitics the router's timer reads at most 1.4 ps more hold
+# slack than sign-off's over every end of both modes at FF. The margin keeps 1.0 ps over that for
+# the timing models, which read within 0.73 ps of the flat timing. make compact-hold-margin measures
+# the difference again on the final layout and fails when this margin no longer covers it.
+HOLD_STAGE_MARGIN = 2.5
