@@ -37,3 +37,4 @@ release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
 3.0 route (flow figures),0.0137,0.000,0.0049,0,0,16638.0
 3.0 signoff first run (hold margin 4.4 ps),0.0180,0.000,-0.0002,0,0,
 3.0 signoff after the hold stages at 6.0 ps,0.0180,0.000,0.0040,0,0,
+3.0 signoff slack after sign-off parasitics in the post-route stages (hold margin 2.5 ps),0.0185,0.000,0.0051,,,
