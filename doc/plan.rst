@@ -1681,6 +1681,13 @@ inert unless a release sets it, so 1.0 to 2.2 rebuild as released.
    * - ``FLOW_SEPARATE_INPUTS``
      - 1
      - every stage's timer takes each input of a gate alone
+   * - ``ECO_SIGNOFF_PARASITICS``
+     - 1
+     - the post-route stages time on parasitics extracted as sign-off
+       extracts them
+   * - ``HOLD_STAGE_MARGIN``
+     - 2.5
+     - hold margin at FF of the post-route hold stages, in place of 4.4 ps
 
 The memory row keeps the order, orientations and flush north placement of
 1.0, and its four channels are 27.2 um wide. Each pin keeps its edge, layer,
@@ -1710,6 +1717,18 @@ gain up to 19.5 and 24.5 ps, and none loses. The remaining 0.75 ps of hold
 is at another end (``u_quarter_bank0.u_macro/wdata_in[15]``, +4.46 ps in
 the flow and +3.6 ps in sign-off), whose required time differs by 0.84 ps
 and was not traced.
+
+The router's own extraction reads other capacitance than sign-off's on the
+long clock trunk wires and cuts them into other pieces. On the first pass of
+3.0 it put the quarter bank's gated write clock 3.8 ps earlier at FF than
+sign-off's, and over every hold end of both modes it read up to 8.7 ps more
+slack. The post-route stages of 3.0 therefore time each input on parasitics
+extracted from its DEF by the hand-off's extraction script, which gives
+sign-off's file. The router's timer then reads at most 1.25 ps more hold
+slack than sign-off's over 27,586 ends, and the hold stages keep 2.5 ps,
+which is that difference and 1.0 ps for the timing models (within 0.73 ps of
+the flat timing). ``make compact-hold-margin`` measures the difference again
+on the final layout and fails when the margin no longer covers it.
 
 RTL freeze of 3.0
 ^^^^^^^^^^^^^^^^^

@@ -194,10 +194,12 @@ Open, each with its reason:
   running-cost registers; setup at SS is +18.0 ps against +25.8 ps, at the
   level sequencer's window check, which placed at +8 ps before the tree.
   SLVT is 12.7% of cells against 6.7%.
-- The post-route hold stages of 3.0 keep 6.0 ps of margin, from one end at
-  which sign-off read 5.1 ps less hold than they did: sign-off's extraction
-  puts the quarter bank's gated write clock 3 ps later. The cause of that
-  difference in extraction was not traced.
+- The post-route stages of 3.0 time on parasitics extracted as sign-off
+  extracts them, because the router's own extraction read up to 8.7 ps more
+  hold slack at FF than sign-off. Their hold margin is 2.5 ps, from the
+  1.25 ps that their timer still reads over sign-off's at worst
+  (`make compact-hold-margin`, record "Hold margin of the 3.0 post-route
+  stages").
 - The CU buffer's gate enable now comes through about five levels of loader
   logic, where 2.2 took it from registers. Every clock gate's enable meets
   setup with 84 ps or more at SS (`make compact-timing`), but this one is
