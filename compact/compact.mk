@@ -72,6 +72,7 @@ COMPACT_CHECKS = $(filter-out check-pins check-pins-fails,$(GRADE_CHECKS))
 compact-checks: compact-src
 	$(COMPACT_MAKE) $(COMPACT_CHECKS) CHECK_BUILD=$(COMPACT_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
 	$(MAKE) --no-print-directory compact-check-pins compact-check-pins-fails
+	$(MAKE) --no-print-directory compact-hold-margin compact-hold-margin-fails
 
 # The mean clock arrival at the port registers within 5 ps of 1.x at SS and at FF
 COMPACT_ARRIVAL = $(foreach view,ss ff,--corner $(view) $(COMPACT_BUILD)/handoff/arrival_$(view).txt $(AME_BUILD)/handoff/arrival_$(view).txt)

@@ -49,8 +49,9 @@ README_PICTURE = runs/layout_3_0.png
 # read up to 8.7 ps more slack than sign-off (runs/hold_margin_3_0.rst).
 ECO_SIGNOFF_PARASITICS = 1
 
-# Post-route hold stages: on those parasitics the router's timer reads at most 1.4 ps more hold
-# slack than sign-off's over every end of both modes at FF. The margin keeps 1.0 ps over that for
-# the timing models, which read within 0.73 ps of the flat timing. make compact-hold-margin measures
-# the difference again on the final layout and fails when this margin no longer covers it.
+# Post-route hold stages: on those parasitics the router's timer read at most 1.43 ps more hold
+# slack than sign-off's over every end of both modes at FF on the first pass (1.25 ps after the
+# rerun). The margin keeps 1.0 ps over that for the timing models, which read within 0.73 ps of
+# the flat timing. make compact-hold-margin measures the difference again on the final layout and
+# fails when this margin no longer covers it.
 HOLD_STAGE_MARGIN = 2.5

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Awka-AME hold margin of the post-route stages"""
+# Awka-AME hold margin of the post-route stages
 
 import argparse
 import math
