@@ -163,15 +163,15 @@ the make rules add no extraction, no file and no setting to a stage's inputs,
 and ``flow/eco.tcl`` extracts as before. The changed ``flow/eco.tcl`` still
 makes the post-route stages of the other releases run once more. Run with the
 option unset, the 3.0 stages gave the same final parasitics byte for byte as
-the first pass. ``make lp-gds`` rebuilt 2.2 from synthesis with the changed
-scripts (3 minutes 42 seconds), and its final DEF, netlist, SPEF and GDS equal
-their recorded digests.
+the first pass. ``make gds`` and ``make lp-gds`` rebuilt 1.0 and 2.2 from synthesis with the
+changed scripts (3 and 4 minutes), and the final DEF, netlist, SPEF and GDS of
+each equal their recorded digests.
 
 Not checked
 -----------
 
-- 1.0 to 2.1 were not rebuilt against their digests, nor 2.2's chain record
-  and views. Their stage rules were read with ``make -p`` and take no new
+- 1.1, 2.0 and 2.1 were not rebuilt against their digests, nor the chain
+  records and views of 1.0 and 2.2. Their stage rules were read with ``make -p`` and take no new
   setting or file.
 - Only ``slack`` and ``electrical`` of sign-off were run on the new layout, not
   a whole run. Routing, DRC, power and the own checks of 3.0 were not rerun.
