@@ -63,9 +63,14 @@ wire (1,535 ohm for the M7 run) with its capacitance at both ends, and reads
 share is its capacitance, which loads the root buffer (16.96 to 17.75 ps) and
 slows its wire (17.21 to 18.08 ps). On the gate's short net sign-off also
 couples the macro pin to its neighbours ``ren_in`` and ``rclk``, 96 nm away.
-Removing those couplings moved the clock by 0.1 ps. The other 0.76 ps comes
-with the same resistance and capacitance placed differently between the gate
-pin, the via and the macro pin, and was not traced further.
+Removing those couplings moved the clock by 0.1 ps. The rest comes from
+where the net's 0.34 to 0.37 fF sits. Sign-off's extraction leaves 0.010 fF
+on the gate's side of the net and the flow's 0.029 fF, and the timer's
+reduction of the gate's load changes step between them. With sign-off's
+resistors, all the wire capacitance at the macro pin gives a gate delay of
+25.09 ps and all of it at the gate 24.25 ps, although a load nearer the gate
+should make it slower. The flow's capacitances on sign-off's resistors give
+24.25 ps.
 
 The end was not alone. Over every end, the stages' figure (the router's timer
 on its own extraction) read up to 8.7 ps more hold slack than sign-off, at
@@ -178,7 +183,8 @@ Not checked
 - The comparison covers ends that both timers report. Ends where the stages
   read less slack than sign-off (down to -83 ps, in shift) do not set the
   margin.
-- The 0.76 ps of the write gate's net that is neither coupling nor total
-  capacitance was not traced.
+- Why the timer's gate delay steps with 0.01 to 0.03 fF at the gate was not
+  traced inside the timer. Both extractions now give the same file, so the
+  stages and sign-off take the same step.
 - The margin must be measured again on the final layout, once the clock tree
   and loader changes of 3.0 land.
