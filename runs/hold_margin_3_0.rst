@@ -20,7 +20,7 @@ model and the same via resistances (17.2, 11.8, 8.2 and 6.3 ohm a cut from V1
 to V9), so corner, rules and vias are not the cause. Sign-off's SS, TT and FF
 parasitics are one file. The post-route stages extracted with the router's own
 extractor, and sign-off extracts with OpenROAD's. Timed in one timer (OpenROAD,
-sign-off's FF libraries and the func constraints), the two files put the
+the flow's FF libraries and the func constraints), the two files put the
 register file's gated write clock 3.8 ps apart and the launch 1.0 ps apart:
 
 ::
