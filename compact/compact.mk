@@ -72,6 +72,7 @@ COMPACT_CHECKS = $(filter-out check-pins check-pins-fails,$(GRADE_CHECKS))
 compact-checks: compact-src
 	$(COMPACT_MAKE) $(COMPACT_CHECKS) CHECK_BUILD=$(COMPACT_BUILD)/checks SCAN_FAULT_NAMES=grade/scan_gate_names.py
 	$(MAKE) --no-print-directory compact-check-pins compact-check-pins-fails
+	$(MAKE) --no-print-directory compact-hold-margin compact-hold-margin-fails
 
 # The mean clock arrival at the port registers within 5 ps of 1.x at SS and at FF
 COMPACT_ARRIVAL = $(foreach view,ss ff,--corner $(view) $(COMPACT_BUILD)/handoff/arrival_$(view).txt $(AME_BUILD)/handoff/arrival_$(view).txt)
@@ -130,3 +131,12 @@ compact-power: compact-src
 .PHONY: compact-timing
 compact-timing: $(COMPACT_BUILD)/timing.txt
 $(eval $(call class_timing,$(COMPACT_BUILD),3.0))
+
+# The hold stages' margin against the difference between their hold slack and sign-off's over every
+# end of both modes at FF, on the final layout, with the report in the build folder
+.PHONY: compact-hold-margin compact-hold-margin-fails
+compact-hold-margin: compact-src
+	$(COMPACT_MAKE) hold-margin-check
+
+compact-hold-margin-fails: compact-src
+	$(COMPACT_MAKE) hold-margin-check-fails
