@@ -597,3 +597,46 @@ memories, and the west pin span; that a target of 256.9 ps at SS lands at
 about 161 to 162 ps at FF from 2.2's split of wire and cells; about 0.1 mW
 for the extra CU buffer accesses; about 47,600 cells against the ceiling of
 95,000; and the rest of the locked limits against ``ame_1200_lp``.
+
+Review of the first full pass of 3.0
+------------------------------------
+
+The first full pass of 3.0 and its records were reviewed against the
+requirements, the plan and the specification before closure. Rows 61 to 65
+are its findings. Each was closed in the closure pass of 3.0 (record
+"Release 3.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 61
+     - A loader that marks its half complete while a merged word still
+       waits to be written (``written_out`` without its merged-word term)
+       passes every run, because no search starts early enough to read the
+       word that is still missing. The completion rule of the specification
+       was unchecked.
+     - medium
+     - A checker bound into the loader fails when a half is marked complete
+       while the loader holds a beat, segment, read or merged word of its
+       CU, and when a loader write reaches a half that is marked complete.
+     - every loader run, every run of the 3.0 gate testbench and a second
+       run of every released run, with the checker bound in; the fault
+       ``complete_early`` of ``make loader-bench-fails``
+   * - 62
+     - The loader's read-in-flight interlock, with its early compare of the
+       entry behind the head, is a guard that no input sequence reaches: two
+       segments of one word never stand next to each other in the FIFO. Its
+       cells serve no function and no test can exercise them.
+     - low
+     - The argument is an assertion that no two segments pushed one after
+       the other name the same word, and the interlock was removed after
+       freeze by the second patch of 3.0. The outline stays as frozen.
+     - the same checker; the fault ``push_twice`` of
+       ``make loader-bench-fails``; equivalence of the netlist with the RTL
+       of both patches

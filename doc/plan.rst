@@ -1480,9 +1480,10 @@ stand next to each other in the FIFO. The segments of a beat and of the
 decimators cover other words, the rows of one word are a whole beat row
 apart, and after a header in mid-CU the lost CU's last full segment is an odd
 word while the new CU's first is word 0. The loader therefore has no
-interlock. The loader testbench asserts on every loader and released run that
-no two segments pushed one after the other name the same word (testbench
-guide, section "Loader checks").
+interlock. A checker bound into the loader asserts that no two segments
+pushed one after the other name the same word, in every loader run and in a
+second run of every released run (testbench guide, section "Loader
+checks").
 
 The RTL frozen for 3.0 still held an interlock that made the head wait on a
 read of its own word, with an early compare of the entry behind the head. No
@@ -1492,7 +1493,11 @@ patch. The outline stays as frozen.
 
 A CU is complete when its last beat has been accepted, every stage and the
 FIFO are empty, and no read or merged word is left. The loader then marks
-its half complete, as in 2.2.
+its half complete, as in 2.2. The same checker fails when a half is marked
+complete while the loader still holds a beat, segment, read or merged word
+of its CU, and when a loader write reaches a half that is marked complete.
+No search starts early enough to read a word that is still missing, so
+without it a loader that completed early would pass every run.
 
 Accesses and load time
 ^^^^^^^^^^^^^^^^^^^^^^
