@@ -551,6 +551,9 @@ proc tap_gates {clock target {tolerance ""}} {
     if {[info exists ::env(CTS_GATES_OFF_PORT)] && $clock in $::env(CTS_GATES_OFF_PORT)} {
         set nets [lrange $nets 1 end]
     }
+    # Parked gates take the nearest net that fits rather than the latest: a long tap wire hardly
+    # speeds up at FF, and the estimate of it missed most where several gates shared one far net
+    set near [expr {[info exists ::env(CTS_PARK_GATES)] && $clock in $::env(CTS_PARK_GATES)}]
     set estimates [dict create]
     foreach gate $::clock_gates($clock) {
         if {[node_member $clock $gate]} {
@@ -561,17 +564,21 @@ proc tap_gates {clock target {tolerance ""}} {
         set branch [expr {[mean_arrival $sinks] - [arrival $clock_pin]}]
         set best [lindex $nets 0]
         set best_time -1e9
+        set best_far 1e9
         foreach net $nets {
             set time [expr {[net_arrival $net] + $branch}]
             # Allow about 0.3 ps for each micron of new wire on the trunk layers.
             set driver [driver_of $net]
+            set far 0.0
             if {$driver ne ""} {
-                set time [expr {$time + 0.3 * [distance [centre_of $driver] [centre_of $gate]]}]
+                set far [distance [centre_of $driver] [centre_of $gate]]
+                set time [expr {$time + 0.3 * $far}]
             }
-            dict lappend estimates $gate [list $net $time]
-            if {$time <= $target && $time > $best_time} {
+            dict lappend estimates $gate [list $net $time $far]
+            if {$time <= $target && ($near ? $far < $best_far : $time > $best_time)} {
                 set best $net
                 set best_time $time
+                set best_far $far
             }
         }
         $clock_pin connect $best
@@ -607,7 +614,8 @@ proc tap_gates {clock target {tolerance ""}} {
         }
         set chosen $original
         set chosen_mean $mean
-        foreach entry [concat [lsort -real -decreasing -index 1 $fitting] [lsort -real -index 1 $others]] {
+        set fitting [expr {$near ? [lsort -real -index 2 $fitting] : [lsort -real -decreasing -index 1 $fitting]}]
+        foreach entry [concat $fitting [lsort -real -index 1 $others]] {
             $clock_pin connect [lindex $entry 0]
             clock_retime
             set moved [mean_arrival $sinks]
@@ -695,9 +703,40 @@ proc retap_leaves {clock tolerance} {
     }
 }
 
+# Move each gate that still hangs on the port's net to the trunk net whose driver stands nearest
+# to it. On the port's net the gates slow the root by about 90 ps, so the leaves read that much
+# later than they will once the gates are tapped, and the retap and the gates' target with them.
+proc park_gates {clock} {
+    set port_net [lindex $::clock_trunk($clock) 0]
+    set nets [shared_nets $clock [lrange $::clock_trunk($clock) 1 end-[llength $::clock_leaves($clock)]]]
+    set parked 0
+    foreach gate $::clock_gates($clock) {
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne $port_net} {
+            continue
+        }
+        set nearest ""
+        foreach net $nets {
+            set far [distance [centre_of [driver_of $net]] [centre_of $gate]]
+            if {$nearest eq "" || $far < $nearest_far} {
+                set nearest $net
+                set nearest_far $far
+            }
+        }
+        $clock_pin connect $nearest
+        incr parked
+    }
+    clock_retime
+    puts [format "cts: %s parked %d gates on their nearest trunk nets, root's net at %.1f ps at SS" $clock $parked \
+        [net_arrival [lindex $::clock_trunk($clock) 1]]]
+}
+
 # Balance a clock: gates to their trunk nets, then every leaf and gate delayed to the
 # latest of them, and the memories to the given advance ahead of it
 proc balance_clock {clock tolerance advance} {
+    if {[info exists ::env(CTS_PARK_GATES)] && $clock in $::env(CTS_PARK_GATES)} {
+        park_gates $clock
+    }
     if {[info exists ::env(CTS_RETAP_LEAVES)] && $clock in $::env(CTS_RETAP_LEAVES)} {
         retap_leaves $clock $tolerance
     }
@@ -710,8 +749,10 @@ proc balance_clock {clock tolerance advance} {
     }
     set branches [lmap leaf $::clock_leaves($clock) { leaf_input $leaf }]
     set target [tcl::mathfunc::max $least {*}[lmap input $branches { mean_arrival [branch_sinks $input] }]]
+    # With a target from the settings, a gate that lands over it by any amount sets the time of
+    # every branch, so its tap is tried again at no tolerance
     if {$least > -1e9} {
-        tap_gates $clock $target $tolerance
+        tap_gates $clock $target 0
     } else {
         tap_gates $clock $target
     }
