@@ -29,15 +29,22 @@ export CTS_TRUNK_NODE_QUERY = {north_east u_ref_loader.* u_win_bank2.u_macro}
 
 # Clock tree: the branches are balanced to at least this target at SS, so that the port
 # registers' mean lands near 1.x's 256.9 ps at SS and 160.7 ps at FF. The delay buffers come in
-# steps of about 23 ps, so the registers' mean does not follow the target step for step: at
-# 263.3 ps six branches took one more buffer, and the mean at the tree rose 4.8 ps at SS and
-# 2.4 ps at FF, too near the FF limit after routing. At 262.3 ps the routed mean came 2.2 ps
-# under 1.x at SS and 1.8 ps over at FF.
-export CTS_BALANCE_TARGET = clk 262.3
+# steps of about 23 ps, so the registers' mean does not follow the target step for step, and its
+# fall from the tree to the route varied by 2 ps between runs. On the netlist without the loader's
+# interlock, 262.3 ps routed the mean 2.9 ps under 1.x at SS and 0.5 ps under at FF, 264.0 ps
+# 2.1 and 2.6 ps over, and 263.0 ps 1.4 ps under and 0.4 ps over.
+export CTS_BALANCE_TARGET = clk 263.0
 
 # Clock tree: the ends of the cost loop stay on one leaf. Cut by the halving over seven leaves,
 # the best-vector registers took a leaf that balancing left 16 ps earlier than the running cost's.
 export CTS_LEAF_GROUPS = clk {u_datapath.u_sad_cost.running* u_datapath.u_sad_cost.best_*}
+
+# Clock tree: the gates leave the port's net for their nearest trunk nets before the leaves are
+# timed, and each gate then takes the nearest net that reaches its registers by the target. With
+# the gates still on the port's net, the root's net read 127 ps against 37 ps, the gates aimed at
+# 332.5 ps, and all six loader gates went to one net 115 to 162 um east of them. The loader's FIFO
+# gate then set the balance at 280.1 ps, 17.8 ps over the target.
+export CTS_PARK_GATES = clk
 
 # Timing: every stage's timer takes each input of a gate alone, as sign-off does, so that the
 # repairs see the slack that sign-off will
