@@ -257,3 +257,154 @@ extraction, the skew at the port registers) are not known. The FF branch
 split of ``make lp-clock-split`` was not run. With the flow changes above,
 the 1.0 and 2.2 layouts were rebuilt from synthesis and all 17 and 21 of
 their files equal the recorded digests.
+
+Netlist without the loader's interlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the CU loader's read-in-flight interlock removed, synthesis gives another
+netlist and the placer another layout. The loader's registers gather nearer
+the west edge (the field registers' centre moves from x 78 to 44 um, the
+FIFO's from y 55 to 75 um), the register file moves from x 59 to 133 um and the
+vertical filter from x 78 to 111 um. On that placement the tree came out 17.8 ps late::
+
+   cts: clk leaf clk_trunk_1_7_net from clk_trunk_0_1_net to clk_root_net as BUFx16f_ASAP7_75t_L, 301.9 to 280.0 ps at SS, median 272.4
+   cts: u_cu_loader.u_fifo_gate.u_cell on clk_trunk_0_3_net, its branch 116.0 ps
+   cts: clk target 280.1 ps at SS, set by the latest branch u_cu_loader.u_fifo_gate.u_cell, 17.8 ps over the settings' 262.3
+   cts: clk balanced to 280.1 ps at SS with 88 delay buffers
+
+The cause is the order of the balancing steps. The leaves are retapped and
+the gates' target is read while the twelve register gates still hang on the
+port's net, which they leave only when they are tapped. Their load holds the
+root's net at 127 ps, against 37 ps without them, so every leaf reads about
+80 ps late. The gates were tapped to 332.5 ps, the north-east leaf's time on
+the loaded net, and each took the latest net whose estimate met that. All six
+loader gates went to ``clk_trunk_0_3``, whose buffer stands 115 to 162 um from
+them and which by then drove no leaf. With the gates off the port's net the
+leaves fell to 179 to 250 ps, while the six long taps loaded that one net and
+the FIFO gate's registers landed at 280.1 ps. The check after tapping compares each gate
+with the same inflated target, so no gate was tried again. On the frozen RTL
+the same steps left the loader's gates on four nets and the latest branch
+2.6 ps under the target, so the fault did not show there. The leaf regions
+hold much the same loads as before (each leaf's own tree takes 37 to 44 ps,
+against 35 to 49 ps on the frozen RTL), apart from two. ``clk_trunk_1_7``,
+whose 221 registers span the north-west corner, takes 73 ps and is moved to
+the root's net in every run. The north-east leaf ``clk_trunk_1_15`` takes
+69 ps against 49 ps, and it set the gates' inflated target.
+
+The fix, ``CTS_PARK_GATES``, is set by 3.0 alone. Before the leaves are timed,
+each gate on the port's net moves to the trunk net whose buffer stands nearest
+to it. A parked gate is then tapped from the nearest net that reaches its
+registers by the target, not the latest, because a long tap wire hardly speeds
+up at FF and its estimate misses most where several gates share it. With a
+target from the settings, a gate that lands over it is tried on other nets at
+no tolerance, since any overshoot sets the time of every branch. The log of
+the final run::
+
+   cts: clk parked 12 gates on their nearest trunk nets, root's net at 37.3 ps at SS
+   cts: clk leaf clk_trunk_1_7_net from clk_trunk_0_1_net to clk_root_net as BUFx16f_ASAP7_75t_L, 226.4 to 190.0 ps at SS, median 193.1
+   cts: u_cu_loader.u_fifo_gate.u_cell on clk_trunk_0_1_net, its branch 105.5 ps
+   cts: clk latest branch u_datapath.u_interp_v.u_lane_gate.u_cell at 243.7 ps at SS before balancing
+   cts: clk target 263.0 ps at SS, set by the settings, 19.3 ps after the latest branch u_datapath.u_interp_v.u_lane_gate.u_cell
+   cts: clk balanced to 263.0 ps at SS with 76 delay buffers
+
+The target was then set from the routed port-register mean. At 262.3 ps the
+mean came 2.9 ps under 1.x at SS, and at 264.0 ps 2.1 and 2.6 ps over at SS and
+FF, while the latest clock pin rose to 289.1 ps. The routed port registers'
+mean lay 4.8 ps under the tree's mean of every register at SS in the first of
+these runs and 2.3 ps in the second, so the target can't place the mean closer
+than about 2 ps. At 263.0 ps both corners lie within 1.4 ps of 1.x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - fixed, 262.3 ps
+     - fixed, 264.0 ps
+     - fixed, 263.0 ps
+   * - balance set by
+     - the FIFO gate, 280.1 ps
+     - the target, 18.6 ps after the latest branch
+     - the target, 20.3 ps after
+     - the target, 19.3 ps after
+   * - delay buffers of the balance
+     - 88 and 5
+     - 75 and 2
+     - 79 and 3
+     - 76 and 3
+   * - every ``clk`` register's mean at the tree, SS / FF
+     - 277.2 / 177.2 ps
+     - 258.8 / 163.2 ps
+     - 261.3 / 164.6 ps
+     - 260.0 / 163.9 ps
+   * - insertion at the tree, SS, latest late
+     - 264.3 to 284.0 ps, 303.6 ps
+     - 250.1 to 266.0 ps, 285.7 ps
+     - 251.6 to 270.9 ps, 289.9 ps
+     - 250.8 to 267.9 ps, 286.8 ps
+   * - memories ahead of the mean at the tree, SS / FF
+     - 45.3 to 65.1 / 29.2 to 41.6 ps
+     - 41.0 to 64.0 / 19.5 to 40.0 ps
+     - 44.0 to 59.6 / 21.2 to 34.9 ps
+     - 42.3 to 65.2 / 20.2 to 40.7 ps
+   * - port registers' routed mean, SS / FF (against 1.x)
+     - 271.7 / 173.7 ps (+14.8 / +13.0, fail)
+     - 254.0 / 160.2 ps (-2.9 / -0.5)
+     - 259.0 / 163.3 ps (+2.1 / +2.6)
+     - 255.5 / 161.1 ps (-1.4 / +0.4)
+   * - latest clock pin, routed
+     -
+     - 283.2 ps
+     - 289.1 ps
+     - 284.9 ps
+   * - cost loop setup at SS, routed
+     -
+     - +53.0 ps
+     - +39.3 ps
+     - +54.2 ps
+   * - mean of ``running`` / ``best_*``, SS and FF, routed
+     -
+     - 256.5 / 257.7, 158.1 / 159.9 ps
+     - 264.0 / 265.4, 162.7 / 164.6 ps
+     - 260.9 / 262.2, 160.5 / 162.4 ps
+   * - hand-off setup SS, hold SS / FF
+     -
+     - +25.8, +17.9 / +3.7 ps
+     - +22.9, +20.6 / +3.0 ps
+     - +23.5, +18.6 / +4.6 ps
+   * - model check, worst difference
+     - -6.0 ps at ``reg_rdata[16]`` hold, fail
+     - -8.7 ps at ``res_ready`` setup, fail
+     - -2.4 ps
+     - -2.2 ps
+   * - SLVT, routed utilisation, router violations
+     -
+     - 11.9%, 52.55%, 0
+     - 11.3%, 52.62%
+     - 10.8%, 52.63%, 0
+
+Every run above starts from the same placement. The tree figures come from
+``cts.log`` (the balance lines and ``report_clock_trees`` before repair), the
+port registers and the model check from ``make compact-handoff`` and
+``make compact-arrival``, the latest clock pin from ``check-insertion``, SLVT
+from ``check-vt``, utilisation from ``check-floorplan-final``, the cost loop's
+setup from ``make compact-timing`` and its means from the clock arrival at
+those registers on the hand-off netlist and parasitics. The routed figures of
+the "before" column come from the routed layout of main at 2abef16's netlist,
+with its hand-off views made in a separate folder. Its other routed figures
+were not measured.
+
+Against the closure pass on the frozen RTL (the table above), the final run
+keeps the cost loop's ends within 1.3 ps at SS and 1.9 ps at FF, and gains on
+the loop (+54.2 against +29.4 ps), on hand-off setup at SS (+23.5 against
++19.5 ps), on hold at SS (+18.6 against +13.5 ps) and at FF (+4.6 against
++2.7 ps), and on SLVT (10.8% against 12.1%). Hold at FF stays under the first
+pass's +5.0 ps, now at ``u_regs.status_copy[55]`` of ``reg_clk``. The memories'
+lead at the tree is smaller (42.3 against 43.8 ps at SS, 20.2 against 23.4 ps
+at FF), because their taps arrive as before while the registers' mean is
+1.2 ps lower at SS and 2.9 ps at FF. ``make compact-timing`` reads +1.8 ps of
+worst hold at FF against +4.6 ps in the hand-off timing, and that end was not
+traced. The register file now lies 70 um east of the ``reg_clk`` pin, and that
+clock's mean at its port registers went from 146.3 to 173.9 ps at SS, which
+``make compact-arrival`` does not check, since it holds ``clk`` alone. Sign-off was not run on this layout, and the routed memory
+lead and the FF branch split of ``make lp-clock-split`` were not measured.
