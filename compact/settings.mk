@@ -53,8 +53,8 @@ FLOW_SEPARATE_INPUTS = 1
 # Hand-off views
 VIEWS_DIR = views/3.0
 
-# Pictures: the first pass of 3.0 is kept with its records, and the README shows the released 2.2
-README_PICTURE = runs/layout_3_0.png
+# Pictures: the README shows the released layout of 3.0, and the first pass's stays with its records
+README_PICTURE = doc/layout.png
 
 # Post-route stages: each times its input on parasitics extracted from its DEF as sign-off extracts
 # them. The router's own extraction read the quarter bank's gated write clock 3.8 ps earlier at FF

@@ -640,3 +640,43 @@ are its findings. Each was closed in the closure pass of 3.0 (record
      - the same checker; the fault ``push_twice`` of
        ``make loader-bench-fails``; equivalence of the netlist with the RTL
        of both patches
+   * - 63
+     - The post-route hold stages' margin of 6.0 ps rested on one end at
+       which sign-off's extraction put the quarter bank's gated write clock
+       about 3 ps later than the flow's own. The cause was not traced, and
+       over every hold end the stages read up to 8.7 ps more slack at FF
+       than sign-off, more than the margin covered.
+     - medium
+     - The stages extracted with the router's own extractor, which cuts each
+       wire into resistors of 50 ohm at most and reads less capacitance on
+       the memory clock's long M7 and M6 wires than sign-off's extractor.
+       The post-route stages of 3.0 now time on parasitics extracted as
+       sign-off extracts them, and the margin is the worst difference over
+       every hold end of both modes at FF plus 1.0 ps, 2.5 ps.
+     - ``make compact-hold-margin``, which fails when the margin no longer
+       covers the measured difference, and its failure demonstration; record
+       "Hold margin of the 3.0 post-route stages"
+   * - 64
+     - The cost loop, the block's named timing risk, lost 11 ps of setup to
+       skew in the first pass: the best-vector registers were clocked about
+       10 ps earlier than the running-cost registers, because the trunk's
+       halving cut the loop's 104 registers over seven leaves that balancing
+       left up to 16 ps apart.
+     - medium
+     - The loop's registers stay on one leaf (``CTS_LEAF_GROUPS``), and the
+       post-route area recovery no longer takes a cell below 40 ps of its
+       own setup slack (``ECO_RECOVER_AREA_FLOOR``).
+     - ``make compact-timing``; record "Release 3.0 clock tree"
+   * - 65
+     - The port registers' mean ``clk`` arrival at SS used 4.3 of its 5 ps,
+       because the routed mean came 8.7 ps under the tree target. On the
+       netlist without the interlock the tree's gates were timed while they
+       still hung on the clock port's net, and the loader's FIFO gate set
+       the balance 17.8 ps over the target.
+     - low
+     - The gates move to their nearest trunk nets before the leaves are timed
+       and each takes the nearest net that reaches its registers by the
+       target (``CTS_PARK_GATES``). The target is 263.0 ps, which centres
+       the routed mean at both corners.
+     - ``make compact-arrival``; the tree stage's log, which names what set
+       the balance; record "Release 3.0 clock tree"

@@ -11,7 +11,7 @@ specification.
 Releases
 --------
 
-Four releases of the block are built from this repository. Release 1.0 is the
+Every release of the block is built from this repository. Release 1.0 is the
 layout that ``make gds`` builds in ``build/ame`` from the RTL in ``rtl/``.
 Release 1.1 is a metal-only ECO of that layout, which ``make eco-all`` builds
 in ``build/eco``. It adds bit 14 of ``SEARCH``, ``early_exit_off``. With the bit at 1 no
@@ -41,6 +41,11 @@ It clocks the port registers within 5 ps of 1.x at both corners, and its
 timing models, now of modes ``func`` and ``shift``, agree with the flat
 timing within 1.2 ps at every port. Section "Release 2.2" gives what you see
 differ.
+
+Release 3.0 is release 2.2 with a CU loader that builds the CU pyramid in the
+CU buffer itself, laid out in an outline 2.8% smaller, which ``make
+compact-all`` builds in ``build/ame_compact``. Its abstract is new and its
+current-CU stream slower. Section "Release 3.0" gives what you see differ.
 
 The ECO changes only metal and via layers from M1 to M5, on spare cells that
 1.0 already holds, so the two releases have the same cells in the same places,
@@ -259,49 +264,66 @@ a tie worth at most 0.3 ps of budget.
 Release 3.0
 -----------
 
-Release 3.0 is in progress. It is 2.2 with a smaller CU loader, which builds
-the CU pyramid in the CU buffer itself, in a smaller outline. ``make
-compact-all`` builds it into ``build/ame_compact``. At its ports it is 2.2:
-the pins keep the edges, order, layers and shapes of 1.0, ``clk`` runs at
-833 ps, and the register map, ``ID``, result beats, counters and candidate
-cycles are unchanged. This section gives the figures of its first full pass,
-which is not signed off.
+Release 3.0 is 2.2 with a smaller CU loader, which builds the CU pyramid in
+the CU buffer itself, in a smaller outline. ``make compact-all`` builds it
+into ``build/ame_compact``, and ``make compact-handoff-views`` copies its
+views into ``views/3.0``. At its ports it is 2.2: the pins keep the edges,
+order, layers and shapes of 1.0, ``clk`` runs at 833 ps, and the register
+map, ``ID``, result beats, counters and candidate cycles are unchanged.
 
 What you see differ from 2.2:
 
-- The outline is 221.940 x 149.580 um (33,198 um2) in place of 225.180 x
-  151.740 um, so the abstract is new. Each pin keeps its edge and its place
-  in the order of that edge and moves along the edge in proportion to its
-  span (specification, section "Release 3.0", "Layout"). Every pin stays on
-  M4 (west and east) or M5 (north and south) with the shape of 1.0.
-- The current-CU stream runs at about one beat in 4.6 cycles over a 32x32
-  CU, where 2.2 took about one a cycle, because ``cu_ready`` falls whenever
-  the loader's segment FIFO could not take one more beat. A CU is complete,
-  and the next header taken, at most about 739 cycles after its header for
-  32x32, 373 for 32x16 and 16x32 and 189 for 16x16, with the SAD stage
-  reading one cycle in five throughout. The search never waits for its CU,
-  because a window takes at least 2,048 cycles.
+- The abstract is new. The die is 221.940 x 149.580 um (33,198 um2) in
+  place of 225.180 x 151.740 um. Each pin keeps its edge and its place in
+  the order of that edge and moves along the edge in proportion to its span
+  (specification, section "Release 3.0", "Layout"). Every pin stays on M4
+  (west and east) or M5 (north and south) with the shape of 1.0, and the
+  supply pins stay on M9.
+- The current-CU stream is slower. ``cu_ready`` falls whenever the loader's
+  segment FIFO could not take every segment of the beats that it has
+  accepted and of one more beat, so over a 32x32 CU the stream runs at
+  about one beat in 4.6 cycles, where 2.2 took about one a cycle.
+  ``cu_ready`` also stays low from a CU's last beat until that CU is
+  complete, and while both halves of the CU buffer hold a complete CU, as
+  in 2.2. Keep ``cu_valid`` and ``cu_data`` until a beat is taken, as the
+  interface specification requires.
+- A CU is complete, and the next header taken, at most 739 cycles after its
+  header for 32x32, 373 for 32x16 and 16x32 and 189 for 16x16, with the
+  SAD stage reading one cycle in five throughout and the next beat always
+  offered; without SAD reads it takes 592, 299 and 152 cycles. The search
+  never waits for its CU, because a window takes at least 2,048 cycles.
 - The workload's ``cu_cycles`` falls from 20,207 to 20,136, because the
   second CU's header is taken 428 cycles later. Every CU's time from its
   window's first beat to its cost beat is that of 2.2.
 - The chains have new lengths: chains 0 to 6 hold 1,190 and 1,191 flops,
   chain 7 holds 743 as before.
-- The mean clock arrival at the port registers is within 5 ps of 1.x at SS
-  and FF, and the ``reg_clk`` registers now come within 2.3 ps (SS) and 4.6
-  ps (FF) of 1.x, where 2.2 was 21 and 16 ps later:
+- The mean ``clk`` arrival at the port registers is within 2.2 ps of 1.x at
+  SS and FF. The ``reg_clk`` registers come 29 ps (SS) and 25 ps (FF) later
+  than in 1.x, 8 ps later than in 2.2. No target is set for them, and the
+  register port's budgets of 2.25 ns leave more than 2.2 ns of slack.
 
 ======  ===========  ======================  ======================  ======================
 corner  clock        3.0 mean (ps)           1.x mean (ps)           2.2 mean (ps)
 ======  ===========  ======================  ======================  ======================
-SS      ``clk``      252.6 (233.2 / 272.0)   256.9 (237.7 / 276.1)   259.9 (241.4 / 278.5)
-SS      ``reg_clk``  147.0 (135.7 / 158.8)   144.7 (131.5 / 157.8)   165.5 (155.1 / 181.2)
-FF      ``clk``      162.1 (150.0 / 174.3)   160.7 (149.2 / 172.1)   164.1 (152.9 / 175.3)
-FF      ``reg_clk``  85.2 (78.6 / 91.9)      80.6 (74.0 / 87.2)      97.0 (90.0 / 104.1)
+SS      ``clk``      254.7 (235.5 / 273.9)   256.9 (237.7 / 276.1)   259.9 (241.4 / 278.5)
+SS      ``reg_clk``  173.9 (160.2 / 187.6)   144.7 (131.5 / 157.8)   165.5 (155.1 / 181.2)
+FF      ``clk``      160.5 (148.9 / 172.0)   160.7 (149.2 / 172.1)   164.1 (152.9 / 175.3)
+FF      ``reg_clk``  105.5 (97.7 / 113.2)    80.6 (74.0 / 87.2)      97.0 (90.0 / 104.1)
 ======  ===========  ======================  ======================  ======================
 
-The timing models of both modes lie within 0.73 ps of the flat timing at
-every port (``make compact-model-check``). The views of the first pass stay
-in the build folder. They are copied into ``views/3.0`` only at the release.
+The timing models and block SDCs come in modes ``func`` and ``shift`` at SS
+and FF, as in 2.2, each written in a session with one corner loaded and from
+constraints without the driving cell of the clock port. ``make
+compact-model-check`` times every port through the views and flat through
+the routed netlist with the hand-off SPEF, and holds each to within 5 ps. The
+views of 3.0 lie within 2.3 ps of the flat timing at every port in both
+modes. The widest is ``res_ready`` setup, where the view reads 2.2 ps less
+slack than the flat timing, which is the safe side. Sign-off's rebuilt check
+holds the committed views equal to a rebuild.
+
+The cells, wires, GDS, netlist, SPEF and chain order are new. The block takes
+66.4 mW at TT on the workload by sign-off's power run, against 66.6 mW for
+2.2.
 
 Views
 -----
@@ -314,7 +336,9 @@ into ``views/``, which is committed, and sign-off checks that the committed
 copies match a rebuild. The GDS, netlist and SPEF are not committed, so you
 build them with ``make handoff``. For release 1.1, ``make eco-handoff``
 builds the same views from ``build/eco`` into ``build/eco/handoff``, and
-``make eco-handoff-views`` copies them into ``views/1.1/``.
+``make eco-handoff-views`` copies them into ``views/1.1/``. Release 3.0 has
+``make compact-handoff`` into ``build/ame_compact/handoff`` and ``make
+compact-handoff-views`` into ``views/3.0/``, with the views of both modes.
 
 ======================================  =====
 file                                    content

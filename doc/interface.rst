@@ -397,6 +397,10 @@ differences on the current-CU stream:
   segment of the beats that it has accepted and of one more beat. Over a
   32x32 CU the stream runs at about one beat in 4.6 cycles, where 2.2 took
   about one beat a cycle.
+- ``cu_ready`` stays low from a CU's last beat until that CU is complete,
+  and while both halves of the CU buffer hold a complete CU, as in 2.2. It
+  can fall in the middle of a CU, so the stream must hold ``cu_valid`` and
+  ``cu_data`` until a beat is taken.
 - A CU is complete, and the next header can be taken, only when its last
   word is written. The longest time from a CU's header to its completion,
   with the SAD stage reading one cycle in five throughout and the next beat

@@ -1689,8 +1689,13 @@ inert unless a release sets it, so 1.0 to 2.2 rebuild as released.
      - ``north_east u_ref_loader.* u_win_bank2.u_macro``
      - the box of the north-east trunk node, found from the placement
    * - ``CTS_BALANCE_TARGET``
-     - ``clk 262.3``
+     - ``clk 263.0``
      - the least balancing target at SS
+   * - ``CTS_PARK_GATES``
+     - ``clk``
+     - clock gates moved to their nearest trunk nets before the leaves are
+       timed, and each tapped from the nearest net that reaches its
+       registers by the target
    * - ``CTS_LEAF_GROUPS``
      - ``clk {u_datapath.u_sad_cost.running* u_datapath.u_sad_cost.best_*}``
      - register groups kept whole on the leaf that holds most of each
@@ -1728,9 +1733,12 @@ Every branch is balanced to the larger of the target and the latest branch,
 and the tree stage's log names which one set it. On 2.2 the port registers'
 routed mean came out 4.4 ps under the target at SS, and at FF it was 0.631
 times the SS figure, so a target of 261.3 ps aims at 256.9 ps at SS. The
-first pass routed 8.7 ps under that target, and the closure pass set it to
-262.3 ps, which routed at 254.7 ps at SS and 162.5 ps at FF (record "Release
-3.0 clock tree").
+first pass routed 8.7 ps under that target. On the netlist without the
+interlock the gates, still on the clock port's net while the leaves were
+timed, let the loader's FIFO gate set the balance 17.8 ps over the target,
+so the gates are now parked first. The released layout, balanced to
+263.0 ps, routed the port registers at 254.7 ps at SS and 160.5 ps at FF
+(record "Release 3.0 clock tree").
 
 Input by input, the flow's timer moved no worst figure of 2.2's routed
 layout. On the hand-off parasitics it reads +25.79 ps of setup at SS and
@@ -1772,6 +1780,13 @@ about 3,500 cells and 1,500 flops left out the FIFO's four-way input selects
 its inverted output (about 1,270 cells). Standard-cell area
 fell by 483 um2, against the 750 um2 estimated, so the die is 2.8% smaller
 than 2.2's where about 5% was estimated.
+
+One change followed freeze. The second patch
+(``compact/rtl/02_no_interlock.patch``) removes the loader's interlock, which
+no input sequence reaches (review row 62, section "Read-modify-write"). The
+limits of ``ame_compact`` now hold the outline as a goal and
+``bench_cu_cycles`` at exactly 20,136, which the release keeps. The release
+is recorded in the record "Release 3.0".
 
 RTL freeze
 ----------

@@ -35,5 +35,5 @@ MODEL_PESSIMISM_LIMIT_PS =
 # apart from the views
 HANDOFF_MODEL_CHECK =
 
-# Pictures: the README shows the layout of 2.1
-README_PICTURE = doc/layout.png
+# Pictures: the layout of 2.1 stands with its records
+README_PICTURE = runs/layout_2_1.png

@@ -8,6 +8,9 @@ AME_BUILD = build/ame_1200_lp
 # Hand-off views
 VIEWS_DIR = views/2.2
 
+# Pictures: the layout of 2.2 stands with its records
+README_PICTURE = runs/layout_2_2.png
+
 # Clock tree: the north-east corner, the reference loader's registers in the channels between the
 # half and quarter banks with the window fetch's half and quarter stores, gets a trunk node of its
 # own at the centre of the loader's registers there. Hung on the root's net, its leaf and gates

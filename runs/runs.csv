@@ -38,3 +38,5 @@ release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
 3.0 signoff first run (hold margin 4.4 ps),0.0180,0.000,-0.0002,0,0,
 3.0 signoff after the hold stages at 6.0 ps,0.0180,0.000,0.0040,0,0,
 3.0 signoff slack after sign-off parasitics in the post-route stages (hold margin 2.5 ps),0.0185,0.000,0.0051,,,
+3.0 closure route (flow figures; interlock removed, gates parked, target 263.0 ps),0.0121,0.000,0.0023,0,0,
+3.0 closure signoff --record (run so_c1),0.0230,0.000,0.0039,0,0,

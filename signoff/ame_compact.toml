@@ -11,6 +11,19 @@ gds = "build/ame_compact/final.gds"
 # Every extra bench of 3.0 also runs the completion and FIFO order checks bound into the loader.
 # They stay out of the design's own bench, which must not reach inside the design.
 
+# hand-off views of release 3.0, rebuilt by make compact-handoff
+[[rebuilt]]
+committed = "views/3.0/*.lef"
+built = "build/ame_compact/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/3.0/*.lib"
+built = "build/ame_compact/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/3.0/*.sdc"
+built = "build/ame_compact/handoff/*.sdc"
+
 # early exit off: fixed search time by shape and configuration, edge skips, stalls, each reset alone,
 # commits around a window load
 [[extra_bench]]
