@@ -42,8 +42,8 @@ only, so the timing, power and IR figures that rest on them are estimates.
      - commit
      - built by
    * - 3.0
-     - the compact derivative, in progress: RTL frozen, first full pass
-     - 06145d4 (freeze)
+     - the compact derivative of 2.2: a CU loader without flop stores, in a 2.8% smaller outline
+     - 9dcdb36
      - ``make compact-all``, into ``build/ame_compact/``
    * - 2.2
      - the gated grade with the FF arrival and the timing models closed

@@ -263,3 +263,36 @@ What was not checked
   flat timing was not traced.
 - No run makes the head of the FIFO name the word of a read in flight; the
   adjacency check shows on every run that it does not happen.
+
+Fresh clone
+-----------
+
+``make signoff`` from a fresh clone of the release commit 9dcdb36, with
+``build`` a link to an empty folder, rebuilt every release and 3.0 from
+committed files and passed all 18 parts in 80 minutes, with at most 29.4 GiB
+in use. The summary that it wrote::
+
+   part                 verdict  start  min  note
+   build-compact        passed   16:29    6
+   checks-compact       passed   16:35   11
+   digests              passed   16:29    2
+   run-ame              passed   15:57   26  SIGNOFF PASS ame: 31 passed; not applicable: frozen, antenna, levels
+   run-ame_eco          passed   16:01   25  SIGNOFF PASS ame_eco: 31 passed; not applicable: antenna, levels, faults
+   run-ame_1200         passed   16:22   24  SIGNOFF PASS ame_1200: 31 passed; not applicable: antenna, levels, faults
+   run-ame_1200_lp      passed   16:25   24  SIGNOFF PASS ame_1200_lp: 31 passed; not applicable: antenna, levels, faults
+   run-ame_compact      passed   16:46   24  SIGNOFF PASS ame_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   wall time: 80 min, from 15:51 to 17:11
+   memory in use: peak 29.4 GiB at 16:29, from 160 samples
+   signoff: PASS, all 18 parts passed
+
+The eleven build and check parts not shown passed as well. The digests part
+found all 88 files of 1.0 to 2.2 equal to their recorded digests and saw its
+comparison fail on a changed DEF. The sign-off run of ``ame_compact`` gave the
+figures of run ``so_c1`` (setup +22.967 ps, hold +3.857 ps, power 66.444 mW,
+die 33,198 um2, ``bench_cu_cycles`` 20,136), and its ``rebuilt`` and
+``record`` checks passed against the committed views and the rows of
+``runs/signoff.csv``, 30 checks in all. The checks part passed every own
+check of 3.0 with its failure demonstration, and the clone's tree stayed
+clean. All 21 files of the 3.0 release build that the digests take (final
+DEF, routed netlist, SPEF, GDS, chain record and views) equal those of the
+layout of run ``so_c1``.

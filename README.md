@@ -20,14 +20,15 @@ chains. The current-CU stream runs slower, at about one beat in 4.6 cycles
 
 ## Status
 
-**Release 3.0 is closed at this commit, and its fresh-clone sign-off is
-to follow.** The whole sign-off run of `ame_compact` with `--record` on its
-layout (run `so_c1`) gave SIGNOFF PASS, 28 checks passed, against the locked
-limits with the outline goal and the exact `cu_cycles`, and every own check
-of 3.0 passed on the same layout, each shown failing on a bad input (record
-"Release 3.0"). The release is signed off once one `make signoff` from a
-fresh clone passes at all five levels. Release 2.2 (commit bfae43d) is the
-last release signed off that way (release history).
+**Release 3.0 (commit 9dcdb36) is signed off.** One `make signoff`
+from a fresh clone of 9dcdb36 rebuilt every release from an empty build
+folder and gave SIGNOFF PASS at all five levels (`ame`, `ame_eco`,
+`ame_1200`, `ame_1200_lp` with 31 checks passed each, and `ame_compact` with
+30), against the locked limits with 3.0's outline goal and exact
+`cu_cycles`. Every own check of 3.0 passed, each shown failing on a bad
+input, all 88 digests of 1.0 to 2.2 were equal, and all 18 parts passed in
+80 minutes with at most 29.4 GiB in use (record "Release 3.0", section
+"Fresh clone").
 
 `signoff/pending` is empty and absent, because every check of sign-off
 passes on every level. Sign-off is the installed `signoff` command; only
