@@ -197,12 +197,13 @@ check-placed-fails: $(AME_BUILD)/placed.def
 	grep -q "PSM-" $(BAD)/supply.log
 	@echo "check-placed-fails: all four faults caught"
 
-# Digests of the 1.0 to 2.2 layouts and views. The committed file was written from the release
-# builds of 1.1, 2.0, 2.1 and 2.2, and every rebuild must match it.
+# Digests of the 1.0 to 3.0 layouts and views. The committed file was written from the release
+# builds of 1.1, 2.0, 2.1, 2.2 and 3.0, and every rebuild must match it.
 RELEASE_DIGESTS = views/release_digests.sha256
 DIGEST_BAD = build/digests_bad
 DIGEST_INPUTS = $(AME_BUILD)/final.gds $(AME_BUILD)/chains.txt $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt
-DIGEST_FOLDERS = --ame $(AME_BUILD) --eco $(ECO_BUILD) --grade $(GRADE_BUILD) --lp $(LP21_BUILD) --lp22 $(LP_BUILD)
+DIGEST_FOLDERS = --ame $(AME_BUILD) --eco $(ECO_BUILD) --grade $(GRADE_BUILD) --lp $(LP21_BUILD) --lp22 $(LP_BUILD) \
+                 --compact $(COMPACT_BUILD)
 
 .PHONY: release-digests release-digests-check release-digests-fails
 
@@ -222,10 +223,12 @@ release-digests-fails: $(DIGEST_INPUTS)
 	cp -rs $(abspath $(GRADE_BUILD)) $(DIGEST_BAD)/ame_1200
 	cp -rs $(abspath $(LP21_BUILD)) $(DIGEST_BAD)/ame_1200_lp_2_1
 	cp -rs $(abspath $(LP_BUILD)) $(DIGEST_BAD)/ame_1200_lp
+	cp -rs $(abspath $(COMPACT_BUILD)) $(DIGEST_BAD)/ame_compact
 	rm $(DIGEST_BAD)/ame/final.def
 	sed '0,/^DESIGN /s/^DESIGN .*/DESIGN ame_top_changed ;/' $(AME_BUILD)/final.def > $(DIGEST_BAD)/ame/final.def
 	! $(PYTHON) scripts/release_digests.py --ame $(DIGEST_BAD)/ame --eco $(DIGEST_BAD)/eco --grade $(DIGEST_BAD)/ame_1200 \
-	    --lp $(DIGEST_BAD)/ame_1200_lp_2_1 --lp22 $(DIGEST_BAD)/ame_1200_lp --check $(RELEASE_DIGESTS) \
+	    --lp $(DIGEST_BAD)/ame_1200_lp_2_1 --lp22 $(DIGEST_BAD)/ame_1200_lp --compact $(DIGEST_BAD)/ame_compact \
+	    --check $(RELEASE_DIGESTS) \
 	    > $(DIGEST_BAD)/check.log
 	@grep "digests: FAIL, 1.0 ame/final.def differs" $(DIGEST_BAD)/check.log \
 	    || { echo "release-digests-fails: FAIL, the changed DEF was not reported"; exit 1; }
@@ -337,10 +340,11 @@ signoff-build-compact: signoff-layout-compact signoff-build-lp21
 signoff-checks-compact: signoff-build-compact signoff-build-ame signoff-build-lp
 	+$(call signoff_part,checks-compact,build-compact build-ame build-lp,$(SIGNOFF_SUBMAKE) -k $(SIGNOFF_COMPACT_CHECKS))
 
-# The rebuilt 1.0 to 2.2 against their recorded digests, and the comparison failing once.
+# The rebuilt 1.0 to 3.0 against their recorded digests, and the comparison failing once.
 # It needs 1.0 and 1.1 whole, because make would build their files again, and reads those of 2.0,
-# 2.1 and 2.2 as they are, so that a missing one fails the comparison.
-signoff-digests: signoff-build-ame signoff-build-eco signoff-build-grade signoff-build-lp21 signoff-build-lp
+# 2.1, 2.2 and 3.0 as they are, so that a missing one fails the comparison.
+signoff-digests: signoff-build-ame signoff-build-eco signoff-build-grade signoff-build-lp21 signoff-build-lp \
+                 signoff-build-compact
 	+$(call signoff_part,digests,build-ame build-eco,$(SIGNOFF_SUBMAKE) -k release-digests-check release-digests-fails)
 
 # The sign-off runs, two at a time in two lanes: 1.0 then 2.0, and 1.1 then 2.2. Each run plans its

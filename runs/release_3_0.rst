@@ -296,3 +296,15 @@ check of 3.0 with its failure demonstration, and the clone's tree stayed
 clean. All 21 files of the 3.0 release build that the digests take (final
 DEF, routed netlist, SPEF, GDS, chain record and views) equal those of the
 layout of run ``so_c1``.
+
+Digests
+-------
+
+After the fresh clone's sign-off, ``scripts/release_digests.py --write``, the
+command of ``make release-digests``, wrote the digests
+of the 3.0 release build beside those of 1.0 to 2.2: the final DEF, routed
+netlist, SPEF, GDS and chain record and the hand-off views and reports, 21
+files, 109 in all. They were written from the fresh clone's build folder, and
+the layout of run ``so_c1`` gives the same 21 digests. From then on ``make
+signoff`` compares a 3.0 rebuild with them in its digests part, which now
+waits for the 3.0 build.

@@ -117,8 +117,6 @@ estimates. The figures of earlier releases are in the release history
 - The 3.0 gate testbench passes a CU buffer enable that is high in extra
   cycles; the loader tests' `accesses` run catches that one. The
   window-to-cost check covers the workload's six CUs only.
-- 3.0 has no digests yet, so a rebuild of 3.0 is compared with this layout
-  by its sign-off figures only.
 - From 2.2 and still open: the gate testbenches stay outside the mutant run,
   eight holding groups stay ungated, the macro power figures are estimates,
   the LEF has no antenna data, and the equivalence proof's run time depends
@@ -142,7 +140,7 @@ committed.
 | `make compact-handoff`, `make compact-handoff-views` | the hand-off views of 3.0: GDS, abstract, routed netlist, SPEF as sign-off extracts it, timing models and block constraints at SS and FF in modes func and shift, and timing reports; the second copies the abstract, models and constraints into `views/3.0/` |
 | `make compact-arrival`, `make compact-model-check`, `make compact-power`, `make compact-timing`, `make compact-hold-margin` | the arrival, model, power and macro activity, and hold margin checks of 3.0, and its slack by class of path |
 | `make loader-bench`, `make gate-compact-bench`, `make window-cost-check` | the loader tests with the loader checks, the gate testbench and the window-to-cost check of 3.0; each has a `-fails` target |
-| `make release-digests-check` | the rebuilt files of every earlier release against their recorded digests |
+| `make release-digests-check` | the rebuilt files of 1.0 to 3.0 (final DEF, routed netlist, SPEF, GDS, chain record and views) against their recorded digests in `views/release_digests.sha256`, 109 files |
 | `make signoff` | every release from a clean build, in parts run side by side: the layouts and checks of 1.0 to 3.0, the digest comparison and the whole sign-off of `ame`, `ame_eco`, `ame_1200`, `ame_1200_lp` and `ame_compact`; each part logs to `build/signoff/make/`, and `summary.txt` gives every verdict and time |
 
 The make targets of the earlier releases are listed in the release history.
