@@ -308,3 +308,35 @@ files, 109 in all. They were written from the fresh clone's build folder, and
 the layout of run ``so_c1`` gives the same 21 digests. From then on ``make
 signoff`` compares a 3.0 rebuild with them in its digests part, which now
 waits for the 3.0 build.
+
+CI alone
+--------
+
+``bash .ci/run`` from a fresh clone of commit 39f7fac, with ``build`` a link to
+an empty folder, an empty ``HOME`` and nothing else running on the machine,
+passed in about 11 minutes: ``make ci`` took 696 s for 20 steps, with its
+three lanes side by side after 6 s of serial steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - steps, seconds
+     - lane total
+   * - 1.0 flow, 4 threads
+     - ``place`` 40, ``check-placed`` 1, ``check-placed-fails`` 3, ``equiv`` 11,
+       ``equiv-fails`` 7, ``signoff-early`` 98, ``check-floorplan`` 3,
+       ``eco-ci`` 18, ``grade-ci-bench`` 18, ``gate-bench`` 26
+     - 225 s
+   * - 3.0 flow, 8 threads
+     - ``compact-ci`` 130, ``loader-bench`` 15, ``gate-compact-bench`` 27,
+       ``window-cost-check`` 24
+     - 196 s
+   * - sign-off, 4 threads
+     - ``signoff-ci`` 246 (1.0), ``lp-ci-bench`` 18 (2.2), ``compact-ci-bench``
+       426 (3.0, with the loader checks in its extra benches)
+     - 690 s
+
+The same steps took 932 s from a clone of 31a3307 on the machine of the
+first pass, so the machine, not the project, accounts for most of the
+difference.

@@ -135,7 +135,7 @@ committed.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases and the patched sources of every release, then three lanes side by side: the flow of 1.0 through placement with its checks, equivalence and early sign-off, with the bench checks of 1.1 and 2.0 and the 2.2 gate testbench, at 4 threads; the flow of 3.0 through placement with the placed-design, floorplan and pin checks, equivalence and early sign-off, with the loader tests, the 3.0 gate testbench and the window-to-cost check, at 8 threads; and `signoff --only lock,design,bench,coverage,mutants` for 1.0 and 3.0 and `lock,design,bench` for 2.2, at 4 threads. Alone from a fresh clone of 31a3307 with an empty `HOME`, `.ci/run` passed in about 15 minutes, 932 s in `make ci`, set by the sign-off lane (record "Release 3.0 first full pass", section "CI alone") |
+| `make ci` | the test command, which `.ci/run` calls: model unit tests, regenerated cases and the patched sources of every release, then three lanes side by side: the flow of 1.0 through placement with its checks, equivalence and early sign-off, with the bench checks of 1.1 and 2.0 and the 2.2 gate testbench, at 4 threads; the flow of 3.0 through placement with the placed-design, floorplan and pin checks, equivalence and early sign-off, with the loader tests, the 3.0 gate testbench and the window-to-cost check, at 8 threads; and `signoff --only lock,design,bench,coverage,mutants` for 1.0 and 3.0 and `lock,design,bench` for 2.2, at 4 threads. Alone from a fresh clone of 39f7fac with an empty `HOME`, `.ci/run` passed in about 11 minutes, 696 s in `make ci`, set by the sign-off lane (record "Release 3.0", section "CI alone") |
 | `make compact-all` | release 3.0: its copy of the source with its two patches, its layout, IR with the memory check, pictures, views of both modes, own checks (with `compact-hold-margin`) and equivalence proof, into `build/ame_compact/` |
 | `make compact-handoff`, `make compact-handoff-views` | the hand-off views of 3.0: GDS, abstract, routed netlist, SPEF as sign-off extracts it, timing models and block constraints at SS and FF in modes func and shift, and timing reports; the second copies the abstract, models and constraints into `views/3.0/` |
 | `make compact-arrival`, `make compact-model-check`, `make compact-power`, `make compact-timing`, `make compact-hold-margin` | the arrival, model, power and macro activity, and hold margin checks of 3.0, and its slack by class of path |
