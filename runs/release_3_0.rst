@@ -337,6 +337,6 @@ three lanes side by side after 6 s of serial steps.
        426 (3.0, with the loader checks in its extra benches)
      - 690 s
 
-The same steps took 932 s from a clone of 31a3307 on the machine of the
-first pass, so the machine, not the project, accounts for most of the
-difference.
+The first pass's CI took 932 s from a clone of 31a3307 on another machine.
+Steps that did not change, such as 1.0's ``place`` (67 to 40 s), ran faster
+here by about as much, so the two times are not compared further.
