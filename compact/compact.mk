@@ -2,7 +2,7 @@
 
 COMPACT_BUILD = build/ame_compact
 COMPACT_SRC = $(COMPACT_BUILD)/src
-COMPACT_PATCHES = $(sort $(wildcard compact/rtl/*.patch))
+COMPACT_PATCHES = $(sort $(wildcard compact/rtl/*.patch)) $(sort $(wildcard compact/tb/*.patch))
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_SETTINGS=compact/settings.mk
 
 .PHONY: compact-src
