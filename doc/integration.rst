@@ -548,8 +548,10 @@ at a CU boundary.
 
 A register reset (``reg_rst_n``) alone restores the register defaults and
 commits them. The core keeps its snapshot, finishes its CU and takes the
-defaults between CUs, after any transfer in flight has completed. A read in
-the first cycle after the reset returns the default.
+defaults between CUs. A transfer that the core has already taken completes its
+handshake. One that a search still holds back is withdrawn, and the core keeps
+its snapshot until the defaults arrive. A read in the first cycle after the
+reset returns the default.
 
 At power-up, assert both resets with both clocks running and hold each for at
 least three cycles of its clock. They may be released in either order,

@@ -238,12 +238,13 @@ Each searched CU gives two beats, vectors first.
 Pairing of CUs and windows
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A search starts when a complete CU and a complete window are held and their
-sequence numbers are equal. When both are held with different numbers, the
-older one is dropped: with ``d = (cu_seq - window_seq) mod 16``, the window is
-dropped for ``d`` from 1 to 7 and the CU for ``d`` from 8 to 15. A dropped CU
-gives no result. Windows are loaded only while no search runs, so the next
-window waits at the port during a search.
+A search starts when a complete CU and a complete window are held, their
+sequence numbers are equal, and the cost beat of the search before has moved.
+When both are held with different numbers, the older one is dropped: with
+``d = (cu_seq - window_seq) mod 16``, the window is dropped for ``d`` from 1 to
+7 and the CU for ``d`` from 8 to 15. A dropped CU gives no result. Windows are
+loaded only while no search runs, so the next window waits at the port during
+a search.
 
 Register port
 -------------
@@ -251,11 +252,12 @@ Register port
 A transfer is requested by raising ``reg_req`` with ``reg_we``, ``reg_addr``
 and ``reg_wdata`` stable. The block raises ``reg_ack`` for exactly one cycle of
 ``reg_clk``, no earlier than the cycle after it sees the request, and the
-transfer completes in that cycle. ``reg_rdata`` is valid in that cycle and 0
-otherwise. The requester lowers ``reg_req`` after the acknowledge or keeps it
-high for the next transfer, and ``reg_ack`` is never high in two consecutive
-cycles. Addresses that are not listed read 0 and ignore writes. Bits that are
-not listed in a register read 0 and must be written 0, so software written for
+transfer completes in that cycle. For a read, ``reg_rdata`` is valid in that
+cycle. It is 0 in every other cycle and in the acknowledge of a write. The
+requester lowers ``reg_req`` after the acknowledge or keeps it high for the
+next transfer, and ``reg_ack`` is never high in two consecutive cycles.
+Addresses that are not listed read 0 and ignore writes. Bits that are not
+listed in a register read 0 and must be written 0, so software written for
 release 1.0 must write bit 14 of ``SEARCH`` as 0.
 
 .. list-table::
@@ -300,7 +302,7 @@ release 1.0 must write bit 14 of ``SEARCH`` as 0.
      - ``CU_CYCLES``
      - R
      - 0
-     - sum over those CUs of the cycles from header beat to cost beat
+     - sum over those CUs of the cost beat's cycle less the header beat's cycle
    * - 0x22
      - ``CAND_COUNT``
      - R
@@ -424,7 +426,8 @@ transfer is in flight, a pending commit copies the registers into the
 committed copy and starts a transfer. The core takes the committed copy into
 its snapshot between CUs, never during a search.
 ``STATUS`` bit 0 is high from the ``COMMIT`` write until the transfer has
-completed.
+completed. A register reset clears bit 0, and the transfer of the defaults
+does not raise it.
 
 Outcomes when requests meet:
 
@@ -469,10 +472,11 @@ Register reset alone
 ^^^^^^^^^^^^^^^^^^^^
 
 A register reset restores the register defaults and a pending commit of those
-defaults. The core keeps its snapshot and finishes its CU. Any transfer in
-flight completes its handshake first, and the defaults then reach the core
-through a normal transfer, taken between CUs. A read in the first cycle after
-the reset ends returns the default value.
+defaults. The core keeps its snapshot and finishes its CU. A transfer that the
+core has already taken completes its handshake. One that a search still holds
+back is withdrawn, and the core keeps its snapshot until the defaults arrive.
+The defaults reach the core through a normal transfer, taken between CUs. A
+read in the first cycle after the reset ends returns the default value.
 
 Scan
 ----

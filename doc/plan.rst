@@ -68,7 +68,8 @@ phases ``fx = mx & 15`` and ``fy = my & 15``.
 A candidate is valid when every subblock's block lies inside the window,
 ``0 <= x0`` and ``x0 + 8 <= N - 1`` and the same for ``y0``. The positions
 are monotonic in ``i`` and ``j``, so the four corner subblocks decide. An
-invalid candidate is skipped: it is not costed and takes no pipeline slot.
+invalid candidate is skipped: it is not costed and takes no fetch slot, but
+the sequencer spends one cycle on it, which can delay the search by that cycle.
 
 Interpolation
 ^^^^^^^^^^^^^
@@ -289,10 +290,10 @@ Pairing, propagation and the result
 
 A search starts when the CU and its window carry the same sequence number
 (the interface document gives the rule that drops the older of two that do
-not). The quarter level starts from ``s_0``. The best CPMVs of a level,
-doubled, start the next. After the full level, the result beats carry the
-absolute CPMVs and the best cost, and the CU's buffer half and the window are
-released.
+not) and the cost beat of the search before has moved. The quarter level
+starts from ``s_0``. The best CPMVs of a level, doubled, start the next.
+After the full level, the result beats carry the absolute CPMVs and the best
+cost, and the CU's buffer half and the window are released.
 
 Arithmetic widths
 ^^^^^^^^^^^^^^^^^
@@ -452,8 +453,9 @@ first beat of its window to its cost beat depends only on the CU's width and
 height and on the configuration, as long as no candidate is skipped at the
 window edge. Every costed candidate then takes the fetch time of all its
 subblocks, and the configuration fixes the rounds and their candidates. A
-skipped candidate takes no pipeline slot, so an invalid candidate changes the
-number of candidates costed and with it the time.
+skipped candidate takes no fetch slot, but the sequencer spends one cycle on
+it, which can delay the search by that cycle. An invalid candidate therefore
+changes the number of candidates costed and with it the time.
 
 The time from the header beat to the cost beat, which ``CU_CYCLES`` adds, is
 no measure of this. A CU's header waits for a free half of the CU buffer, so
