@@ -17,6 +17,7 @@ include bench/gate.mk
 include bench/bench.mk
 include bench/gate_compact.mk
 include bench/loader.mk
+include bench/status.mk
 include power/power.mk
 
 .PHONY: help cases model-test bench bench-four-state signoff-ci signoff ci
@@ -198,7 +199,8 @@ check-placed-fails: $(AME_BUILD)/placed.def
 	@echo "check-placed-fails: all four faults caught"
 
 # Digests of the 1.0 to 3.0 layouts and views. The committed file was written from the release
-# builds of 1.1, 2.0, 2.1, 2.2 and 3.0, and every rebuild must match it.
+# builds of 1.1, 2.0, 2.1, 2.2 and 3.0, the rows of 3.0 again from its layout with the status
+# crossing mended, and every rebuild must match it.
 RELEASE_DIGESTS = views/release_digests.sha256
 DIGEST_BAD = build/digests_bad
 DIGEST_INPUTS = $(AME_BUILD)/final.gds $(AME_BUILD)/chains.txt $(ECO_BUILD)/final.gds $(ECO_BUILD)/scan_chains.txt
@@ -212,6 +214,11 @@ release-digests: $(DIGEST_INPUTS)
 
 release-digests-check: $(DIGEST_INPUTS)
 	$(PYTHON) scripts/release_digests.py $(DIGEST_FOLDERS) --check $(RELEASE_DIGESTS)
+
+# Rewrite only the rows of 3.0 from its build, for a new layout of 3.0
+.PHONY: compact-digests
+compact-digests:
+	$(PYTHON) scripts/release_digests.py --compact $(COMPACT_BUILD) --release 3.0 --update $(RELEASE_DIGESTS)
 
 # Compare a copy of the builds in which one line of the 1.0 DEF is changed, and fail unless the
 # comparison names that file
