@@ -63,12 +63,13 @@ README_PICTURE = doc/layout.png
 # read up to 8.7 ps more slack than sign-off (runs/hold_margin_3_0.rst).
 ECO_SIGNOFF_PARASITICS = 1
 
-# Post-route hold stages: on those parasitics the router's timer read at most 1.43 ps more hold
-# slack than sign-off's over every end of both modes at FF on the first pass (1.25 ps after the
-# rerun). The margin keeps 1.0 ps over that for the timing models, which read within 0.73 ps of
-# the flat timing. make compact-hold-margin measures the difference again on the final layout and
-# fails when this margin no longer covers it.
-HOLD_STAGE_MARGIN = 2.5
+# Post-route hold stages: on those parasitics the router's timer read up to 3.02 ps more hold
+# slack than sign-off's over every end of both modes at FF, in mode shift, on the layout with the
+# status crossing mended (1.25 ps on the layout before it). The margin keeps 1.0 ps over that for
+# the timing models and about 0.5 ps for the change that the margin itself makes. make
+# compact-hold-margin measures the difference again on the final layout and fails when this
+# margin no longer covers it.
+HOLD_STAGE_MARGIN = 4.5
 
 # Post-route area recovery: no inverter or buffer goes a size down where that leaves its own
 # setup slack under four times the recovery margin. Held only to the worst slack of the layout,

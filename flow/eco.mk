@@ -70,10 +70,14 @@ eco-trial-layout:
 	@grep -E "^route: [a-z0-9]+ |DRT-9903" $(AME_BUILD)/route.log
 
 # Hold slack of every end at FF in both modes, as the post-route stages read it (the router's timer
-# on the final parasitics) and as sign-off reads it (OpenROAD's timer on parasitics extracted as
-# sign-off extracts them), and the hold stages' margin held to the worst difference and an allowance
+# on the parasitics that the stages time on) and as sign-off reads it (OpenROAD's timer on
+# parasitics extracted as sign-off extracts them), and the hold stages' margin held to the worst
+# difference and an allowance. Where the stages time on sign-off's extraction, the final layout is
+# timed on that extraction in both timers, because a stage that repaired writes its own report's
+# parasitics, which no stage reads.
 HOLD_MARGIN_DIR = $(AME_BUILD)/hold_margin
 HOLD_MARGIN_SPEF ?= $(HOLD_MARGIN_DIR)/signoff_rules.spef
+HOLD_MARGIN_FLOW_SPEF = $(if $(ECO_SIGNOFF_PARASITICS),$(HOLD_MARGIN_SPEF),$(ECO_OUTPUT).spef)
 HOLD_MARGIN_ALLOWANCE ?= 1.0
 HOLD_MARGIN_THREADS ?= 4
 HOLD_MARGIN_MODES = func:$(CONSTRAINTS_DIR)/ame_func.sdc shift:$(SHIFT_SDC_FILE)
@@ -93,7 +97,7 @@ hold-margin-check: $(ECO_OUTPUT).def
 	@for run in $(HOLD_MARGIN_MODES); do \
 	    mode=$${run%%:*}; sdc=$${run#*:}; \
 	    echo "hold_margin: timing mode $$mode at FF in the flow's timer and in sign-off's"; \
-	    $(hold_margin_env) HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(ECO_OUTPUT).spef HANDOFF_TIMER_SETTINGS="$(FLOW_TIMER_SETTINGS)" \
+	    $(hold_margin_env) HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(HOLD_MARGIN_FLOW_SPEF) HANDOFF_TIMER_SETTINGS="$(FLOW_TIMER_SETTINGS)" \
 	        HOLD_SLACKS=$(HOLD_MARGIN_DIR)/flow_$$mode.tsv $(PNR_RUN) flow/hold_slacks.tcl > $(HOLD_MARGIN_DIR)/flow_$$mode.log 2>&1 \
 	        || { tail -5 $(HOLD_MARGIN_DIR)/flow_$$mode.log; exit 1; }; \
 	    $(hold_margin_env) HANDOFF_SDC=$$sdc HANDOFF_SPEF=$(HOLD_MARGIN_SPEF) HOLD_SLACKS=$(HOLD_MARGIN_DIR)/signoff_$$mode.tsv \
