@@ -322,7 +322,17 @@ release 1.0 must write bit 14 of ``SEARCH`` as 0.
 The counters count in the core and are cleared only by a core reset. They wrap
 at 2^32. They reach the register side through the status crossing, so a read
 returns values that are at most 16 cycles of ``clk`` and 4 cycles of ``reg_clk``
-old. The mean cycles of a full-level candidate, the figure
+old. In release 3.0 this holds through a core reset, because the crossing
+keeps running and carries the cleared counters and ``STATUS`` bits. After a
+register reset ends, reads return 0 in ``STATUS`` and in every counter in the
+first four cycles of ``reg_clk``, and values within that age from then on.
+Releases 1.0 to 2.2 do not meet the age around a reset. Through a core reset
+and for up to about 42 ns after it they return the values from before the
+reset. After a register reset they return 0 in the first three cycles and
+then, for about three cycles, the values that the core held when the register
+reset began.
+
+The mean cycles of a full-level candidate, the figure
 ``full_candidate_cycles``, is ``ceil(64 * CAND_CYCLES / CAND_SUBBLOCKS)``.
 
 With ``early_exit_off`` at 1 the counters count the same events. For the same

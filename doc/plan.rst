@@ -572,8 +572,8 @@ Each reset passes through ``ame_reset_sync``, two plain flops of its own
 clock that synchronise assertion and release, so that the domain's flops and
 its handshake outputs change on clock edges only and a running neighbour never
 sees ready or valid fall between edges. ``scan_mode`` bypasses both
-synchronisers. Every other flop uses the synchronised reset synchronously and
-is a scan flop. Every clock-gate enable is ORed with its domain's reset, so a
+synchronisers. Every other flop is a scan flop, and each one that has a reset
+uses the synchronised reset synchronously. Every clock-gate enable is ORed with its domain's reset, so a
 gated unit still takes its reset.
 
 Configuration crosses from ``reg_clk`` to ``clk`` as held data with a
@@ -583,9 +583,22 @@ request, between CUs, and raises the acknowledge. After a core reset the core
 raises a need signal that makes the register side send the committed copy
 again. After a register reset the register side starts only once the
 acknowledge has fallen and four cycles have passed, and then sends the
-defaults, so the core never loads a copy that changes under it. Status and
-counters cross the other way in the same form, refreshed continuously. Each
+defaults, so the core never loads a copy that changes under it. Each
 request, acknowledge and need passes through ``ame_sync``.
+
+Status and counters cross the other way on a toggle handshake. The core's
+request is the inverse of the acknowledge it sees, so it toggles each time the
+acknowledge comes back. At each toggle the core loads its held copy, which then
+stays stable until the acknowledge returns. The register side captures the
+held copy on each toggle that it sees and answers by toggling the
+acknowledge. In release 3.0 the core's side of the handshake has no reset, so
+the handshake keeps running through a core reset and carries the cleared
+counters to the register side. The register reset clears the acknowledge and
+the register side's copy, and the first toggle after it is acknowledged
+without a capture, because its copy may have been held through the whole
+register reset. In releases 1.0 to 2.2 both sides take their domain's reset,
+and the first load after a core reset waits 32 cycles, so that a capture
+started before the reset finishes under a stable copy.
 
 Modes
 ^^^^^

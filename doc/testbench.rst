@@ -1491,3 +1491,61 @@ What the loader runs do not check
   shows on every run that it can't occur, but no run makes it occur.
 - Stalls on the streams, noise in the spare bits, the four-state simulator,
   a register reset during a commit, and both resets together.
+
+Status reads through resets in 3.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 3.0 copy of the testbench (``compact/tb/01_status_reset_reads.patch``)
+adds two cases to the runs ``core_reset`` and ``reg_reset`` and an age
+checker for ``CU_COUNT``. The checker follows the true count from the cost
+beats at the result port and from the clear at the third ``clk`` edge that
+samples ``rst_n`` low. Every ``CU_COUNT`` read in the two runs must return a
+value that the count held between the bound before the request and the
+acknowledge. The bound is 16 ``clk`` and 4 ``reg_clk`` cycles (33.3 ns at
+833 ps). The only exception is 0 in the first four ``reg_clk`` cycles after
+the register side leaves reset, at the third edge that samples ``reg_rst_n``
+high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case and checks
+   * - ``core_reset``
+     - After the run's last CU (``CU_COUNT`` 1, ``STATUS`` 0x2), ``rst_n`` is
+       held low for about 200 cycles while ``CU_COUNT`` and ``STATUS`` are
+       read alternately, back to back, until 120 ns after the core leaves
+       reset. Every read that starts more than the bound after the clear must
+       return ``CU_COUNT`` 0 and ``STATUS`` bits 1 and 2 low. After the
+       release ``CU_COUNT`` stays 0, and ``STATUS`` bit 1 never falls once
+       read high and must be high in every read that starts more than the
+       bound and 8 ``clk`` cycles after the core leaves reset, since the
+       transfer of the committed copy is then already waiting.
+   * - ``reg_reset``
+     - ``reg_rst_n`` is held low over a cost beat and for the bound after
+       it, twice, with the first read after release in cycle 0 and then in
+       cycle 1, and ``CU_COUNT`` is read back to back. Reads in cycles 0 to
+       3 returned 0 and every read from cycle 4 on the new count, at ``clk``
+       periods of 0.7, 0.943 and 2.0 ns.
+
+``make compact-status-bench-fails`` builds 3.0 without
+``compact/rtl/03_status_crossing.patch`` and fails unless each run fails first
+with its own symptom::
+
+    BENCH FAIL: core reset: read 5, CU_COUNT at 55796.700 ns, requested 38.175 ns after the clear, returned 1, expected 0 late in the reset
+    BENCH FAIL: register reset: read 3, CU_COUNT at 54091.700 ns in cycle 4 after the reset, returned 6, the count before the reset; expected 7
+
+With the two cases' own checks off, the age checker alone also failed both
+runs on that source. The checks leave these open:
+
+- The window is lenient by about one ``reg_clk`` cycle. It opens at the
+  request, 3.75 ns before the edge that takes it, and closes at the edge at
+  which the acknowledge is seen.
+- In ``core_reset`` each register is read only every 20 ns, because the reads
+  alternate.
+- The four-cycle limit after a register reset holds while ``clk`` is faster
+  than about 1.67 ns. A slower ``clk`` can add a cycle.
+- The checker also accepts the count from before a cost beat that moved in
+  the 16 cycles before a clear, which no run reaches.
+- Only ``CU_COUNT`` is checked for age, not the other counters or ``STATUS``
+  bit 0.

@@ -88,7 +88,7 @@ reason = "the low two bits of each 10-bit sample, the spare bits of the stream l
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.config_req", "u_regs.config_ack", "u_regs.need", "u_regs.status_req", "u_regs.status_ack"]
-reason = "request, acknowledge and need of the four-phase configuration and status handshakes, each through ame_sync"
+reason = "request, acknowledge and need of the four-phase configuration handshake and of the status toggle handshake, each through ame_sync"
 
 [[crossing]]
 scheme = "qualified"
@@ -100,7 +100,7 @@ reason = "the register side holds the committed copy while config_req is up; the
 scheme = "qualified"
 from = ["u_regs.status_hold"]
 to = ["u_regs.status_copy"]
-reason = "the core holds the status and counters while status_req is up; the register side loads them behind the synchronised request"
+reason = "the core holds the status and counters from each load until the acknowledge of its toggle returns, and loads first 32 cycles after a core reset, and the register side loads them behind the synchronised request"
 
 # registers that synthesis restructures
 [[retimed]]
