@@ -43,11 +43,11 @@ set_timing_derate -late 1.10 -cell_check $memories
 # Port budgets count from the clock arrival at the port registers, measured at FF on the
 # routed layout in ps, with the drivers above. Early and late are those of the register nearest
 # the mean. From an undriven clock pin, as at the top, the mean arrival is
-# 154.7 ps on clk and 101.5 ps on reg_clk.
-set clk_arrival_early 148.947
-set clk_arrival_late 172.006
-set reg_clk_arrival_early 97.691
-set reg_clk_arrival_late 113.245
+# 155.7 ps on clk and 104.7 ps on reg_clk.
+set clk_arrival_early 150.437
+set clk_arrival_late 172.326
+set reg_clk_arrival_early 100.427
+set reg_clk_arrival_late 116.739
 set core_edge {-clock clk}
 set register_edge {-clock reg_clk}
 

@@ -43,11 +43,11 @@ set_timing_derate -late 1.10 -cell_check $memories
 # Port budgets count from the clock arrival at the port registers, measured at SS on the
 # routed layout in ps, with the drivers above. Early and late are those of the register nearest
 # the mean. From an undriven clock pin, as at the top, the mean arrival is
-# 243.1 ps on clk and 165.9 ps on reg_clk.
-set clk_arrival_early 235.507
-set clk_arrival_late 273.872
-set reg_clk_arrival_early 160.164
-set reg_clk_arrival_late 187.593
+# 246.3 ps on clk and 170.1 ps on reg_clk.
+set clk_arrival_early 238.525
+set clk_arrival_late 276.927
+set reg_clk_arrival_early 163.372
+set reg_clk_arrival_late 192.417
 set core_edge {-clock clk}
 set register_edge {-clock reg_clk}
 
