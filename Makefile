@@ -65,7 +65,7 @@ CI_FIRST = model-test-ci cases-check ci-sources
 CI_LANES = base compact benches
 CI_LANE_base = place check-placed check-placed-fails equiv equiv-fails signoff-early check-floorplan eco-ci grade-ci-bench \
                gate-bench
-CI_LANE_compact = compact-ci loader-bench gate-compact-bench window-cost-check
+CI_LANE_compact = compact-ci loader-bench gate-compact-bench window-cost-check compact-status-bench-fails
 CI_LANE_benches = signoff-ci lp-ci-bench compact-ci-bench
 CI_THREADS_base = 4
 CI_THREADS_compact = 8
@@ -261,7 +261,8 @@ SIGNOFF_LP_CHECKS ?= lp-model-check lp-arrival
 
 # The own checks of 3.0 beyond those of compact-all, with their failure demonstrations
 SIGNOFF_COMPACT_CHECKS ?= compact-model-check compact-arrival loader-bench loader-bench-fails gate-compact-bench \
-                          gate-compact-bench-fails window-cost-check window-cost-check-fails compact-power
+                          gate-compact-bench-fails window-cost-check window-cost-check-fails compact-power \
+                          compact-status-bench-fails
 
 # Each part runs its own steps one after the other, and stops at the first that fails
 SIGNOFF_SUBMAKE = $(MAKE) -j1 -S --no-print-directory
