@@ -40,3 +40,5 @@ release 2.0 (23ccbaf) fresh clone,0.024,0.000,0.004,0,0,
 3.0 signoff slack after sign-off parasitics in the post-route stages (hold margin 2.5 ps),0.0185,0.000,0.0051,,,
 3.0 closure route (flow figures; interlock removed, gates parked, target 263.0 ps),0.0121,0.000,0.0023,0,0,
 3.0 closure signoff --record (run so_c1),0.0230,0.000,0.0039,0,0,
+3.0 status crossing route (flow figures; margin 2.5 ps; hold-margin check failed at 8.31 ps on the router's extraction),0.0215,0.000,-0.0027,0,0,
+3.0 status crossing signoff --record (run so_c2; hold stages' margin 4.5 ps),0.0267,0.000,0.0041,0,0,

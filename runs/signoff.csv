@@ -52,19 +52,19 @@ ame_compact,bench_cu_cycles,20136
 ame_compact,bench_exit_off_cycle_spread,0
 ame_compact,bench_exit_on_cycle_spread,10484
 ame_compact,bench_full_candidate_cycles,320
-ame_compact,cell_area_um2,7624.09
+ame_compact,cell_area_um2,7588.63
 ame_compact,core_area_um2,31611.5
 ame_compact,die_area_um2,33197.8
 ame_compact,excepted_endpoints,1744
 ame_compact,exceptions,18
-ame_compact,hold_slack_ns,0.003857
+ame_compact,hold_slack_ns,0.004056
 ame_compact,max_delays_ns,5.833
 ame_compact,period_ns,0.833
-ame_compact,power_mw,66.4442
-ame_compact,setup_slack_ns,0.022967
-ame_compact,synth_cells,42728
-ame_compact,timed_endpoints,38568
-ame_compact,wire_length_um,368163
+ame_compact,power_mw,66.5156
+ame_compact,setup_slack_ns,0.026735
+ame_compact,synth_cells,42569
+ame_compact,timed_endpoints,38552
+ame_compact,wire_length_um,354450
 ame_eco,bench_cu_cycles,20207
 ame_eco,bench_exit_off_cycle_spread,0
 ame_eco,bench_exit_on_cycle_spread,10484
