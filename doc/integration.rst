@@ -295,20 +295,26 @@ What you see differ from 2.2:
 - The workload's ``cu_cycles`` falls from 20,207 to 20,136, because the
   second CU's header is taken 428 cycles later. Every CU's time from its
   window's first beat to its cost beat is that of 2.2.
-- The chains have new lengths: chains 0 to 6 hold 1,190 and 1,191 flops,
-  chain 7 holds 743 as before.
-- The mean ``clk`` arrival at the port registers is within 2.2 ps of 1.x at
-  SS and FF. The ``reg_clk`` registers come 29 ps (SS) and 25 ps (FF) later
-  than in 1.x, 8 ps later than in 2.2. No target is set for them, and the
-  register port's budgets of 2.25 ns leave more than 2.2 ns of slack.
+- The chains have new lengths: chains 0 to 6 hold 1,190 flops each and
+  chain 7 holds 744.
+- Status and counters keep their age bound through a core reset, and a read
+  in the first four ``reg_clk`` cycles after a register reset returns 0 in
+  ``STATUS`` and in every counter (interface specification, section
+  "Register port"). In 2.2 they return values from before either reset for
+  a while.
+- The mean ``clk`` arrival at the port registers is within 0.8 ps of 1.x at
+  SS and FF. The ``reg_clk`` registers come 33 ps (SS) and 28 ps (FF) later
+  than in 1.x, 13 and 12 ps later than in 2.2. No target is set for them,
+  and the register port's budgets of 2.25 ns leave more than 1.8 ns of
+  slack.
 
 ======  ===========  ======================  ======================  ======================
 corner  clock        3.0 mean (ps)           1.x mean (ps)           2.2 mean (ps)
 ======  ===========  ======================  ======================  ======================
-SS      ``clk``      254.7 (235.5 / 273.9)   256.9 (237.7 / 276.1)   259.9 (241.4 / 278.5)
-SS      ``reg_clk``  173.9 (160.2 / 187.6)   144.7 (131.5 / 157.8)   165.5 (155.1 / 181.2)
-FF      ``clk``      160.5 (148.9 / 172.0)   160.7 (149.2 / 172.1)   164.1 (152.9 / 175.3)
-FF      ``reg_clk``  105.5 (97.7 / 113.2)    80.6 (74.0 / 87.2)      97.0 (90.0 / 104.1)
+SS      ``clk``      257.7 (238.5 / 276.9)   256.9 (237.7 / 276.1)   259.9 (241.4 / 278.5)
+SS      ``reg_clk``  178.1 (163.4 / 192.4)   144.7 (131.5 / 157.8)   165.5 (155.1 / 181.2)
+FF      ``clk``      161.4 (150.4 / 172.3)   160.7 (149.2 / 172.1)   164.1 (152.9 / 175.3)
+FF      ``reg_clk``  108.6 (100.4 / 116.7)   80.6 (74.0 / 87.2)      97.0 (90.0 / 104.1)
 ======  ===========  ======================  ======================  ======================
 
 The timing models and block SDCs come in modes ``func`` and ``shift`` at SS
@@ -316,13 +322,12 @@ and FF, as in 2.2, each written in a session with one corner loaded and from
 constraints without the driving cell of the clock port. ``make
 compact-model-check`` times every port through the views and flat through
 the routed netlist with the hand-off SPEF, and holds each to within 5 ps. The
-views of 3.0 lie within 2.3 ps of the flat timing at every port in both
-modes. The widest is ``res_ready`` setup, where the view reads 2.2 ps less
-slack than the flat timing, which is the safe side. Sign-off's rebuilt check
+views of 3.0 lie within 1.4 ps of the flat timing at every port in both
+modes. The widest is ``reg_addr[5]`` setup at FF. Sign-off's rebuilt check
 holds the committed views equal to a rebuild.
 
 The cells, wires, GDS, netlist, SPEF and chain order are new. The block takes
-66.4 mW at TT on the workload by sign-off's power run, against 66.6 mW for
+66.5 mW at TT on the workload by sign-off's power run, against 66.6 mW for
 2.2.
 
 Views

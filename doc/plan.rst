@@ -1726,7 +1726,7 @@ inert unless a release sets it, so 1.0 to 2.2 rebuild as released.
      - the post-route stages time on parasitics extracted as sign-off
        extracts them
    * - ``HOLD_STAGE_MARGIN``
-     - 2.5
+     - 4.5
      - hold margin at FF of the post-route hold stages, in place of 4.4 ps
 
 The memory row keeps the order, orientations and flush north placement of
@@ -1770,11 +1770,14 @@ long clock trunk wires and cuts them into other pieces. On the first pass of
 sign-off's, and over every hold end of both modes it read up to 8.7 ps more
 slack. The post-route stages of 3.0 therefore time each input on parasitics
 extracted from its DEF by the hand-off's extraction script, which gives
-sign-off's file. The router's timer then reads at most 1.25 ps more hold
-slack than sign-off's over 27,586 ends, and the hold stages keep 2.5 ps,
-which is that difference and 1.0 ps for the timing models (within 0.73 ps of
-the flat timing). ``make compact-hold-margin`` measures the difference again
-on the final layout and fails when the margin no longer covers it.
+sign-off's file. On the layout with the status crossing mended the router's
+timer reads at most 3.02 ps more hold slack than sign-off's on that file over
+27,563 ends, in mode shift. The hold stages keep 4.5 ps, which is that
+difference, 1.0 ps for the timing models (within 1.4 ps of the flat timing)
+and about 0.5 ps for the change that the margin makes. ``make
+compact-hold-margin`` times the final layout on sign-off's extraction in both
+timers, because a stage that repaired reports on the router's extraction, and
+fails when the margin no longer covers the difference.
 
 RTL freeze of 3.0
 ^^^^^^^^^^^^^^^^^

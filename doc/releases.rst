@@ -5,7 +5,8 @@ Six releases of the block are built from this tree. ``rtl/``, ``tb/``,
 ``model/`` and ``tests/cases`` are as released in 1.0. The 1.1 changes are
 patches in ``eco/`` applied to a copy, the grade copies the patched source
 again, 2.1 and 2.2 apply the patches in ``lp/rtl/`` to copies of their own,
-and 3.0 applies its patches in ``compact/rtl/`` to a copy of 2.2's source.
+and 3.0 applies its patches in ``compact/rtl/`` and ``compact/tb/`` to a
+copy of 2.2's source.
 The flow scripts take the settings of 2.0 to 3.0 through variables, and
 ``make signoff`` compares every rebuild of an earlier release with the
 SHA-256 digests of its released layouts and views
@@ -42,8 +43,8 @@ only, so the timing, power and IR figures that rest on them are estimates.
      - commit
      - built by
    * - 3.0
-     - the compact derivative of 2.2: a CU loader without flop stores, in a 2.8% smaller outline
-     - 9dcdb36
+     - the compact derivative of 2.2: a CU loader without flop stores, in a 2.8% smaller outline, on its second layout with the status crossing mended (the first layout is commit 9dcdb36)
+     - 8bb8195
      - ``make compact-all``, into ``build/ame_compact/``
    * - 2.2
      - the gated grade with the FF arrival and the timing models closed
@@ -65,6 +66,25 @@ only, so the timing, power and IR figures that rest on them are estimates.
      - first release, 943 ps
      - 2142a21
      - ``make gds``, into ``build/ame/``
+
+Release 3.0, first layout
+-------------------------
+
+The first signed-off layout of 3.0 (commit 9dcdb36, run ``so_c1``) gave
+setup +23.0 / +118.0 / +167.5 ps and hold +18.5 / +10.0 / +4.5 ps in mode
+func at SS / TT / FF, shift setup +670.2 ps and hold +3.9 ps, 66.44 mW, the
+cost loop +54.2 ps, models within 2.3 ps of the flat timing, 48,923 cells
+counted by ``check-vt`` with 10.8% SLVT and 52.62% routed utilisation. Its
+review found five faults, each closed at its cause before that release: a CU
+marked complete early and the unreachable loader interlock (a checker bound
+into the loader, and the interlock removed in a second RTL patch), the
+post-route hold margin (the stages time on sign-off's extraction), and the
+cost loop's skew and the port-register arrival (one leaf for the loop, the
+tree's gates parked before the leaves are timed). The loader's planned size
+was corrected to the 6,807 cells and 1,656 flops measured at freeze. That
+layout returned status and counters from before a reset for longer than
+the interface's age bound, which the second layout mends (record "Release
+3.0 with the status crossing mended").
 
 Power of 2.2 beside the first full pass of 3.0, from the project's power
 runs at TT on the workload (``make lp-power`` and ``make compact-power``,
