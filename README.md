@@ -32,7 +32,7 @@ their fault, which the interface states.
 The whole sign-off of `ame_compact` on the new layout (run `so_c2`) gave
 SIGNOFF PASS with 29 checks passed, against the locked limits with 3.0's
 outline goal and exact `cu_cycles`, and every own check of 3.0 passed on it,
-each shown failing on a bad input. FRESH_CLONE_RESULT
+each shown failing on a bad input.
 
 `signoff/pending` is empty and absent, because every check of sign-off
 passes on every level. Sign-off is the installed `signoff` command; only
