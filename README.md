@@ -32,7 +32,16 @@ their fault, which the interface states.
 The whole sign-off of `ame_compact` on the new layout (run `so_c2`) gave
 SIGNOFF PASS with 29 checks passed, against the locked limits with 3.0's
 outline goal and exact `cu_cycles`, and every own check of 3.0 passed on it,
-each shown failing on a bad input.
+each shown failing on a bad input. One `make signoff` from a fresh clone
+of 8bb8195, run with an empty `HOME`, rebuilt every release from an empty
+build folder and gave SIGNOFF PASS at all five levels (`ame`, `ame_eco`,
+`ame_1200`, `ame_1200_lp` with 31 checks passed each, and `ame_compact` with
+30). All 18 parts passed, the 3.0 checks part with
+`compact-status-bench-fails` included, and all 109 digests were equal, the
+new ones of 3.0 included. The run took 180 minutes with at most 33.1 GiB in
+use, against 80 minutes for the first layout's run. The CI time in the table
+below was measured before the 3.0 lane gained the status reads' failure
+demonstration.
 
 `signoff/pending` is empty and absent, because every check of sign-off
 passes on every level. Sign-off is the installed `signoff` command; only
